@@ -1,0 +1,472 @@
+Songlark-HDN specification
+==========================
+
+Songlark-HDN is the histogram-cube denoiser of a flash lidar processor.
+It receives the 16-bin histograms of a 240 x 160 SPAD array, runs a trained network of three fused 3x3x3 convolution layers over them row by row, and turns the last layer's 16 bins into a depth with 8 fractional bits and an 8-bit confidence per pixel.
+It is one flat block, ``songlark_hdn``, on ASAP7 with RVT and LVT cells only, clocked at 800 MHz at the slow corner (SS, 0.63 V, 100 C).
+
+The ports, the ring registers and the behaviour at resets and errors are in *Songlark-HDN interface*.
+The reference model in ``model/`` computes every output bit as given here.
+
+Network
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Input channels
+     - Output channels
+     - Taps per output pixel
+     - Output
+   * - 1
+     - 1 (the histogram)
+     - 4
+     - 27 per output channel
+     - unsigned 8-bit, ReLU
+   * - 2
+     - 4
+     - 4
+     - 108 per output channel
+     - unsigned 8-bit, ReLU
+   * - 3
+     - 4
+     - 1
+     - 108
+     - signed 8-bit logits
+
+Each layer is a 3x3x3 convolution over rows, columns and bins with zero padding at every edge of the frame and of the 16 bins.
+
+Arithmetic
+----------
+
+Activations are unsigned 8-bit, weights signed 8-bit.
+For layer L, output channel o, pixel (r, c) and bin b:
+
+.. math::
+
+   s = \sum_{i} \sum_{d_r, d_c, d_b \in \{-1,0,1\}} w_L[o][i][t] \cdot a_{L-1}[i][r+d_r][c+d_c][b+d_b],
+   \quad t = 9(d_r+1) + 3(d_c+1) + (d_b+1)
+
+where an activation outside rows 0 to H-1, columns 0 to W-1 or bins 0 to 15 is zero.
+The largest sum, 108 x 255 x 128, is below 2^23, so the sum is exact in a 24-bit signed accumulator.
+In layer 3 the sum runs over all four input channels.
+
+Requantization then gives, with ``bias`` a signed 24-bit value, ``scale`` an unsigned 16-bit value and ``shift`` 0 to 31:
+
+.. math::
+
+   v = s + bias, \quad p = v \cdot scale, \quad y = \lfloor (p + h) / 2^{shift} \rfloor, \quad h = 2^{shift-1} \text{ for } shift > 0, \text{ else } 0
+
+``v`` needs 25 bits and ``p`` 41 bits, both signed.
+Layers 1 and 2 clamp ``y`` to 0 to 255 (ReLU and saturation), layer 3 to -128 to 127.
+
+The soft-argmax head takes the 16 logits z_b of a pixel:
+
+* m is the largest z_b, and d_b = m - z_b (0 to 255),
+* e_b = EXP[d_b mod 8] >> floor(d_b / 8), with EXP = 32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867,
+* S is the sum of e_b (32,768 to 524,288) and N the sum of b e_b,
+* depth = floor(256 N / S), 0 to 3840,
+* confidence = min(255, floor(2^23 / S)).
+
+The table is 2^15 x 2^(-k/8) rounded to the nearest integer, so one logit step is an eighth of a binary order of magnitude.
+A single dominant bin gives a confidence of 255, and 16 equal bins give 16.
+
+Model image
+-----------
+
+The model is 180 words of 32 bits, written through the ring as shadow words 0 to 179.
+Weight byte j of a word lies at bits 8j+7 to 8j and is a signed 8-bit value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Content
+     - Byte j of word
+   * - 0 to 26
+     - Layer 1 weights, word t
+     - w_1[o = j][i = 0][t]
+   * - 27 to 134
+     - Layer 2 weights, word 27 + 27 i + t
+     - w_2[o = j][i][t]
+   * - 135 to 161
+     - Layer 3 weights, word 135 + t
+     - w_3[o = 0][i = j][t]
+   * - 162 + 2n
+     - Bias of output channel n, bits 23:0, signed; bits 31:24 are ignored
+     -
+   * - 163 + 2n
+     - Scale of output channel n, bits 15:0, and shift, bits 20:16; bits 31:21 are ignored
+     -
+
+Output channel n counts 0 to 3 for layer 1, 4 to 7 for layer 2 and 8 for layer 3.
+With this order every tap of a pass for output pair k (or layer 3 input pair k) uses bytes 2k and 2k+1 of one word, so one model read per cycle serves both lanes.
+Frame width W (4 to 240) and height H (4 to 160) are shadow words 180 and 181 and become active at the swap, together with the model.
+
+Schedule
+--------
+
+The block computes in steps.
+A frame of W x H pixels takes steps (R, C) with R from 0 to H+2 and C from 0 to W+2, in raster order.
+Step (R, C) does up to three layer computations:
+
+* layer 1 at pixel (R-1, C-1),
+* layer 2 at pixel (R-2, C-2),
+* layer 3 at pixel (R-3, C-3),
+
+each only where its pixel lies inside the frame, and the step is as long as the layers that it runs.
+Each layer of a pixel therefore runs once all its inputs exist: layer 1 at (r, c) needs input up to (r+1, c+1), which step (r+1, c+1) has, and likewise for the later layers.
+The three extra columns at each row end need no input, so no pixel waits for the next row to start, and the last three rows of steps run without input as the frame's flush.
+
+Each cycle issues one tap to the MAC array: a row offset, a column offset, a bin offset and an input channel.
+The array has 16 bins x 2 lanes (``LANES`` = 2, 32 MACs).
+Every MAC gets the activation of its bin shifted by the bin offset, zero beyond bins 0 and 15, and zero where the tap's row or column lies outside the frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Passes
+     - Lanes
+     - Cycles
+   * - Layer 1
+     - output pairs 0 and 1, 27 taps each
+     - output channels 2k and 2k+1, same activation
+     - 54
+   * - Layer 2
+     - output pairs 0 and 1, input channels 0 to 3 (outermost), 27 taps each
+     - output channels 2k and 2k+1, same activation
+     - 216
+   * - Layer 3
+     - one pass over input pairs 0 and 1, 27 taps each
+     - input channels 2k and 2k+1 of one word; the two sums are added per bin
+     - 54
+
+A full step is 324 cycles.
+Within 27 taps the order is row offset (outermost), column offset, bin offset, as in the tap index t.
+A pass's accumulators are cleared by its first tap and copied to the requantize stage after its last, so passes follow each other without a gap.
+
+A row of W pixels takes W+3 steps whose layer work adds up to exactly 324 W cycles, since every layer of every pixel runs once.
+Steps cost one cycle of overhead each, so the mean time between depth words at W = 240 is 324 + 243/240, about 325 cycles (limit 340).
+
+Input
+~~~~~
+
+Pixel (R, C) of the input is stored in input SRAM R mod 3 at address C, and step (R, C) starts only once it is stored (for C < W and R < H).
+A pixel's beats are accepted only after the step of the previous input pixel has started, so the input runs at most one pixel ahead.
+A stored pixel is written while no layer 1 tap reads the input SRAMs.
+It overwrites row R-3 at that column, which no later tap reads.
+
+Activations
+~~~~~~~~~~~
+
+The output of layer 1 at (r, c) is written to the layer 1 group, row slot r mod 3, pair SRAM k, address c, as one 256-bit word holding channels 2k (bits 127:0) and 2k+1 (bits 255:128), bin b of a channel at bits 8b+7 to 8b.
+Layer 2 writes the layer 2 group in the same way.
+Layer 2 of step (R, C) reads the layer 1 word (R-1, C-1) written in the same step, and layer 3 the layer 2 word (R-2, C-2).
+With input channels outermost, the first read of such a word comes 52 cycles after the last tap of the pass that produces it, and the requantize stage writes the word within 21 cycles of that tap.
+A write into a pair SRAM also ends before the next phase starts reading that SRAM, so the single port is never asked for twice.
+The sequencer asserts, in simulation, that every word is written before its first read and that no write meets a read on one SRAM in one cycle.
+
+Latency
+~~~~~~~
+
+The depth of pixel (r, c) comes from step (r+3, c+3).
+With the input always valid, a pixel's first beat is accepted at most about three steps ahead of its own step (for column 0, from the start of step (r-1, W-1)).
+From its own step to the end of step (r+3, c+3) are three rows of W+3 steps plus about four steps, followed by the requantize tail (at most 25 cycles) and the head (at most 60 cycles).
+The latency is therefore three row times plus about 1,700 cycles, against the limit of three row times plus 2,000.
+Where the source pauses between rows, step (r+3, c+3) needs no pixel later than (r+3, c+3), so the latency follows the source's row time and adds no wait for the next row.
+
+Frames and the model
+~~~~~~~~~~~~~~~~~~~~
+
+A frame closes after its last step (H+2, W+2), or after the step in progress when a ``hist_sof`` abandons it.
+Once it is closed and the requantize stage is idle, a pending swap is taken: the shadow bank becomes active, the shadow W and H become the active ones, and the core copies the active bank word by word into the other bank (about 185 cycles).
+Swap pending stays high through the copy.
+The copy also loads the 18 bias and scale words into registers beside the requantize stage, which therefore never reads the model SRAM.
+After a core reset bank A is active, no shadow word is marked written, and a commit is accepted only when all 182 have been written.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``songlark_hdn``
+     - Top level, wires the units and the two reset synchronizers
+   * - ``hdn_stream_in``
+     - Beat pairing, frame position, ``hist_sof`` checks and error counters, the one-pixel input buffer and its SRAM write
+   * - ``hdn_sequencer``
+     - Step and tap loops, row rotation, edge masks, model read addresses, same-step assertions, frame open and close
+   * - ``hdn_row_store``
+     - One SRAM group (3 input SRAMs, or 6 activation SRAMs), its write register, read mux and read register
+   * - ``hdn_tap_select``
+     - Layer select, channel select, bin shift and edge zeroing, MAC-local operand registers
+   * - ``hdn_mac_array``, ``hdn_mac``
+     - Registered 8x8 product, one-cycle 24-bit accumulate, one clock gate per lane
+   * - ``hdn_requant``
+     - Snapshot of the 32 sums, bias, scale with two multipliers, rounding shift, clamp, word assembly
+   * - ``hdn_argmax_head``
+     - Exponent table, sums, iterative divide, confidence, output buffer
+   * - ``hdn_model_store``
+     - Two 256x32 banks, shadow writes, swap and copy, parameter registers, the core side of the ring handshake
+   * - ``hdn_ring_node``
+     - Packet parser, forwarding, ring registers, the ring side of the handshake and the status synchronizers
+   * - ``hdn_sram_256x256``, ``hdn_sram_256x128``, ``hdn_sram_256x32``
+     - SRAM wrappers, which hold ``ce_in`` and ``we_in`` low while ``scan_en`` is high
+   * - ``hdn_clock_gate``
+     - The kit's integrated clock gate, with ``scan_en`` as its test enable
+   * - ``hdn_sync``, ``hdn_reset_sync``
+     - Two-flop synchronizers for levels and for resets
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+The units meet at the following signals, all in the core domain unless the table says otherwise.
+A cycle count is from the cycle in which the named signal is high.
+
+.. list-table:: MAC array to ``hdn_requant``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``snap_valid``
+     - 1
+     - A pass has ended, its sums are on ``snap_sum`` in this cycle only
+   * - ``snap_sum``
+     - 768
+     - Sum of lane l, bin b at bits 24(16l+b)+23 to 24(16l+b), signed
+   * - ``snap_layer``
+     - 2
+     - 1, 2 or 3
+   * - ``snap_pair``
+     - 1
+     - Output pair k (layers 1 and 2)
+   * - ``snap_slot``, ``snap_col``
+     - 2, 8
+     - Row slot and column of the output word (layers 1 and 2)
+   * - ``snap_first``, ``snap_row_end``
+     - 1, 1
+     - Flags of the output pixel (layer 3)
+
+.. list-table:: ``hdn_requant`` outputs
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``wr_valid``
+     - 1
+     - Write one activation word, at most 20 cycles after ``snap_valid``
+   * - ``wr_layer``, ``wr_slot``, ``wr_pair``, ``wr_col``
+     - 2, 2, 1, 8
+     - Destination group, row slot, pair SRAM and address
+   * - ``wr_data``
+     - 256
+     - The word
+   * - ``logit_valid``, ``logit_data``
+     - 1, 128
+     - The 16 layer 3 logits, z_b at bits 8b+7 to 8b, signed
+   * - ``logit_first``, ``logit_row_end``
+     - 1, 1
+     - Flags for the depth word
+   * - ``busy``
+     - 1
+     - A snapshot is being processed
+
+The requantize stage takes its parameters from ``param_words`` (18 x 32 bits, word n at bits 32n+31 to 32n, in the order of the model image from word 162).
+
+.. list-table:: ``hdn_argmax_head``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``logit_valid``, ``logit_data``, ``logit_first``, ``logit_row_end``
+     - 1, 128, 1, 1
+     - From requantize; never high while ``held`` is 3
+   * - ``held``
+     - 2
+     - Results taken from requantize and not yet sent on the depth port (0 to 3)
+   * - ``depth_valid``, ``depth_ready``, ``depth_data``
+     -
+     - The port
+
+The sequencer starts a step with a layer 3 phase only while ``held`` plus the layer 3 results in flight is below 3, so a ``depth_ready`` stall holds the computation only between steps.
+
+.. list-table:: ``hdn_model_store``
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``weight_rd``, ``weight_addr``
+     - 1, 8
+     - From the sequencer's register, read one word of the active bank
+   * - ``weight_word``
+     - 32
+     - The word, registered, valid two cycles after ``weight_rd``
+   * - ``param_words``
+     - 576
+     - Bias and scale words, loaded during the copy
+   * - ``active_w``, ``active_h``
+     - 8, 8
+     - Active frame size
+   * - ``loaded``, ``swap_pending``
+     - 1, 1
+     - Levels, also read by the ring through synchronizers
+   * - ``frame_idle``
+     - 1
+     - From the sequencer: no frame open and requantize idle; the swap may be taken
+   * - ``stream_errors``
+     - 32
+     - From ``hdn_stream_in``, returned by FETCH 182
+
+.. list-table:: Ring to core handshake
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - Meaning
+   * - ``req``
+     - 1
+     - ring register
+     - Four-phase request, synchronized in the core
+   * - ``req_kind``, ``req_addr``, ``req_data``
+     - 2, 8, 32
+     - ring registers
+     - 1 SHADOW_WRITE, 2 FETCH, 3 COMMIT; stable from ``req`` rising to ``ack`` falling; no reset
+   * - ``ack``
+     - 1
+     - core register
+     - Follows ``req`` once the request is handled, synchronized in the ring
+   * - ``ack_status``, ``ack_data``
+     - 2, 32
+     - core registers
+     - 0 accepted, 1 refused, 2 invalid, 3 incomplete; FETCH data; stable while ``ack`` is high; no reset
+
+The core side of the handshake runs on the core clock without reset, so it answers also while the core is in reset.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+   * - ``fakeram_256x128``
+     - 3
+     - Input rows, row r in SRAM r mod 3
+     - One pixel, 16 bins
+   * - ``fakeram7_256x256``
+     - 6
+     - Layer 1 rows, 3 row slots x 2 channel pairs
+     - One pixel, 2 channels x 16 bins
+   * - ``fakeram7_256x256``
+     - 6
+     - Layer 2 rows, likewise
+     -
+   * - ``fakeram7_256x32``
+     - 2
+     - Model banks A and B, active and shadow
+     - 4 weights, or a bias or scale word
+
+The macros are single-port with no write mask.
+``rd_out`` is used only in the cycle after a read.
+The project's own simulation model of each macro (in ``sim/``) writes the word as given, with no OR of old and new data, and leaves ``rd_out`` unknown in every cycle that does not follow a read.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Registers
+     - Notes
+   * - ``core_clk``
+     - 1.25 ns
+     - about 8,000 and the 17 SRAM clock pins
+     - One tree from the bottom edge; SRAM clock pins hang on the register tree
+   * - ``ring_clk``
+     - 10 ns
+     - about 150
+     - Own small tree at the left edge, asynchronous to ``core_clk``
+
+Both clocks run at 10 ns in scan shift (mode ``shift``).
+Each domain's reset passes through a two-flop synchronizer and then acts synchronously, because the kit has no scan flop with an asynchronous reset.
+Every clock gate opens while its domain is in reset, so that the reset reaches every register.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - ring
+     - core
+     - ``req``
+     - Two-flop synchronizer
+   * - ring
+     - core
+     - ``req_kind``, ``req_addr``, ``req_data``
+     - Held data, qualified by the synchronized ``req``
+   * - core
+     - ring
+     - ``ack``, ``loaded``, ``swap_pending``, core in reset
+     - Two-flop synchronizers
+   * - core
+     - ring
+     - ``ack_status``, ``ack_data``
+     - Held data, qualified by the synchronized ``ack``
+   * - ports
+     - core, ring
+     - ``core_rst_n``, ``ring_rst_n``
+     - Reset synchronizers
+
+Timing
+------
+
+The period is 1,250 ps with 38 ps of setup and 8 ps of hold uncertainty, 5% derates on cells and nets, and 10% on the SRAMs, whose Liberty is typical only (218 ps clock to output, 50 ps setup and hold).
+Every path is single-cycle.
+The only exceptions are the crossings and the reset inputs, each bounded by a ``set_max_delay`` of 1.25 ns with no hold check.
+
+.. list-table:: Pipeline stages at SS
+   :header-rows: 1
+
+   * - Stage
+     - Path
+     - Estimate (ps)
+   * - read
+     - SRAM clock to group read register, through the 6:1 group mux
+     - 240 + 60 wire + 120 mux + 40 setup
+   * - select
+     - read register to the MAC-local operand register, through layer mux, bin shift and zeroing, up to 230 um
+     - 100 + 170 wire + 150 + 40
+   * - multiply
+     - operand and weight registers to the product register
+     - 100 + 800 + 40
+   * - accumulate
+     - product plus accumulator
+     - 100 + 350 + 40
+
+Placed setup slack at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period (-62 ps) before routing starts.
+Each SRAM input net needs about 50 ps of hold (55 with the derate, plus 8 ps of uncertainty) against about 52 ps from a scan flop beside the pin at FF, so each gets a hold buffer, about 750 in all.
+
+Test
+----
+
+Every register is a scan flop on one of 16 chains, swapped after the floorplan and stitched by location after global placement.
+The ring-domain registers form one chain, and the core's registers 15 chains balanced within one flop.
+The kit's scan flop has only an inverted output, so a chain inverts between stages.
+No chain ends on a synchronizer's first stage.
+``scan_en`` disables the SRAMs and opens every clock gate.
