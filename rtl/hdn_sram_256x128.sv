@@ -1,0 +1,21 @@
+module hdn_sram_256x128 (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // the macro stays idle during scan shift, when its inputs are arbitrary
+  fakeram_256x128 ram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we & ~scan_en),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce & ~scan_en)
+  );
+
+endmodule
