@@ -31,8 +31,19 @@
     "files": ["tb/songlark_hdn_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=stream +seed=1",
+      "+test=stream +seed=2 +ring_phase_ns=6.9",
+      "+test=model",
+      "+test=model +seed=4 +ring_phase_ns=8.45",
+      "+test=core_reset",
+      "+test=core_reset +seed=3 +ring_phase_ns=1.15",
+      "+test=ring_reset",
+      "+test=sof",
+      "+test=pause"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hdn_model.py",
