@@ -127,7 +127,7 @@ The source may insert idle cycles anywhere, also between the two beats of a pixe
 ``hist_ready`` is low while any of the following holds:
 
 * the core is in reset, or was reset and no model has been committed since,
-* a swap is pending or the copy after a swap is running,
+* no frame is open and a swap is pending or the copy after a swap is running,
 * one pixel is buffered and its step has not started yet,
 * the last beat of a frame has been accepted and the frame's last step, or the drain after an abandoned frame, has not ended,
 * the output is stalled and the block holds as many results as it can.
@@ -285,7 +285,7 @@ Ring registers are in the ``ring_clk`` domain and take their reset values on ``r
      - ``ERROR``
      - R/W1C
      - 0
-     - Sticky error bits, each cleared by writing 1
+     - Sticky error bits, each cleared by writing 1; a bit set in the cycle of the clearing write stays set
    * - 8'h03
      - ``RESULT``
      - RO
@@ -331,6 +331,7 @@ Ring registers are in the ``ring_clk`` domain and take their reset values on ``r
      - A commit was refused because the shadow model was incomplete
 
 The ``STATUS`` levels lag the core by up to three ``ring_clk`` cycles.
+A REG_READ samples its register when its first data byte passes the node, so a REG_READ of ``RESULT`` in the packet right after a FETCH returns the fetched word at the nominal clocks.
 A core reset that is shorter than a ring cycle still clears ``LOADED``, which then stays low until the next swap.
 
 Shadow and core words

@@ -164,9 +164,31 @@ Activations
 The output of layer 1 at (r, c) is written to the layer 1 group, row slot r mod 3, pair SRAM k, address c, as one 256-bit word holding channels 2k (bits 127:0) and 2k+1 (bits 255:128), bin b of a channel at bits 8b+7 to 8b.
 Layer 2 writes the layer 2 group in the same way.
 Layer 2 of step (R, C) reads the layer 1 word (R-1, C-1) written in the same step, and layer 3 the layer 2 word (R-2, C-2).
-With input channels outermost, the first read of such a word comes 52 cycles after the last tap of the pass that produces it, and the requantize stage writes the word within 21 cycles of that tap.
+With input channels outermost, the first read of such a word is issued 52 cycles after the last tap of the pass that produces it, and the word reaches its SRAM 26 cycles after that tap (table below), which leaves 26 cycles of margin.
 A write into a pair SRAM also ends before the next phase starts reading that SRAM, so the single port is never asked for twice.
 The sequencer asserts, in simulation, that every word is written before its first read and that no write meets a read on one SRAM in one cycle.
+
+.. list-table:: Tap pipeline, in cycles after a tap is issued
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Issue registers drive the SRAM enables and addresses and the model store's read
+   * - 1
+     - Group read mux into the read register, model word into its register
+   * - 2
+     - Layer and channel select, bin shift and zeroing into the operand registers; weight byte into each group of four MACs
+   * - 3
+     - 8x8 product register
+   * - 4
+     - 24-bit accumulator
+   * - 5
+     - Snapshot into the requantize stage (``snap_valid``)
+   * - 25
+     - Requantize write request (``wr_valid``), at most 20 cycles after the snapshot
+   * - 26
+     - The word is written into its SRAM
 
 Latency
 ~~~~~~~
@@ -181,7 +203,7 @@ Frames and the model
 ~~~~~~~~~~~~~~~~~~~~
 
 A frame closes after its last step (H+2, W+2), or after the step in progress when a ``hist_sof`` abandons it.
-Once it is closed and the requantize stage is idle, a pending swap is taken: the shadow bank becomes active, the shadow W and H become the active ones, and the core copies the active bank word by word into the other bank (about 185 cycles).
+Once it is closed and the requantize stage is idle, a pending swap is taken: the shadow bank becomes active, the shadow W and H become the active ones, and the core copies the active bank word by word into the other bank (183 cycles).
 Swap pending stays high through the copy.
 The copy also loads the 18 bias and scale words into registers beside the requantize stage, which therefore never reads the model SRAM.
 After a core reset bank A is active, no shadow word is marked written, and a commit is accepted only when all 182 have been written.
