@@ -1,0 +1,165 @@
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+set hooks $root_dir/tools/pnr_hooks_route.tcl
+if {[file exists $hooks]} {
+  source $hooks
+}
+proc hook {name args} {
+  if {[llength [info procs ::hook_$name]]} {
+    return [::hook_$name {*}$args]
+  }
+  return 0
+}
+
+# routed design at both corners
+define_corners slow fast
+foreach lib $kit_libs_slow { read_liberty -corner slow $lib }
+foreach lib $kit_libs_fast { read_liberty -corner fast $lib }
+read_db $layout_dir/5_final.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $kit_rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+file mkdir $report_dir
+
+# sign-off parasitics
+set parasitics $root_dir/build/signoff/$design/parasitics
+set read 0
+foreach spef [glob -nocomplain $parasitics/*.spef] {
+  set name [string tolower [file rootname [file tail $spef]]]
+  if {[regexp {ss|slow|wc} $name]} {
+    read_spef -corner slow $spef
+    incr read
+  } elseif {[regexp {ff|fast|bc} $name]} {
+    read_spef -corner fast $spef
+    incr read
+  }
+}
+if {$read < 2} {
+  error "no slow and fast parasitics in $parasitics: run sign-off on the final layout first"
+}
+report_worst_slack -max > $report_dir/6_eco.rpt
+report_worst_slack -min >> $report_dir/6_eco.rpt
+report_tns -max >> $report_dir/6_eco.rpt
+report_tns -min >> $report_dir/6_eco.rpt
+
+# connections before the edits
+proc connections {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]/[$inst getOrient]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+remove_fillers
+set before [connections]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# timing repair
+global_route -start_incremental
+set sram_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sram_clock_pins $pin }
+}
+if {[llength $sram_clock_pins]} {
+  set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+}
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair can give up on a few endpoints. Those get a buffer of their own
+# in front of the failing pin.
+set index 0
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [$end pin]
+  if {[get_property $pin is_port]} continue
+  insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_hold_$index -net_name eco_hold_$index
+  incr index
+}
+puts "hold buffers put in by hand: $index"
+
+# placement of new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of the touched nets
+set after [connections]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "nets touched by the round: $touched"
+global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
+
+# incremental detailed route
+if {[catch {detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  if {![hook eco_route_failed $message]} {
+    error $message
+  }
+}
+hook after_detailed_route
+set antenna_nets [check_antennas -report_file $report_dir/6_eco_antenna.rpt]
+if {$antenna_nets > 0} {
+  repair_antennas -ratio_margin 10
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/6_eco_antenna.rpt]
+}
+
+# fill and checks
+filler_placement {FILLER*}
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $report_dir/6_eco_final_drc.rpt
+set markers [[$block findMarkerCategory DRC] getMarkerCount]
+puts "router drc markers: $markers, antenna violations: $antenna_nets"
+
+write_db $layout_dir/6_eco.odb
+write_def $layout_dir/6_eco.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/6_eco.v
+
+# timing after the round
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $layout_dir/6_eco.spef
+read_spef $layout_dir/6_eco.spef
+report_worst_slack -max >> $report_dir/6_eco.rpt
+report_worst_slack -min >> $report_dir/6_eco.rpt
+report_tns -max >> $report_dir/6_eco.rpt
+report_tns -min >> $report_dir/6_eco.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 > $report_dir/6_eco_setup_ss.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 > $report_dir/6_eco_hold_ff.rpt
+
+if {$markers > 0 || $antenna_nets > 0} {
+  error "eco layout has $markers drc markers and $antenna_nets antenna violations"
+}
