@@ -34,22 +34,22 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=stream +seed=1",
-      "+test=stream +seed=2 +ring_phase_ns=6.9",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +ring_phase_ns=6.9",
       "+test=model",
       "+test=model +seed=4 +ring_phase_ns=8.45",
       "+test=core_reset",
       "+test=core_reset +seed=3 +ring_phase_ns=1.15",
       "+test=ring_reset",
       "+test=sof",
-      "+test=pause"
+      "+test=row_pause"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/hdn_model.py",
   "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_256x32"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_pixel_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
