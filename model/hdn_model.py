@@ -13,8 +13,6 @@ import numpy as np
 BINS = 16
 TAPS = 27
 IMAGE_WORDS = 180
-WIDTH_WORD = 180
-HEIGHT_WORD = 181
 CHANNELS = (1, 4, 4, 1)
 FIRST_CHANNEL = (0, 4, 8)
 WEIGHT_BASE = (0, 27, 135)
@@ -46,12 +44,12 @@ class Model:
 
         # weight words
         for t in range(TAPS):
-            words[t] = pack_bytes(self.weights[0][:, 0, t])
+            words[WEIGHT_BASE[0] + t] = pack_bytes(self.weights[0][:, 0, t])
         for i in range(4):
             for t in range(TAPS):
-                words[27 + 27 * i + t] = pack_bytes(self.weights[1][:, i, t])
+                words[WEIGHT_BASE[1] + TAPS * i + t] = pack_bytes(self.weights[1][:, i, t])
         for t in range(TAPS):
-            words[135 + t] = pack_bytes(self.weights[2][0, :, t])
+            words[WEIGHT_BASE[2] + t] = pack_bytes(self.weights[2][0, :, t])
 
         # bias, scale and shift words
         for n in range(9):
@@ -64,12 +62,12 @@ class Model:
         assert len(words) >= IMAGE_WORDS
         weights = [np.zeros((CHANNELS[layer + 1], CHANNELS[layer], TAPS), dtype=np.int64) for layer in range(3)]
         for t in range(TAPS):
-            weights[0][:, 0, t] = unpack_bytes(words[t])
+            weights[0][:, 0, t] = unpack_bytes(words[WEIGHT_BASE[0] + t])
         for i in range(4):
             for t in range(TAPS):
-                weights[1][:, i, t] = unpack_bytes(words[27 + 27 * i + t])
+                weights[1][:, i, t] = unpack_bytes(words[WEIGHT_BASE[1] + TAPS * i + t])
         for t in range(TAPS):
-            weights[2][0, :, t] = unpack_bytes(words[135 + t])
+            weights[2][0, :, t] = unpack_bytes(words[WEIGHT_BASE[2] + t])
 
         bias = [signed(words[PARAM_BASE + 2 * n], 24) for n in range(9)]
         scale = [words[PARAM_BASE + 2 * n + 1] & 0xFFFF for n in range(9)]

@@ -42,12 +42,16 @@ module songlark_hdn_tb;
   localparam int PAUSE = 6;
   localparam int WRONG_SIZE = 7;
   localparam int NARROW = 8;
-  localparam int FRAMES = 9;
+  localparam int EDGES = 9;
+  localparam int FRAMES = 10;
 
   localparam int IMAGE_A = 0;
   localparam int IMAGE_B = 1;
   localparam int IMAGE_PATCH = 2;
   localparam int IMAGE_COPY = 3;
+  localparam int IMAGE_EDGE = 4;
+  localparam int IMAGES = 5;
+  localparam int FRAME_WORDS = 3 + IMAGES;
 
   localparam int PIXEL_CYCLE_LIMIT = 340;
   localparam int LATENCY_EXCESS_LIMIT = 2000;
@@ -93,10 +97,10 @@ module songlark_hdn_tb;
   );
 
   // case data
-  logic [31:0] image_words [0:4*IMAGE_WORDS-1];
+  logic [31:0] image_words [0:IMAGES*IMAGE_WORDS-1];
   logic [63:0] hist_beats [0:8191];
   logic [31:0] expect_words [0:16383];
-  logic [31:0] frame_table [0:7*FRAMES-1];
+  logic [31:0] frame_table [0:FRAME_WORDS*FRAMES-1];
   logic [31:0] special_words [0:3];
 
   initial begin
@@ -108,11 +112,11 @@ module songlark_hdn_tb;
   end
 
   function automatic int frame_width(int frame);
-    return int'(frame_table[7 * frame]);
+    return int'(frame_table[FRAME_WORDS * frame]);
   endfunction
 
   function automatic int frame_height(int frame);
-    return int'(frame_table[7 * frame + 1]);
+    return int'(frame_table[FRAME_WORDS * frame + 1]);
   endfunction
 
   function automatic int frame_pixels(int frame);
@@ -120,7 +124,7 @@ module songlark_hdn_tb;
   endfunction
 
   function automatic int expect_base(int frame, int image);
-    return int'(frame_table[7 * frame + 3 + image]);
+    return int'(frame_table[FRAME_WORDS * frame + 3 + image]);
   endfunction
 
   function automatic logic [31:0] image_word(int image, int address);
@@ -250,6 +254,7 @@ module songlark_hdn_tb;
   int ready_low_longest = 0;
   bit allow_hist_ready = 1'b0;
   int core_reset_age = 0;
+  bit core_started = 1'b0;
   int core_release_age = 99;
   longint ready_rise_cycle = 0;
   longint ready_fall_cycle = 0;
@@ -302,16 +307,19 @@ module songlark_hdn_tb;
         words_taken++;
         score_word(depth_data);
       end
-    end else if (depth_valid === 1'b1 && depth_ready === 1'b1) begin
-      // words taken in the cycles before the reset acts are still checked
+    end else if (core_started && depth_valid === 1'b1 && depth_ready === 1'b1) begin
+      // words taken in the cycles before a later reset acts are still checked
       words_taken++;
       score_word(depth_data);
     end
     last_depth_valid = depth_valid;
     last_depth_ready = depth_ready;
     last_depth_data = depth_data;
-    if (core_rst_n)
+    if (core_rst_n) begin
+      if (core_reset_age >= 4)
+        core_started = 1'b1;
       core_reset_age = 0;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -350,7 +358,7 @@ module songlark_hdn_tb;
     int beat;
     int base;
     int width;
-    base = int'(frame_table[7 * frame + 2]);
+    base = int'(frame_table[FRAME_WORDS * frame + 2]);
     width = frame_width(frame);
     for (int k = 0; k < count; k++) begin
       beat = first + k;
@@ -679,7 +687,7 @@ module songlark_hdn_tb;
       fail($sformatf("latency_excess_cycles %0d over %0d", excess, LATENCY_EXCESS_LIMIT));
   endtask
 
-  task automatic test_stream();
+  task automatic test_stalls();
     int frames [0:5];
     int words_before;
     setup_model(IMAGE_A, 4, 4);
@@ -886,6 +894,12 @@ module songlark_hdn_tb;
       expect_fetch(address, image_word(IMAGE_COPY, address), "model word after the copy trials");
     send_frame(SMALL_A, IMAGE_COPY);
     wait_drain(20000);
+
+    section("extremes of depth and confidence");
+    load_image(IMAGE_EDGE, frame_width(EDGES), frame_height(EDGES));
+    commit_and_wait("commit of the edge image");
+    send_frame(EDGES, IMAGE_EDGE);
+    wait_drain(20000);
   endtask
 
   task automatic test_core_reset();
@@ -931,7 +945,7 @@ module songlark_hdn_tb;
         core_rst_n = 1'b1;
         hist_valid = 1'b1;
         hist_sof = 1'b1;
-        hist_data = hist_beats[frame_table[7 * TALL_B + 2]];
+        hist_data = hist_beats[frame_table[FRAME_WORDS * TALL_B + 2]];
         core_cycles(200);
         if (hist_taken || ready_low_run < 199)
           fail("beat accepted after a core reset with no model");
@@ -1108,8 +1122,8 @@ module songlark_hdn_tb;
       ring_in_valid = 1'b0;
       repeat (5) @(negedge ring_clk);
 
-      // The node leaves its own reset two cycles after the port, so a packet that starts up to two cycles
-      // after the release never follows an idle cycle seen out of reset.
+      // The node leaves its own reset at least two cycles after the port, so a packet that starts up to
+      // two cycles after the release never follows an idle cycle seen out of reset.
       fork
         begin
           @(negedge ring_clk);
@@ -1129,7 +1143,20 @@ module songlark_hdn_tb;
       expect_fetch(8, 32'h3333_4444 + offset, "word 8 a few cycles after a ring reset");
     end
 
+    section("a request cut short by a ring reset");
+    shadow_write(9, 32'h5555_6666);
+    ring_reset(4);
+    ring_idle(2);
+    expect_error(0, 0, "request cut by a ring reset");
+    fetch(9, value);
+    if (value !== image_word(IMAGE_PATCH, 9) && value !== 32'h5555_6666)
+      fail($sformatf("FETCH 9 read %08h after a write cut by a ring reset", value));
+    shadow_write(9, 32'h7777_8888);
+    expect_error(0, 0, "request after a cut one");
+    expect_fetch(9, 32'h7777_8888, "word 9 written after a cut request");
+
     section("put the words back and check the core once more");
+    shadow_write(9, image_word(IMAGE_PATCH, 9));
     shadow_write(6, image_word(IMAGE_PATCH, 6));
     shadow_write(8, image_word(IMAGE_PATCH, 8));
     commit_and_wait("commit after the ring resets");
@@ -1191,7 +1218,7 @@ module songlark_hdn_tb;
     expect_fetch(COUNTER_WORD, {16'd8, 16'd3}, "stream counters after the size correction");
   endtask
 
-  task automatic test_pause();
+  task automatic test_row_pause();
     int excess;
     int width;
     int height;
@@ -1219,7 +1246,7 @@ module songlark_hdn_tb;
         worst = value;
     end
     $display("FIGURE pause_wait_cycles %0d", worst);
-    if (worst > LATENCY_EXCESS_LIMIT)
+    if (worst > longint'(LATENCY_EXCESS_LIMIT))
       fail($sformatf("a depth came %0d cycles after the last input it needs", worst));
   endtask
 
@@ -1248,12 +1275,12 @@ module songlark_hdn_tb;
     start_run();
     case (test)
       "workload": test_workload();
-      "stream": test_stream();
+      "stalls": test_stalls();
       "model": test_model();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "sof": test_sof();
-      "pause": test_pause();
+      "row_pause": test_row_pause();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d depth words, %0d ring packets, %0d core cycles", words_taken, packets_sent, cycle);
