@@ -1,4 +1,6 @@
 source [file dirname [file normalize [info script]]]/settings.tcl
+source $flow_dir/settings_route.tcl
+set_thread_count $threads
 
 # design at both corners
 define_corners slow fast
@@ -41,103 +43,152 @@ proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
-  return ""
 }
 
-# tree levels from a clock net up to the root net through buffers alone, or
-# -1 where a clock gate or inverter stands between them
-proc levels_to {net root} {
-  set levels 0
-  while {$net ne $root} {
-    set iterm [driver $net]
-    if {$iterm eq "" || ![is_buffer [$iterm getInst]]} { return -1 }
-    foreach input [[$iterm getInst] getITerms] {
-      if {[$input isInputSignal]} { set net [$input getNet] }
-    }
-    incr levels
-  }
-  return $levels
-}
-
-proc input_net {inst} {
+proc output_net {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { return [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
 }
 
-proc arrival {iterm} {
-  get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+# early and late arrival of the rising clock, averaged, as the skew check
+# takes it
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in the $corner corner"
+  }
+  expr {($early + $late) / 2.0}
 }
 
-set leaf_nets {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {[[[$iterm getInst] getMaster] isBlock]} continue
-  set net [$iterm getNet]
-  if {$net ne "NULL"} { dict lappend leaf_nets $net $iterm }
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $corner]}] }
+  expr {$sum / [llength $pins]}
 }
 
-set means {}
+proc gap_to {pin targets} {
+  set gap 0.0
+  dict for {corner target} $targets {
+    set gap [expr {max($gap, abs([clock_arrival $pin $corner] - $target))}]
+  }
+  return $gap
+}
+
+# Only nets below the first two levels are candidates, so that no long wire
+# to a macro loads the trunk, and nets behind clock gates are never used.
+set tree_nets {}
+set root_net [lindex [lindex $sram_pins 0] 1]
+set level_nets [list $root_net]
+for {set level 0} {[llength $level_nets]} {incr level} {
+  set next {}
+  foreach net $level_nets {
+    if {$level >= 2} { lappend tree_nets $net }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_buffer $inst]} continue
+      lappend next [output_net $inst]
+    }
+  }
+  set level_nets $next
+}
+
+set core_registers {}
+foreach register [all_registers -cells -clock $core_clock -edge_triggered] {
+  if {![get_property $register is_macro]} { dict set core_registers [get_full_name $register] 1 }
+}
+set net_arrivals {}
+foreach net $tree_nets {
+  dict set net_arrivals $net [clock_arrival [sta::db_to_sta_pin [driver $net]] slow]
+}
+
+# Each macro gets a buffer beside its clock pin, fed from a tree net that
+# arrives early enough to pay for the buffer and the wire to it.
+set sram_targets {}
+set sram_buffers {}
 set index 0
 foreach entry $sram_pins {
   lassign $entry iterm root
+  set sram [get_cells [[$iterm getInst] getName]]
+  set pin_name [get_full_name $sram]/[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set times {}
-  dict for {net sinks} $leaf_nets {
-    if {[levels_to $net $root] < 1} continue
-    if {![dict exists $means $root]} {
-      foreach sink $sinks { lappend times [arrival $sink] }
-    }
-    set source [[driver $net] getInst]
-    lassign [$source getLocation] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $source
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no buffered branch of [$root getName] for [[$iterm getInst] getName]"
-  }
-  if {![dict exists $means $root]} {
-    dict set means $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  set mean [dict get $means $root]
 
-  # a buffer like the nearest leaf buffer, fed from the level of the tree
-  # that brings the sram closest to the mean register arrival
-  set parent [input_net $best]
-  $iterm connect $parent
-  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $pin_name] \
+  # target from the registers that write and read this macro
+  set registers [concat \
+    [get_fanin -to [get_pins -of_objects $sram -filter "direction == input"] -flat -only_cells -startpoints_only] \
+    [get_fanout -from [get_pins -of_objects $sram -filter "direction == output"] -flat -only_cells -endpoints_only]]
+  set clock_pins {}
+  foreach register $registers {
+    if {![dict exists $core_registers [get_full_name $register]]} continue
+    lappend clock_pins {*}[get_pins -of_objects $register -filter is_register_clock]
+  }
+  set clock_pins [lsort -unique $clock_pins]
+  set targets {}
+  foreach corner {slow fast} { dict set targets $corner [mean_arrival $clock_pins $corner] }
+
+  set ranked {}
+  set latest [expr {[dict get $targets slow] - $sram_clock_lead}]
+  dict for {net arrival} $net_arrivals {
+    if {$arrival > $latest} continue
+    lassign [[[driver $net] getInst] getLocation] dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+  }
+  set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]] { lindex $item 1 }]
+
+  $iterm connect [lindex $candidates 0]
+  set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
-  set buffer [$block findInst [get_full_name $buffer]]
-  foreach input [$buffer getITerms] {
-    if {[$input isInputSignal]} { set buffer_input $input }
-  }
-  set chosen $parent
-  set chosen_gap ""
-  set net $parent
-  while {1} {
+  dict set sram_targets $pin_name $targets
+  dict set sram_buffers $pin_name [list [$block findInst [get_full_name $buffer]] $candidates [llength $clock_pins]]
+  incr index
+}
+
+# Every macro is tuned twice over net and buffer size, because a macro hung
+# later can load the net of an earlier one.
+foreach round {1 2} {
+  dict for {pin_name entry} $sram_buffers {
+    lassign $entry buffer candidates count
+    set targets [dict get $sram_targets $pin_name]
+    foreach input [$buffer getITerms] {
+      if {[$input isInputSignal]} { set buffer_input $input }
+    }
+    set best [list [$buffer_input getNet] [[$buffer getMaster] getName]]
+    set best_gap [gap_to [get_pins $pin_name] $targets]
+    foreach cell $sram_clock_buffers {
+      replace_cell [get_cells [$buffer getName]] $cell
+      foreach net $candidates {
+        $buffer_input disconnect
+        $buffer_input connect $net
+        estimate_parasitics -placement
+        set gap [gap_to [get_pins $pin_name] $targets]
+        if {$gap < $best_gap} {
+          set best [list $net $cell]
+          set best_gap $gap
+        }
+      }
+    }
+    lassign $best net cell
+    replace_cell [get_cells [$buffer getName]] $cell
     $buffer_input disconnect
     $buffer_input connect $net
     estimate_parasitics -placement
-    set gap [expr {abs([arrival $iterm] - $mean)}]
-    if {$chosen_gap eq "" || $gap < $chosen_gap} {
-      set chosen $net
-      set chosen_gap $gap
+    if {$round == 2} {
+      puts [format "%s on %s through %s: %.1f ps from the mean of %d registers (%.1f ps slow, %.1f ps fast)" \
+        $pin_name [$net getName] $cell $best_gap $count [dict get $targets slow] [dict get $targets fast]]
     }
-    if {$net eq $root} break
-    set net [input_net [[driver $net] getInst]]
   }
-  $buffer_input disconnect
-  $buffer_input connect $chosen
-  puts [format "%s on %s, %.1f ps from the mean register arrival" $pin_name [$chosen getName] $chosen_gap]
-  incr index
 }
-estimate_parasitics -placement
+
+# The first macros moved a little when the later ones were hung, so every
+# gap is measured again on the finished tree.
+set sram_misses 0
+dict for {pin_name targets} $sram_targets {
+  set gaps [lmap {corner target} $targets { format "%s %+.1f" $corner [expr {[clock_arrival [get_pins $pin_name] $corner] - $target}] }]
+  puts "$pin_name against its registers: [join $gaps {, }] ps"
+  if {[gap_to [get_pins $pin_name] $targets] > $sram_clock_tolerance} { incr sram_misses }
+}
+puts "sram clock pins over $sram_clock_tolerance ps from their registers: $sram_misses"
 
 report_clock_skew > $report_dir/3_cts_tree.rpt
 report_clock_latency >> $report_dir/3_cts_tree.rpt

@@ -1,4 +1,6 @@
 source [file dirname [file normalize [info script]]]/settings.tcl
+source $flow_dir/settings_route.tcl
+set_thread_count $threads
 
 set hooks $root_dir/tools/pnr_hooks_route.tcl
 if {[file exists $hooks]} {

@@ -1,4 +1,6 @@
 source [file dirname [file normalize [info script]]]/settings.tcl
+source $flow_dir/settings_route.tcl
+set_thread_count $threads
 
 # design at both corners
 define_corners slow fast
@@ -31,9 +33,12 @@ write_def $layout_dir/5_final.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/5_final.v
 
 # timing on extracted wires
+# The SPEF is read back once for each corner, because a single read left the
+# fast corner's hold several ps away from the sign-off figure.
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $layout_dir/5_final.spef
-read_spef $layout_dir/5_final.spef
+read_spef -corner slow $layout_dir/5_final.spef
+read_spef -corner fast $layout_dir/5_final.spef
 
 report_worst_slack -max > $report_dir/5_final.rpt
 report_worst_slack -min >> $report_dir/5_final.rpt

@@ -140,6 +140,18 @@ foreach row [$block getRows] {
 # to keep it clear of the stream pins on the notch edge.
 create_blockage -region [list $notch_x $notch_y $width $height]
 lassign [notch_box $block] x0 y0 x1 y1
+
+# The L outline brings its own obstruction over the notch on every layer,
+# flush with the edge where the stream pins end. On the pin layer that one
+# breaks their end-of-line spacing, so it is removed here.
+set pin_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $pin_layer && [$box xMin] == $x0} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue

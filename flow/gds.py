@@ -78,6 +78,33 @@ if slvt is not None:
 for name in sorted(set(abstracts)):
     print(f"gds: macro {name} has no layout and stays empty")
 
+# notch of the L outline
+# The readout block owns the notch, so no shape of this block, on any layer,
+# may overlap it. Shapes that only touch its edge, like the stream pins, pass,
+# and so does the placement blockage that keeps cells out of it.
+with open(args.def_file) as def_text:
+    def_header = def_text.read(200000)
+units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_header, re.MULTILINE)
+outline = re.search(r"^DIEAREA\s+(.*?);", def_header, re.MULTILINE)
+if units is None or outline is None:
+    sys.exit(f"gds: {args.def_file} has no UNITS or DIEAREA line")
+to_layout = 1.0 / int(units.group(1)) / merged.dbu
+corners = [db.Point(round(int(x) * to_layout), round(int(y) * to_layout))
+           for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", outline.group(1))]
+if len(corners) < 6:
+    sys.exit(f"gds: the DIEAREA of {args.def_file} is no L outline")
+die = db.Region(db.Polygon(corners))
+notch = (db.Region(die.bbox()) - die).merged()
+top_merged = merged.cell(args.top)
+for layer_index in merged.layer_indexes():
+    if "BLK" in merged.get_info(layer_index).name:
+        continue
+    shapes = db.Region(top_merged.begin_shapes_rec(layer_index))
+    inside = shapes & notch
+    if not inside.is_empty():
+        info = merged.get_info(layer_index)
+        errors.append(f"{inside.count()} shapes on layer {info} reach into the notch")
+
 for error in errors:
     print(f"gds: {error}", file=sys.stderr)
 if errors:
