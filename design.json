@@ -42,7 +42,9 @@
       "+test=core_reset +seed=3 +ring_phase_ns=1.15",
       "+test=ring_reset",
       "+test=sof",
-      "+test=row_pause"
+      "+test=row_pause",
+      "+test=stream",
+      "+test=slow_core +core_period_ns=50"
     ]
   },
   "spec": "doc/spec.rst",

@@ -43,18 +43,22 @@ module songlark_hdn_tb;
   localparam int WRONG_SIZE = 7;
   localparam int NARROW = 8;
   localparam int EDGES = 9;
-  localparam int FRAMES = 10;
+  localparam int FINE = 10;
+  localparam int FRAMES = 11;
 
   localparam int IMAGE_A = 0;
   localparam int IMAGE_B = 1;
   localparam int IMAGE_PATCH = 2;
   localparam int IMAGE_COPY = 3;
   localparam int IMAGE_EDGE = 4;
-  localparam int IMAGES = 5;
+  localparam int IMAGE_FINE = 5;
+  localparam int IMAGES = 6;
   localparam int FRAME_WORDS = 3 + IMAGES;
 
   localparam int PIXEL_CYCLE_LIMIT = 340;
   localparam int LATENCY_EXCESS_LIMIT = 2000;
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int STATUS_LAG_RING_CYCLES = 3;
 
   logic core_clk = 1'b0;
   logic core_rst_n = 1'b0;
@@ -135,8 +139,9 @@ module songlark_hdn_tb;
   real period_ns = 1.25;
   real ring_phase_ns = 3.7;
 
+  // A run that sets core_period_ns keeps its own clock, whatever period_ns is appended.
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
+    if (!$value$plusargs("core_period_ns=%f", period_ns) && !$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
@@ -145,7 +150,7 @@ module songlark_hdn_tb;
     if (!$value$plusargs("ring_phase_ns=%f", ring_phase_ns))
       ring_phase_ns = 3.7;
     #(ring_phase_ns);
-    forever #5.0 ring_clk = ~ring_clk;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
 
   // results
@@ -261,72 +266,98 @@ module songlark_hdn_tb;
   logic last_depth_valid = 1'b0;
   logic last_depth_ready = 1'b0;
   logic [31:0] last_depth_data = '0;
+  realtime ready_rise_time = 0;
+  bit scan_active = 1'b0;
+  bit probe_ready = 1'b0;
 
   // core monitor
   always @(posedge core_clk) begin
     cycle = cycle + 1;
 
     hist_taken = hist_valid === 1'b1 && hist_ready === 1'b1;
-    if (hist_taken && measuring && source_beat % 2 == 0)
-      accept_cycle[source_beat / 2] = cycle;
+    // outputs are arbitrary in scan shift, until both resets
+    if (!scan_active) begin
+      if (hist_taken && measuring && source_beat % 2 == 0)
+        accept_cycle[source_beat / 2] = cycle;
 
-    if (hist_ready === 1'b1 && !allow_hist_ready && core_rst_n)
-      fail("hist_ready high with no model committed since reset");
-    if (hist_valid === 1'b1 && hist_ready !== 1'b1)
-      ready_low_run++;
-    else
-      ready_low_run = 0;
-    if (ready_low_run > ready_low_longest)
-      ready_low_longest = ready_low_run;
+      if (hist_ready === 1'b1 && !allow_hist_ready && core_rst_n)
+        fail("hist_ready high with no model committed since reset");
+      if (hist_valid === 1'b1 && hist_ready !== 1'b1)
+        ready_low_run++;
+      else
+        ready_low_run = 0;
+      if (ready_low_run > ready_low_longest)
+        ready_low_longest = ready_low_run;
 
-    // reset outcome
-    if (!core_rst_n) begin
-      core_reset_age++;
-      core_release_age = 0;
-    end else if (core_release_age < 99) begin
-      core_release_age++;
-    end
-    if ((!core_rst_n && core_reset_age >= 4) || (core_rst_n && core_release_age <= 3)) begin
-      if (hist_ready !== 1'b0)
-        fail("hist_ready not low during core reset");
-      if (depth_valid !== 1'b0)
-        fail("depth_valid not low during core reset");
-    end
-    if (core_rst_n && core_release_age > 3 && ($isunknown(hist_ready) || $isunknown(depth_valid)))
-      fail("hist_ready or depth_valid unknown after core reset");
-
-    // output handshake
-    if (core_rst_n && core_release_age > 3) begin
-      if (last_depth_valid === 1'b1 && last_depth_ready !== 1'b1 && core_reset_age == 0) begin
-        if (depth_valid !== 1'b1)
-          fail("depth_valid fell before the word was taken");
-        else if (depth_data !== last_depth_data)
-          fail($sformatf("depth_data changed from %08h to %08h while stalled", last_depth_data, depth_data));
+      // reset outcome
+      if (!core_rst_n) begin
+        core_reset_age++;
+        core_release_age = 0;
+      end else if (core_release_age < 99) begin
+        core_release_age++;
       end
-      if (depth_valid === 1'b1 && depth_ready === 1'b1) begin
+      if ((!core_rst_n && core_reset_age >= 4) || (core_rst_n && core_release_age <= 3)) begin
+        if (hist_ready !== 1'b0)
+          fail("hist_ready not low during core reset");
+        if (depth_valid !== 1'b0)
+          fail("depth_valid not low during core reset");
+      end
+      if (core_rst_n && core_release_age > 3 && ($isunknown(hist_ready) || $isunknown(depth_valid)))
+        fail("hist_ready or depth_valid unknown after core reset");
+
+      // output handshake
+      if (core_rst_n && core_release_age > 3) begin
+        if (last_depth_valid === 1'b1 && last_depth_ready !== 1'b1 && core_reset_age == 0) begin
+          if (depth_valid !== 1'b1)
+            fail("depth_valid fell before the word was taken");
+          else if (depth_data !== last_depth_data)
+            fail($sformatf("depth_data changed from %08h to %08h while stalled", last_depth_data, depth_data));
+        end
+        if (depth_valid === 1'b1 && depth_ready === 1'b1) begin
+          words_taken++;
+          score_word(depth_data);
+        end
+      end else if (core_started && depth_valid === 1'b1 && depth_ready === 1'b1) begin
+        // words taken in the cycles before a later reset acts are still checked
         words_taken++;
         score_word(depth_data);
       end
-    end else if (core_started && depth_valid === 1'b1 && depth_ready === 1'b1) begin
-      // words taken in the cycles before a later reset acts are still checked
-      words_taken++;
-      score_word(depth_data);
-    end
-    last_depth_valid = depth_valid;
-    last_depth_ready = depth_ready;
-    last_depth_data = depth_data;
-    if (core_rst_n) begin
-      if (core_reset_age >= 4)
-        core_started = 1'b1;
-      core_reset_age = 0;
+      last_depth_valid = depth_valid;
+      last_depth_ready = depth_ready;
+      last_depth_data = depth_data;
+      if (core_rst_n) begin
+        if (core_reset_age >= 4)
+          core_started = 1'b1;
+        core_reset_age = 0;
+      end
     end
   end
 
   always @(posedge core_clk) begin
-    if (hist_ready === 1'b1 && ready_rise_cycle < ready_fall_cycle)
+    if (hist_ready === 1'b1 && ready_rise_cycle < ready_fall_cycle) begin
       ready_rise_cycle = cycle;
+      ready_rise_time = $realtime;
+    end
     if (hist_ready !== 1'b1 && ready_fall_cycle <= ready_rise_cycle)
       ready_fall_cycle = cycle;
+  end
+
+  // hist_ready against hist_valid
+  // Flip hist_valid for an eighth of a period in the low phase, where no edge can take the beat, and
+  // expect hist_ready to hold still.
+  always @(negedge core_clk) begin
+    logic saved;
+    logic ready_seen;
+    if (probe_ready && !scan_active) begin
+      #(period_ns / 4.0);
+      saved = hist_valid;
+      ready_seen = hist_ready;
+      hist_valid = ~saved;
+      #(period_ns / 8.0);
+      if (hist_ready !== ready_seen)
+        fail($sformatf("hist_ready went from %b to %b with hist_valid in the same cycle", ready_seen, hist_ready));
+      hist_valid = saved;
+    end
   end
 
   // depth_ready
@@ -578,6 +609,20 @@ module songlark_hdn_tb;
       fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, value, want, mask));
   endtask
 
+  // The first data byte of a REG_READ reaches the node three and a half ring cycles after the next
+  // falling edge, so the read is started late enough for the byte to arrive at least one ring cycle
+  // after the level has settled.
+  task automatic status_after(input realtime settled, input logic [31:0] mask, input logic [31:0] want,
+                              input string what);
+    while ($realtime + 2.0 * RING_PERIOD_NS < settled)
+      @(negedge ring_clk);
+    expect_status(mask, want, what);
+  endtask
+
+  function automatic realtime status_settled(input realtime event_time, input int core_cycles);
+    return event_time + core_cycles * period_ns + STATUS_LAG_RING_CYCLES * RING_PERIOD_NS;
+  endfunction
+
   task automatic load_image(input int image, input int width, input int height);
     for (int address = 0; address < IMAGE_WORDS; address++)
       shadow_write(address, image_word(image, address));
@@ -609,18 +654,24 @@ module songlark_hdn_tb;
   // run start
   task automatic start_run();
     logic [31:0] value;
+    realtime release_time;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     repeat (6) @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    // a slow core clock needs longer than the ring for its six cycles
+    while (cycle < 6)
+      @(negedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1'b1;
+    release_time = $realtime;
     ring_idle(6);
     ring_check = 1'b1;
     ring_read(ID_REG, value);
     if (value !== ID_VALUE)
       fail($sformatf("ID %08h, expected %08h", value, ID_VALUE));
-    expect_status(LOADED | SWAP_PENDING | CORE_RESET | RING_BUSY, 0, "after reset");
+    status_after(status_settled(release_time, 3), LOADED | SWAP_PENDING | CORE_RESET | RING_BUSY, 0,
+                 "after reset");
     expect_error(0, 0, "after reset");
   endtask
 
@@ -1250,6 +1301,186 @@ module songlark_hdn_tb;
       fail($sformatf("a depth came %0d cycles after the last input it needs", worst));
   endtask
 
+  task automatic drop_beats(input int count);
+    int sent;
+    sent = 0;
+    @(negedge core_clk);
+    hist_valid = 1'b1;
+    hist_sof = 1'b0;
+    hist_data = {$urandom, $urandom};
+    while (sent < count) begin
+      @(negedge core_clk);
+      if (hist_taken)
+        sent++;
+      hist_data = {$urandom, $urandom};
+      if (sent == count)
+        hist_valid = 1'b0;
+    end
+  endtask
+
+  task automatic paced_load(input int image, input int width, input int height);
+    for (int address = 0; address < IMAGE_WORDS; address++) begin
+      shadow_write(address, image_word(image, address));
+      wait_request_done();
+    end
+    shadow_write(WIDTH_WORD, width);
+    wait_request_done();
+    shadow_write(HEIGHT_WORD, height);
+    wait_request_done();
+  endtask
+
+  task automatic test_stream();
+    realtime event_time;
+    logic [31:0] value;
+    int width;
+    int height;
+    width = frame_width(FINE);
+    height = frame_height(FINE);
+    probe_ready = 1'b1;
+
+    section("STATUS lag at the first swap");
+    load_image(IMAGE_FINE, width, height);
+    commit();
+    event_time = $realtime;
+    status_after(event_time + 8 * RING_PERIOD_NS + STATUS_LAG_RING_CYCLES * RING_PERIOD_NS, SWAP_PENDING,
+                 SWAP_PENDING, "during the first copy");
+    wait_hist_ready(4000, "first commit");
+    status_after(status_settled(ready_rise_time, 0), LOADED | SWAP_PENDING, LOADED, "after the first copy");
+    expect_error(0, 0, "first commit");
+
+    section("small shifts, scale 0 and shift 31");
+    ready_percent = 70;
+    send_frame(FINE, IMAGE_FINE);
+    wait_drain(30000);
+    ready_percent = 100;
+
+    section("beats outside a frame up to saturation");
+    drop_beats(2100);
+    expect_fetch(COUNTER_WORD, {16'd2100, 16'd0}, "after 2100 dropped beats");
+    drop_beats(65534 - 2100);
+    expect_fetch(COUNTER_WORD, {16'hFFFE, 16'd0}, "after 65534 dropped beats");
+    drop_beats(1);
+    expect_fetch(COUNTER_WORD, {16'hFFFF, 16'd0}, "after 65535 dropped beats");
+    drop_beats(300);
+    expect_fetch(COUNTER_WORD, {16'hFFFF, 16'd0}, "after 65835 dropped beats");
+
+    section("hist_sof on every beat, then the frame completes");
+    // every hist_sof after the first falls on what would be beat 1, so each one abandons a frame
+    for (int k = 0; k < 2100; k++)
+      send_beats(FINE, 0, 1, 1'b1);
+    expect_frame(FINE, IMAGE_FINE, 1'b0);
+    send_beats(FINE, 1, 2 * frame_pixels(FINE) - 1, 1'b0);
+    wait_drain(30000);
+    expect_fetch(COUNTER_WORD, {16'hFFFF, 16'd2099}, "after 2099 abandoned frames");
+
+    section("STATUS lag at a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    allow_hist_ready = 1'b0;
+    event_time = $realtime;
+    status_after(status_settled(event_time, 3), LOADED | CORE_RESET, CORE_RESET, "in a core reset");
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    event_time = $realtime;
+    status_after(status_settled(event_time, 3), LOADED | SWAP_PENDING | CORE_RESET, 0, "after a core reset");
+    expect_fetch(COUNTER_WORD, 0, "stream counters after a core reset");
+    load_image(IMAGE_FINE, width, height);
+    commit_and_wait("reload after a core reset");
+    status_after(status_settled(ready_rise_time, 0), LOADED | SWAP_PENDING, LOADED, "after the reload");
+    send_frame(FINE, IMAGE_FINE);
+    wait_drain(30000);
+
+    section("scan shift with traffic, then both resets and a full load");
+    scan_active = 1'b1;
+    ring_check = 1'b0;
+    @(negedge core_clk);
+    scan_en = 1'b1;
+    repeat (3000) begin
+      @(negedge core_clk);
+      scan_in = 16'($urandom);
+      hist_valid = 1'($urandom);
+      hist_sof = 1'($urandom);
+      hist_data = {$urandom, $urandom};
+      ring_in_valid = 1'($urandom);
+      ring_in_data = 8'($urandom);
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    hist_valid = 1'b0;
+    hist_sof = 1'b0;
+    ring_in_valid = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    allow_hist_ready = 1'b0;
+    segment_head = segment_tail;
+    segment_index = 0;
+    core_cycles(4);
+    scan_active = 1'b0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    ring_idle(6);
+    ring_check = 1'b1;
+    ring_read(ID_REG, value);
+    if (value !== ID_VALUE)
+      fail($sformatf("ID %08h after scan shift, expected %08h", value, ID_VALUE));
+    expect_status(LOADED | SWAP_PENDING | CORE_RESET | RING_BUSY, 0, "after scan shift");
+    expect_error(0, 0, "after scan shift");
+    commit();
+    expect_error(ERROR_INCOMPLETE, 0, "commit with nothing written after scan shift");
+    allow_hist_ready = 1'b0;
+    load_image(IMAGE_A, frame_width(MEDIUM), frame_height(MEDIUM));
+    commit_and_wait("full load after scan shift");
+    send_frame(MEDIUM, IMAGE_A);
+    wait_drain(30000);
+    expect_fetch(COUNTER_WORD, 0, "stream counters after scan shift");
+    probe_ready = 1'b0;
+  endtask
+
+  task automatic test_slow_core();
+    logic [31:0] value;
+    logic [31:0] first_value;
+    logic [31:0] second_value;
+    int width;
+    int height;
+    width = frame_width(FINE);
+    height = frame_height(FINE);
+    first_value = 32'h1357_9BDF;
+    second_value = 32'h2468_ACE0;
+
+    section("paced load and a frame at the slow core clock");
+    paced_load(IMAGE_FINE, width, height);
+    commit_and_wait("commit at the slow core clock");
+    send_frame(FINE, IMAGE_FINE);
+    wait_drain(30000);
+
+    section("a second SHADOW_WRITE in the handshake of the first");
+    shadow_write(20, first_value);
+    shadow_write(21, second_value);
+    expect_error(ERROR_BUSY, 0, "back-to-back writes at the slow core clock");
+    expect_fetch(21, image_word(IMAGE_FINE, 21), "word 21, whose write was dropped");
+    expect_fetch(20, first_value, "word 20, written by the first request");
+
+    section("a FETCH in the handshake of a SHADOW_WRITE");
+    shadow_write(22, second_value);
+    ring_packet(NODE, FETCH, 8'd21, 32'h0);
+    expect_error(ERROR_BUSY, 0, "FETCH behind a write at the slow core clock");
+    ring_read(RESULT_REG, value);
+    if (value !== first_value)
+      fail($sformatf("RESULT %08h after a dropped FETCH, expected %08h", value, first_value));
+    expect_fetch(22, second_value, "word 22, written ahead of a dropped FETCH");
+
+    section("the model is put back and runs once more");
+    shadow_write(20, image_word(IMAGE_FINE, 20));
+    wait_request_done();
+    shadow_write(22, image_word(IMAGE_FINE, 22));
+    wait_request_done();
+    commit_and_wait("commit of the restored words");
+    send_frame(FINE, IMAGE_FINE);
+    wait_drain(30000);
+  endtask
+
   // watchdog
   initial begin
     longint limit_us;
@@ -1281,6 +1512,8 @@ module songlark_hdn_tb;
       "ring_reset": test_ring_reset();
       "sof": test_sof();
       "row_pause": test_row_pause();
+      "stream": test_stream();
+      "slow_core": test_slow_core();
       default: fail($sformatf("unknown test %s", test));
     endcase
     $display("%0d depth words, %0d ring packets, %0d core cycles", words_taken, packets_sent, cycle);

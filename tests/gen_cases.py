@@ -26,6 +26,7 @@ FRAMES = [
     ("wrong_size", 6, 5, None),
     ("narrow", 4, 160, 18),
     ("edges", 8, 4, None),
+    ("fine", 8, 5, 19),
 ]
 
 PATCH_WORD = 179
@@ -58,7 +59,8 @@ def histogram_frame(width, height, seed):
 
 
 def calibration_set():
-    return [histogram_frame(w, h, s) for _, w, h, s in FRAMES if s is not None and w * h <= 1500]
+    return [histogram_frame(w, h, s) for name, w, h, s in FRAMES
+            if s is not None and w * h <= 1500 and name != "fine"]
 
 
 def spread(values, quantile):
@@ -99,6 +101,37 @@ def edge_model(base):
     scale, shift = choose_scale(0.04)
     return hdn_model.Model(base.weights[:2] + [w3], base.bias[:8] + [-20000], base.scale[:8] + [scale],
                            base.shift[:8] + [shift])
+
+
+def fine_model():
+    """Unit gains and shifts of 0 to 2, so that the lowest product bits reach the depth.
+
+    Channel 3 takes shift 31 against a large bias and channel 6 has scale 0.
+    """
+    w1 = np.zeros((4, 1, 27), dtype=np.int64)
+    w1[0, 0, 13] = 1
+    w1[1, 0, 12:15] = 1
+    w1[2, 0, 13] = 2
+    w1[2, 0, [4, 22]] = -1
+    w1[3, 0, [10, 12, 13, 14, 16]] = 127
+
+    w2 = np.zeros((4, 4, 27), dtype=np.int64)
+    w2[0, 0, 13] = 1
+    w2[1, 1, 13] = 1
+    w2[1, 2, 13] = -1
+    w2[2, 0, 13] = 3
+    w2[3, 3, 13] = 1
+    w2[3, 0, 13] = 1
+
+    w3 = np.zeros((1, 4, 27), dtype=np.int64)
+    w3[0, 0, 13] = 1
+    w3[0, 1, 13] = 1
+    w3[0, 3, 13] = -1
+
+    bias = [0, -20, 40, 1 << 22, 0, 100, 77, -96, -60]
+    scale = [1, 3, 1, 0xFFFF, 1, 1, 0, 2, 1]
+    shift = [0, 2, 1, 31, 0, 0, 4, 2, 0]
+    return hdn_model.Model([w1, w2, w3], bias, scale, shift)
 
 
 def make_model(seed, calibration, coarse):
@@ -190,7 +223,8 @@ def main():
     image_copy = list(image_b)
     image_copy[COPY_WORD] = COPY_VALUE
     image_edge = edge_model(model_a).pack()
-    images = [image_a, image_b, image_patch, image_copy, image_edge]
+    image_fine = fine_model().pack()
+    images = [image_a, image_b, image_patch, image_copy, image_edge, image_fine]
 
     # frames
     frames = {}
@@ -218,9 +252,10 @@ def main():
         table.append(row)
 
     # The bench tells an abandoned frame from the next one by the first word.
-    # Frames of the copy image only follow each other, and the edge frame is never abandoned.
+    # Frames of the copy image only follow each other, and the edge and fine frames are never abandoned.
+    plain = [row for row, frame in zip(table, FRAMES) if frame[0] not in ("edges", "fine")]
     for group in ((0, 1, 2), (3,)):
-        firsts = [expected[row[3 + image]] for row in table[:-1] for image in group]
+        firsts = [expected[row[3 + image]] for row in plain for image in group]
         assert len(set(firsts)) == len(firsts), "two frames share a first word"
     for row in table:
         a, b = row[3], row[4]
@@ -248,9 +283,12 @@ def main():
         confidence = (words >> 16) & 0xFF
         parts.append(f"confidence {confidence.min()}..{confidence.max()} mean {confidence.mean():.0f}")
         print(f"image {label}: " + ", ".join(parts))
-    edges = np.array(expected[table[-1][7]:][:32])
+    edges = np.array(expected[table[-2][7]:][:32])
     print(f"edge image: depths {sorted(set((edges & 0xFFFF).tolist()))}, "
           f"confidences {sorted(set(((edges >> 16) & 0xFF).tolist()))}")
+    fine = np.array(expected[table[-1][8]:][:40])
+    print(f"fine image: depths {(fine & 0xFFFF).min()}..{(fine & 0xFFFF).max()}, "
+          f"confidences {((fine >> 16) & 0xFF).min()}..{((fine >> 16) & 0xFF).max()}")
     print(f"{len(beats)} beats, {len(expected)} expected words in {CASES}")
 
 
