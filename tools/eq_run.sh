@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# usage: tools/eq_run.sh JOB NETLIST [scan]
+# Proves NETLIST against the RTL of design.json. With "scan", scan_en is held
+# at 0 and scan_out is taken off both designs, since the RTL ties it low.
+set -euo pipefail
+
+job=$1
+netlist=$2
+scan=${3:-}
+
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# A netlist of older RTL fails only after a long search, so stop at once.
+if ! sha256sum --check --quiet build/syn/rtl.sha256; then
+    echo "eq_run: the RTL has changed since synthesis; run make syn first" >&2
+    exit 3
+fi
+
+# eqcheck refuses paths through a link and inputs in its own folder
+folder=$(realpath -m build/eq)/$job
+rm -rf "$folder"
+mkdir -p "$folder/in"
+
+mapfile -t libs < <(tclsh <<<'source build/kit/platform.tcl; puts [join $kit_libs_slow \n]')
+lib_args=()
+lib_list=
+for lib in "${libs[@]}"; do
+    lib=$(realpath "$lib")
+    lib_args+=(--lib "$lib")
+    lib_list+="${lib_list:+, }'$lib'"
+done
+
+ref_args=()
+constants={}
+if [[ $scan == scan ]]; then
+    ref_args+=(--remove-port scan_out)
+    constants="{scan_en: 0}"
+    python3 - "$netlist" "$folder/in/net.v" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+head, body = text.split(";", 1)
+head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head)
+body = re.sub(r"\boutput(\s*\[[^]]*\])?\s+scan_out\s*;", r"wire\1 scan_out;", body, count=1)
+open(sys.argv[2], "w").write(head + ";" + body)
+EOF
+else
+    cp "$netlist" "$folder/in/net.v"
+fi
+
+cp -rL build/syn/stages "$folder/in/stages"
+
+gatesyn ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" \
+    -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "${rtl[@]}"
+
+# An x that the reference keeps (a read past the end of a mux, say) may take
+# any value in the netlist, as the findings of the reference ask.
+golden_x=free
+if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$folder/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
+sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$lib_list|" -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" \
+    tools/eq_job.yaml.in >"$folder/job.yaml"
+
+cd "$folder"
+eqcheck --config job.yaml 2>&1 | tee eqcheck.log
+exit "${PIPESTATUS[0]}"

@@ -1,0 +1,49 @@
+SYNTH ?= gatesyn
+PNR ?= laypnr -exit -no_splash -threads 4
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+KIT_STAMP := build/kit/inputs.sha256
+SYN_NETLIST := build/syn/$(DESIGN_TOP).v
+PLACED_NETLIST ?= build/layout/2_place.v
+
+.PHONY: kit syn eq-syn eq-placed tools-force
+
+tools-force:
+
+# kit
+# The script runs every time but rewrites its stamp only when an input changed.
+$(KIT_STAMP): tools-force
+	flow/setup_kit.sh
+
+kit: $(KIT_STAMP)
+
+# synthesis
+$(SYN_NETLIST): $(DESIGN_RTL) constraints/func.sdc tools/synth.tcl $(KIT_STAMP)
+	mkdir -p build/syn
+	sha256sum $(DESIGN_RTL) >build/syn/rtl.sha256.new
+	set -o pipefail; $(SYNTH) tools/synth.tcl $(DESIGN_TOP) build/syn $(DESIGN_RTL) 2>&1 | tee build/syn/synth.log
+	mv build/syn/rtl.sha256.new build/syn/rtl.sha256
+
+syn: $(SYN_NETLIST)
+
+# equivalence
+eq-syn: $(SYN_NETLIST)
+	tools/eq_run.sh syn $(SYN_NETLIST)
+
+eq-placed: $(PLACED_NETLIST) $(SYN_NETLIST)
+	tools/eq_run.sh placed $(PLACED_NETLIST) scan
+
+# simulation
+SIM_RUN ?= $(SIM) sim --threads 4
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: reset-xcheck
+
+# four-state reset simulation: no control output unknown after both resets
+reset-xcheck:
+	$(SIM_RUN) --timescale 1ns/1ps $(DESIGN_RTL) sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_256x32.sv \
+		-v $(KIT_SEQ_MODEL) -nospecify checks/reset_xcheck_tb.sv --top reset_xcheck_tb
