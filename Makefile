@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS := $(SYN_NETLIST) constraints/func.sdc $(KIT_STAMP) \
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
-.PHONY: all floorplan place picture check-floorplan ci cts route finish views signoff clean-layout content-force
+.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco clock-skew scan-shift vt-check own-checks signoff clean-layout content-force
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -68,10 +68,71 @@ ci: place check-floorplan eq-placed
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 
-# later stages
-cts route finish views signoff:
-	@echo "make $@: this stage is not written yet" >&2
-	@exit 1
+# clock trees, repair, routing and the final layout
+CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/settings_route.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl
+FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl
+GDS_INPUTS := $(STAMPS)/final.sum flow/gds.py
+
+$(STAMPS)/cts.sum: STAGE_INPUTS = $(CTS_INPUTS) $(LAYOUT)/2_place.odb
+$(STAMPS)/cts.sum: $(CTS_INPUTS) $(LAYOUT)/2_place.odb
+$(STAMPS)/route.sum: STAGE_INPUTS = $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
+$(STAMPS)/route.sum: $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
+$(STAMPS)/final.sum: STAGE_INPUTS = $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
+$(STAMPS)/final.sum: $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
+$(STAMPS)/gds.sum: STAGE_INPUTS = $(GDS_INPUTS) $(LAYOUT)/5_final.def
+$(STAMPS)/gds.sum: $(GDS_INPUTS) $(LAYOUT)/5_final.def
+
+$(LAYOUT)/3_cts.odb: $(STAMPS)/cts.sum
+	set -o pipefail; $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT)/3_cts.log
+
+$(LAYOUT)/4_route.odb: $(STAMPS)/route.sum
+	set -o pipefail; $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT)/4_route.log
+
+$(LAYOUT)/5_final.odb: $(STAMPS)/final.sum
+	set -o pipefail; $(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT)/5_final.log
+
+$(LAYOUT)/5_final.def $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef: $(LAYOUT)/5_final.odb
+
+$(LAYOUT)/$(DESIGN_TOP).gds: $(STAMPS)/gds.sum
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(LAYOUT)/5_final.def --out $@ 2>&1 | tee $(LAYOUT)/gds.log
+
+cts: $(LAYOUT)/3_cts.odb
+route: $(LAYOUT)/4_route.odb
+finish: $(LAYOUT)/5_final.odb
+gds: $(LAYOUT)/$(DESIGN_TOP).gds
+
+# picture of the final layout for the documents
+doc/layout.png: $(LAYOUT)/5_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(LAYOUT)/5_final.def PICTURE_PNG=$(CURDIR)/$(LAYOUT)/final.png \
+		openroad -exit -no_splash flow/picture.tcl
+	convert $(LAYOUT)/final.png -resize 800x -colors 64 $@
+
+# the ECO round reads the parasitics of a sign-off run on the final layout
+$(LAYOUT)/6_eco.odb: $(LAYOUT)/5_final.odb flow/eco.tcl build/signoff/$(DESIGN_TOP)/report.json
+	set -o pipefail; $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT)/6_eco.log
+
+eco: $(LAYOUT)/6_eco.odb
+
+# own checks on the final layout
+clock-skew: $(LAYOUT)/5_final.odb
+	CORNER=slow DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
+	CORNER=fast DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
+
+scan-shift: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.v
+	python3 checks/scan_chains.py $(LAYOUT)/5_final.v --reference $(LAYOUT)/2_place.v --out build/scan
+	$(SIM_RUN) -f build/scan/files.f --top scan_shift_tb
+
+vt-check: $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
+	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
+
+own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck
+
+# the whole sign-off, from a clean checkout to GDS
+signoff: gds own-checks
+	signoff run signoff/$(DESIGN_TOP).toml
+
+views: gds
 
 clean-layout:
-	rm -rf $(LAYOUT)/1_* $(LAYOUT)/2_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(STAMPS)
+	rm -rf $(LAYOUT)/[1-6]_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(LAYOUT)/*.gds $(STAMPS)

@@ -484,6 +484,38 @@ The only exceptions are the crossings and the reset inputs, each bounded by a ``
 Placed setup slack at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period (-62 ps) before routing starts.
 Each SRAM input net needs about 50 ps of hold (55 with the derate, plus 8 ps of uncertainty) against about 52 ps from a scan flop beside the pin at FF, so each gets a hold buffer, about 750 in all.
 
+Floorplan
+---------
+
+The outline is an L: a box of 346.032 x 276.48 um whose upper-right notch, 115.344 x 110.70 um from (230.688, 165.78), holds the sensor readout block and no cell, wire, via or strap of this one.
+The L's area is 82,902 um2.
+The first synthesis gave 26,015 cells with 4,355 um2 of cell area after the scan swap, against 38,432 um2 of macros, so the macros set the size.
+Cells, taps and macros fill 51.9% of the L at the first floorplan, against the target of 52%.
+Because the cell area is about half of the plan's 8,000 um2, the box is narrower than the plan's 372 um, and the layer 2 row reaches the right edge, so the depth pins stand in its last channel rather than in a corner of their own.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Reason
+   * - Layer 1, six 256x256
+     - Two columns of three flush with the top-left corner, MY and R0, pins into one 20 um channel
+     - The layer 2 taps read them; the strip below holds the ring and scan pins
+   * - Layer 2, six 256x256
+     - Three facing pairs along the bottom edge, MY and R0 around 20 um channels, abutting the layer 1 block
+     - Layer 3 reads them and the depth pins leave through the bottom edge
+   * - Input rows, three 256x128
+     - In the upper arm against the notch's inner vertical edge, MY, each with a 20 um channel on its pin side
+     - The histogram pins enter from the notch edge beside them
+   * - Model banks, two 256x32
+     - Stacked beside the input rows, R0, pins facing the MAC array
+     - Every tap reads a weight word
+
+Macros are R0 or MY only, flush with the core edges, and either abut or leave a channel of at least 20 um, so that every row beside a macro is at least 14 um long and gets taps.
+The ``hist_`` pins stand on M4 along the notch's inner vertical edge from the inner corner upward (``hist_ready``, ``hist_valid``, ``hist_sof``, then ``hist_data[0]`` to ``[63]``), the ``ring_`` and ``scan_`` pins on the left edge below the layer 1 block, and ``core_clk``, ``core_rst_n`` and the ``depth_`` pins on the bottom edge.
+Signals route on M1 to M7; M8 and M9 carry only the power grid, whose M9 straps are the ``VDD`` and ``VSS`` pins.
+
 Test
 ----
 
