@@ -19,7 +19,7 @@ FLOORPLAN_INPUTS := $(SYN_NETLIST) constraints/func.sdc $(KIT_STAMP) \
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
-.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco clock-skew scan-shift vt-check own-checks signoff clean-layout content-force
+.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -65,7 +65,7 @@ check-floorplan: $(LAYOUT)/2_place.odb
 		--settings flow/settings.tcl --kit build/kit/platform.tcl
 
 ci: place check-floorplan eq-placed
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 
 # clock trees, repair, routing and the final layout
@@ -119,20 +119,36 @@ clock-skew: $(LAYOUT)/5_final.odb
 	CORNER=slow DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
 	CORNER=fast DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
 
-scan-shift: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.v
+build/scan/files.f build/scan/netlist.f: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.v checks/scan_chains.py
 	python3 checks/scan_chains.py $(LAYOUT)/5_final.v --reference $(LAYOUT)/2_place.v --out build/scan
+
+scan-shift: build/scan/files.f
 	$(SIM_RUN) -f build/scan/files.f --top scan_shift_tb
 
 vt-check: $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
 	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
 
-own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck
+# each own check fed a bad copy of its input must fail
+bad-inputs: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.def
+	checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
+
+own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS
 signoff: gds own-checks
 	signoff run signoff/$(DESIGN_TOP).toml
 
-views: gds
+# hand-off views: GDS, abstract LEF, a timing view for each corner (each in
+# a session of its own), the final netlist, its parasitics and the SDC
+VIEWS := build/views
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef flow/views.tcl constraints/func.sdc
+	mkdir -p $(VIEWS)
+	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
+
+views: gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_typical.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
+	cp $(LAYOUT)/$(DESIGN_TOP).gds $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 clean-layout:
 	rm -rf $(LAYOUT)/[1-6]_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(LAYOUT)/*.gds $(STAMPS)

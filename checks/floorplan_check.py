@@ -208,10 +208,12 @@ def check_notch(design, sizes):
     return not faults, faults[:10] or [f"notch {width - x_notch:.2f} x {height - y_notch:.2f} um is empty"]
 
 
-def check_macros(design, sizes, halo, channel, min_row):
+def check_macros(design, sizes, halo, channel, min_row, stack_gap):
     boxes = macro_boxes(design, sizes)
     x_notch, y_notch, width, height = notch_of(design["die"])
     faults = []
+    if stack_gap >= 2 * halo:
+        faults.append(f"a stack gap of {stack_gap:.2f} um leaves room for a row")
     if len(boxes) != 17:
         faults.append(f"{len(boxes)} macros instead of 17")
     for name, (component, box) in boxes.items():
@@ -232,8 +234,10 @@ def check_macros(design, sizes, halo, channel, min_row):
                 continue
             gap_x = max(b[0] - a[2], a[0] - b[2])
             gap_y = max(b[1] - a[3], a[1] - b[3])
+            # side by side: flush or a channel; stacked: flush, the stack
+            # gap (under two halos, so no row between) or a channel
             facing_x = gap_y < 0 and ABUT_TOLERANCE < gap_x < channel
-            facing_y = gap_x < 0 and ABUT_TOLERANCE < gap_y < channel
+            facing_y = gap_x < 0 and ABUT_TOLERANCE < gap_y < channel and abs(gap_y - stack_gap) > ABUT_TOLERANCE
             if facing_x or facing_y:
                 faults.append(f"{first} and {second} are {max(gap_x, gap_y):.2f} um apart")
     scale = design["units"]
@@ -248,7 +252,7 @@ def check_macros(design, sizes, halo, channel, min_row):
             if overlaps(box, grown):
                 faults.append(f"row {row[1]} within the halo of {name}")
                 break
-    return not faults, faults[:10] or [f"{len(boxes)} macros R0 or MY, abutting or {channel:.0f} um apart, rows clear of {halo:.0f} um halos"]
+    return not faults, faults[:10] or [f"{len(boxes)} macros R0 or MY, abutting, stacked {stack_gap:.2f} um apart or {channel:.0f} um apart, rows clear of {halo:.0f} um halos"]
 
 
 def pin_center(shapes):
@@ -402,11 +406,12 @@ def main():
         target = 100.0 * float(settings["target_utilization"])
         halo = float(settings["macro_halo"])
         channel = float(settings["macro_channel"])
+        stack_gap = float(settings["macro_stack_gap"])
         min_row = float(settings["min_row_width"])
         first_stage = settings["sync_first_stage"].strip("{}").replace("*", ".*")
         results.append(("utilization", *check_utilization(floorplan, sizes, target)))
         results.append(("notch", *check_notch(placed, sizes)))
-        results.append(("macros", *check_macros(placed, sizes, halo, channel, min_row)))
+        results.append(("macros", *check_macros(placed, sizes, halo, channel, min_row, stack_gap)))
         results.append(("pins", *check_pins(placed)))
         results.append(("layers", *check_layers(placed, settings)))
         results.append(("chains", *check_chains(placed, first_stage)))

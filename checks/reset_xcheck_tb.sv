@@ -39,10 +39,21 @@ module reset_xcheck_tb;
   int failures = 0;
   logic [1:0] ring_in_history = '0;
 
+  // On a netlist, scan_out is the last flop of each chain, a data register
+  // that no reset clears, so in mission mode it may stay unknown; that run
+  // (+netlist) counts those samples apart and prints them, and checks the
+  // control outputs alone. On the RTL the scan outputs are tied low and checked.
+  bit netlist = 1'b0;
+  int scan_out_unknown = 0;
+  initial netlist = $test$plusargs("netlist");
+
   always @(posedge core_clk) begin
     if (core_checked) begin
       core_samples++;
-      if ($isunknown({hist_ready, depth_valid, scan_out})) begin
+      if (netlist && $isunknown(scan_out)) begin
+        scan_out_unknown++;
+      end
+      if ($isunknown({hist_ready, depth_valid}) || (!netlist && $isunknown(scan_out))) begin
         failures++;
         $error("core control output unknown at %0t: hist_ready %b depth_valid %b scan_out %h", $realtime, hist_ready, depth_valid, scan_out);
       end else if (hist_ready || depth_valid) begin
@@ -137,6 +148,9 @@ module reset_xcheck_tb;
     repeat (20) @(posedge ring_clk);
 
     $display("reset_xcheck: %0d core and %0d ring samples, %0d failures", core_samples, ring_samples, failures);
+    if (netlist) begin
+      $display("reset_xcheck: netlist run; scan_out not judged, unknown in %0d of %0d core samples", scan_out_unknown, core_samples);
+    end
     if (failures == 0) begin
       $display("RESET XCHECK PASS");
     end else begin

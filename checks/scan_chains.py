@@ -324,10 +324,14 @@ with open(cells, "a") as handle:
     for cell in sorted({cell for cell, pins in instances.values() if cell not in library}):
         handle.write(f"module {cell} ();\nendmodule\n")
 
+# files.f runs the shift bench; netlist.f holds the netlist and its models
+# alone, for other benches such as the four-state reset check.
 macros = sorted({cell for cell, _ in instances.values() if "fakeram" in cell})
+netlist_files = [str(cells.resolve())] + [str((Path(args.models) / f"{macro}.sv").resolve()) for macro in macros]
+netlist_files.append(str(Path(args.netlist).resolve()))
+(out / "netlist.f").write_text("".join(f"{name}\n" for name in netlist_files))
 with open(out / "files.f", "w") as handle:
-    handle.write(f"+incdir+{out.resolve()}\n{cells.resolve()}\n")
-    for macro in macros:
-        handle.write(f"{(Path(args.models) / f'{macro}.sv').resolve()}\n")
-    handle.write(f"{Path(args.netlist).resolve()}\n{root / 'checks' / 'scan_shift_tb.sv'}\n")
+    handle.write(f"+incdir+{out.resolve()}\n")
+    handle.write("".join(f"{name}\n" for name in netlist_files))
+    handle.write(f"{root / 'checks' / 'scan_shift_tb.sv'}\n")
 print(f"scan chains: {len(expected)} chains, {sum(len(chain['flops']) for chain in expected)} flops, inputs in {out}")

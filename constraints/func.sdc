@@ -33,7 +33,11 @@ if {![info exists ::scan_en_free] || !$::scan_en_free} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views of the hand-off are written with ::views_no_driver set,
+# because a driving cell on the clock port would count into every arc.
+if {![info exists ::views_no_driver] || !$::views_no_driver} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [get_ports {hist_ready depth_valid depth_data*}]
 set_load 10 [get_ports {ring_out_* scan_out*}]
 

@@ -489,8 +489,8 @@ Floorplan
 
 The outline is an L: a box of 346.032 x 276.48 um whose upper-right notch, 115.344 x 110.70 um from (230.688, 165.78), holds the sensor readout block and no cell, wire, via or strap of this one.
 The L's area is 82,902 um2.
-The first synthesis gave 26,015 cells with 4,355 um2 of cell area after the scan swap, against 38,432 um2 of macros, so the macros set the size.
-Cells, taps and macros fill 51.9% of the L at the first floorplan, against the target of 52%.
+The synthesis gave 26,505 cells (6,071 registers) with 4,394 um2 of cell area after the scan swap, against 38,432 um2 of macros, so the macros set the size.
+Cells, taps and macros fill 52.0% of the L at the first floorplan, against the target of 52%.
 Because the cell area is about half of the plan's 8,000 um2, the box is narrower than the plan's 372 um, and the layer 2 row reaches the right edge, so the depth pins stand in its last channel rather than in a corner of their own.
 
 .. list-table:: Macro placement
@@ -513,6 +513,8 @@ Because the cell area is about half of the plan's 8,000 um2, the box is narrower
      - Every tap reads a weight word
 
 Macros are R0 or MY only, flush with the core edges, and either abut or leave a channel of at least 20 um, so that every row beside a macro is at least 14 um long and gets taps.
+Macros stacked one above the other (the layer 1 columns and the model pair) stand one macro grid step, 2.16 um, apart rather than flush: the kit's SRAM abstract has M4 supply straps and ``rd_out[0]`` within 96 nm of its top and bottom edges, and flush stacks broke M4 spacing there (run record "First routed layout").
+The gap is under twice the 2 um halo, so no row stands in it, and the rule above still holds.
 The ``hist_`` pins stand on M4 along the notch's inner vertical edge from the inner corner upward (``hist_ready``, ``hist_valid``, ``hist_sof``, then ``hist_data[0]`` to ``[63]``), the ``ring_`` and ``scan_`` pins on the left edge below the layer 1 block, and ``core_clk``, ``core_rst_n`` and the ``depth_`` pins on the bottom edge.
 Signals route on M1 to M7; M8 and M9 carry only the power grid, whose M9 straps are the ``VDD`` and ``VSS`` pins.
 

@@ -190,6 +190,125 @@ dict for {pin_name targets} $sram_targets {
 }
 puts "sram clock pins over $sram_clock_tolerance ps from their registers: $sram_misses"
 
+# port registers near the mean
+# Sign-off wants every register on a port path within 30 ps of the mean
+# arrival at each corner. The tree builder balances a gated subtree against
+# the free tree only coarsely, so a clock gate whose port registers arrive
+# off the mean is fed again from the tree net that brings them nearest to it,
+# and an ungated port register is moved to a nearby leaf in the same way.
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} { return $iterm }
+  }
+  error "[$inst getName] has no clock input"
+}
+
+# the clock gate's input above a register, or the register's own clock pin
+proc hang_point {iterm} {
+  set net [$iterm getNet]
+  while {1} {
+    set source [driver $net]
+    if {$source eq ""} { return $iterm }
+    set inst [$source getInst]
+    if {[is_buffer $inst]} {
+      set net [[clock_input_of_buffer $inst] getNet]
+      continue
+    }
+    if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} { return [clock_input $inst] }
+    return $iterm
+  }
+}
+
+proc clock_input_of_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  error "buffer [$inst getName] has no input"
+}
+
+proc group_gap {pins targets} {
+  set gap 0.0
+  dict for {corner target} $targets {
+    set gap [expr {max($gap, abs([mean_arrival $pins $corner] - $target))}]
+  }
+  return $gap
+}
+
+set register_pins {}
+foreach name [dict keys $core_registers] {
+  lappend register_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
+}
+set register_targets {}
+foreach corner {slow fast} { dict set register_targets $corner [mean_arrival $register_pins $corner] }
+
+set port_registers {}
+foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+  set pin [$end pin]
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $core_registers [get_full_name $cell]]} { dict set port_registers [get_full_name $cell] 1 }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  set pin [$end startpoint]
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  if {[dict exists $core_registers [get_full_name $cell]]} { dict set port_registers [get_full_name $cell] 1 }
+}
+
+set hang_groups {}
+set hang_points {}
+foreach name [dict keys $port_registers] {
+  set pin [get_pins -of_objects [get_cells $name] -filter is_register_clock]
+  set point [hang_point [sta::sta_to_db_pin $pin]]
+  set key "[[$point getInst] getName]/[[$point getMTerm] getName]"
+  dict set hang_points $key $point
+  dict lappend hang_groups $key $pin
+}
+puts [format "port registers: %d in %d groups, register mean %.1f ps slow, %.1f ps fast" \
+  [dict size $port_registers] [dict size $hang_groups] [dict get $register_targets slow] [dict get $register_targets fast]]
+
+set net_arrivals {}
+foreach net $tree_nets {
+  dict set net_arrivals $net [clock_arrival [sta::db_to_sta_pin [driver $net]] slow]
+}
+set port_moves 0
+dict for {key pins} $hang_groups {
+  set gap [group_gap $pins $register_targets]
+  if {$gap <= $port_skew_tolerance} continue
+  set point [dict get $hang_points $key]
+  set slow_gap [expr {[mean_arrival $pins slow] - [dict get $register_targets slow]}]
+  set wanted [expr {[clock_arrival [sta::db_to_sta_pin $point] slow] - $slow_gap}]
+  lassign [[$point getInst] getLocation] x y
+  set ranked {}
+  dict for {net arrival} $net_arrivals {
+    if {$arrival > $wanted || $arrival < $wanted - $port_skew_window} continue
+    lassign [[[driver $net] getInst] getLocation] dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+  }
+  set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$port_skew_candidates - 1}]] { lindex $item 1 }]
+  set best [$point getNet]
+  set best_gap $gap
+  foreach net $candidates {
+    $point disconnect
+    $point connect $net
+    estimate_parasitics -placement
+    set trial [group_gap $pins $register_targets]
+    if {$trial < $best_gap} {
+      set best $net
+      set best_gap $trial
+    }
+  }
+  $point disconnect
+  $point connect $best
+  estimate_parasitics -placement
+  incr port_moves
+  puts [format "%s with %d port registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
+}
+puts "port register groups fed again: $port_moves"
+
 report_clock_skew > $report_dir/3_cts_tree.rpt
 report_clock_latency >> $report_dir/3_cts_tree.rpt
 
@@ -200,7 +319,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 
 # The SRAM inputs get a larger hold uncertainty during repair, because their

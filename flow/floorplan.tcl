@@ -61,6 +61,10 @@ while {$step % $pin_pitch != 0} {
   incr step [$site getHeight]
 }
 set macro_step [expr {$step / double($dbu)}]
+set stack_steps [expr {$macro_stack_gap / $macro_step}]
+if {abs($stack_steps - round($stack_steps)) > 1e-6 || $macro_stack_gap >= 2 * $macro_halo} {
+  error "the stack gap of $macro_stack_gap um must be a multiple of $macro_step um and under twice the halo"
+}
 
 lassign [master_size $wide_macro] wide_width wide_height
 lassign [master_size $input_macro] input_width input_height
@@ -96,7 +100,7 @@ if {$width - $layer2_end < $macro_halo + $min_row_width} {
 }
 set notch_x [expr {round($width * (1.0 - $notch_width_share) / $site_width) * $site_width}]
 set notch_y [expr {$height - round($height * $notch_height_share / $row_height) * $row_height}]
-set layer1_bottom [expr {$height - 3 * $wide_height}]
+set layer1_bottom [expr {$height - 3 * $wide_height - 2 * $macro_stack_gap}]
 set arm_gap [expr {$notch_x - $upper_arm_macros - $layer1_width}]
 
 if {$layer1_bottom < 0 || $layer1_bottom >= $wide_height} {
@@ -142,12 +146,14 @@ create_blockage -region [list $notch_x $notch_y $width $height]
 lassign [notch_box $block] x0 y0 x1 y1
 
 # The L outline brings its own obstruction over the notch on every layer,
-# flush with the edge where the stream pins end. On the pin layer that one
-# breaks their end-of-line spacing, so it is removed here.
-set pin_layer [[ord::get_db_tech] findLayer $pin_layer_horizontal]
+# flush with the edge where the stream pins and the M2 rails end. On those
+# layers the flush obstruction breaks the end-of-line keep-out of the pins
+# and of the rails at the notch's corners, so it is removed there and drawn
+# again two pitches off the edge.
+set standoff_layers [list $pin_layer_horizontal $rail_layer_eol]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $pin_layer && [$box xMin] == $x0} {
+  if {[lsearch -exact $standoff_layers [[$box getTechLayer] getName]] >= 0 && [$box xMin] == $x0} {
     odb::dbObstruction_destroy $obstruction
   }
 }
@@ -156,7 +162,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} {
     continue
   }
-  set standoff [expr {[$layer getName] eq $pin_layer_horizontal ? 2 * [$layer getPitch] : 0}]
+  set standoff [expr {[lsearch -exact $standoff_layers [$layer getName]] >= 0 ? 2 * [$layer getPitch] : 0}]
   odb::dbObstruction_create $block $layer [expr {$x0 + $standoff}] $y0 $x1 $y1
 }
 
@@ -180,7 +186,7 @@ if {[llength $layer1] != 6 || [llength $layer2] != 6 || [llength $input] != 3 ||
 
 # layer 1 group
 foreach name $layer1 slot {0 1 2 0 1 2} column {0 0 0 1 1 1} {
-  set y [expr {$height - ($slot + 1) * $wide_height}]
+  set y [expr {$height - ($slot + 1) * $wide_height - $slot * $macro_stack_gap}]
   if {$column == 0} {
     place_macro -macro_name $name -location [list 0 $y] -orientation MY
   } else {
@@ -202,7 +208,7 @@ foreach name $input index {0 1 2} {
 }
 set model_x [expr {$notch_x - $upper_arm_macros}]
 foreach name $model index {0 1} {
-  place_macro -macro_name $name -location [list $model_x [expr {$height - ($index + 1) * $model_height}]] -orientation R0
+  place_macro -macro_name $name -location [list $model_x [expr {$height - ($index + 1) * $model_height - $index * $macro_stack_gap}]] -orientation R0
 }
 foreach name [concat $layer1 $layer2 $input $model] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -18,8 +18,44 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
+# layer 2 read register in a band above the layer 2 row
+if {$read_region} {
+  set row_top 0
+  set row_left {}
+  set row_right {}
+  foreach inst [$block getInsts] {
+    if {![string match $layer2_macros [$inst getName]]} continue
+    set box [$inst getBBox]
+    set row_top [expr {max($row_top, [$box yMax])}]
+    lappend row_left [$box xMin]
+    lappend row_right [$box xMax]
+  }
+  if {![llength $row_left]} {
+    error "no layer 2 macro matches $layer2_macros"
+  }
+  set band_bottom [expr {$row_top + [ord::microns_to_dbu $macro_halo]}]
+  set band_top [expr {$band_bottom + [ord::microns_to_dbu $read_region_height]}]
+  set region [odb::dbRegion_create $block layer2_read]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [tcl::mathfunc::min {*}$row_left] $band_bottom [tcl::mathfunc::max {*}$row_right] $band_top
+  set group [odb::dbGroup_create $region layer2_read]
+  set members 0
+  foreach cell [get_cells -hierarchical $read_region_registers] {
+    $group addInst [$block findInst [get_full_name $cell]]
+    incr members
+  }
+  if {$members == 0} {
+    error "no register matches $read_region_registers"
+  }
+  puts "read region: $members registers in a band of [ord::dbu_to_microns [expr {$band_top - $band_bottom}]] um above the layer 2 row"
+}
+
 # global placement
-global_placement -timing_driven -density $place_density
+if {$place_routability} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # scan chains
 source $flow_dir/scan_stitch.tcl

@@ -45,7 +45,7 @@ if {[llength $sram_clock_pins]} {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

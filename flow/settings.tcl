@@ -28,6 +28,11 @@ set notch_width_share [expr {1.0 / 3.0}]
 set notch_height_share 0.4
 set macro_halo 2.0
 set macro_channel 20.0
+# Stacked macros stand one macro grid step apart, not flush: the kit's macro
+# abstract has supply straps and pins within 48 nm of its top and bottom
+# edges, which break M4 spacing to the next macro when flush. The gap is
+# under twice the halo, so no row stands in it.
+set macro_stack_gap 2.16
 set min_row_width 14.0
 set tap_distance 25
 set signal_layers M2-M7
@@ -45,6 +50,7 @@ set pin_edge_margin 1.0
 
 # power grid
 set rail_width 0.018
+set rail_layer_eol M2
 set grid_pins M9
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
@@ -77,5 +83,13 @@ set scan_band_height 10.8
 
 # placement
 set place_density 0.60
+set place_routability [setting_from_env PLACE_ROUTABILITY 0]
+# The layer 2 read register gathers all six banks of the row along the
+# bottom edge. Where it sits at the bottom of a channel, the rd_out wires of
+# the other channels cross the macros on M6 alone, beside their pins; in a
+# band above the row they cross on every layer.
+set read_region [setting_from_env PLACE_READ_REGION 1]
+set read_region_registers {layer2_rows.rd_data*}
+set read_region_height 16.2
 set max_fanout 32
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}

@@ -6,7 +6,8 @@ layout = "build/layout"
 
 [files]
 synth = "build/syn/songlark_hdn.v"
-def = "$layout/2_place.def"
+odb = "$layout/5_final.odb"
+gds = "$layout/songlark_hdn.gds"
 
 [[mode]]
 name = "func"

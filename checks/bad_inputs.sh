@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Feeds each own check a deliberately bad copy of its input and expects it to
+# fail. A check that passes a bad input makes this script fail.
+#   checks/bad_inputs.sh LAYOUT_DIR SIM_RUN...
+# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and 5_final.v;
+# the remaining arguments are the simulator command (with its options).
+set -uo pipefail
+layout=$1
+shift
+sim=("$@")
+out=build/bad_inputs
+rm -rf "$out"
+mkdir -p "$out"
+missed=0
+
+expect_fail() {
+  local name=$1 pattern=$2 log=$out/$1.log
+  shift 2
+  "$@" >"$log" 2>&1
+  local rc=$?
+  if [[ $rc -ne 0 ]] && grep -q -- "$pattern" "$log"; then
+    echo "caught: $name (exit $rc, '$pattern' in $log)"
+  else
+    echo "MISSED: $name (exit $rc, '$pattern' not found in $log)"
+    missed=$((missed + 1))
+  fi
+}
+
+# floorplan: one layer 1 macro moved 5 um to the right, off its flush stack
+python3 - "$layout/2_place.def" "$out/moved_macro.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+pattern = re.compile(r"(- layer1_rows\.banks\\\[0\\\]\S* fakeram7_256x256 \+ (?:FIXED|FIRM|PLACED) \( )(\d+) ")
+match = pattern.search(text)
+if not match:
+    sys.exit("no layer 1 macro found in the placed DEF")
+text = text[:match.start(2)] + str(int(match.group(2)) + 5000) + text[match.end(2):]
+open(sys.argv[2], "w").write(text)
+PY
+expect_fail floorplan_moved_macro "FAIL macros" \
+  python3 checks/floorplan_check.py --floorplan "$layout/1_floorplan.def" --placed "$out/moved_macro.def" \
+  --settings flow/settings.tcl --kit build/kit/platform.tcl
+
+# Vt: one RVT instance turned into its SLVT twin, and a netlist with no RVT cell
+sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_SL /' "$layout/5_final.v" >"$out/one_slvt.v"
+expect_fail vt_one_slvt "SLVT instances" python3 checks/vt_check.py "$out/one_slvt.v"
+sed 's/_ASAP7_75t_R /_ASAP7_75t_L /g' "$layout/5_final.v" >"$out/no_rvt.v"
+expect_fail vt_no_rvt "RVT share" python3 checks/vt_check.py "$out/no_rvt.v"
+
+# scan: the first two scan inputs swapped at the chain heads
+sed -e 's/(scan_in\[0\])/(scan_in_swap_a)/; s/(scan_in\[1\])/(scan_in[0])/; s/(scan_in_swap_a)/(scan_in[1])/' \
+  "$layout/5_final.v" >"$out/swapped_scan_in.v"
+expect_fail scan_swapped_inputs "FAIL" bash -c \
+  "python3 checks/scan_chains.py $out/swapped_scan_in.v --reference $layout/2_place.v --out $out/scan \
+   && ${sim[*]} -f $out/scan/files.f --top scan_shift_tb"
+
+# reset: depth_valid cut from its driver, so it floats after reset
+sed 's/\.Y(depth_valid));/.Y(depth_valid_cut));/' "$layout/5_final.v" >"$out/floating_valid.v"
+python3 checks/scan_chains.py "$out/floating_valid.v" --reference "$layout/2_place.v" --out "$out/xcheck" \
+  >"$out/xcheck_setup.log" 2>&1
+expect_fail reset_floating_valid "RESET XCHECK FAIL" \
+  "${sim[@]}" --timescale 1ns/1ps -f "$out/xcheck/netlist.f" checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+
+echo "bad inputs: $missed missed"
+[[ $missed -eq 0 ]]

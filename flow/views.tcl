@@ -1,0 +1,28 @@
+# Hand-off views of the final layout: the abstract LEF, and a timing view of
+# one corner. Each corner is written in a session of its own, because with
+# several corners loaded the fast view takes slow clock-to-output delays.
+source [file dirname [file normalize [info script]]]/settings.tcl
+set_thread_count $threads
+
+set corner [setting_from_env VIEW_CORNER slow]
+set view_dir [setting_from_env VIEW_DIR $root_dir/build/views]
+file mkdir $view_dir
+switch $corner {
+  slow { set libs $kit_libs_slow }
+  typical { set libs $kit_libs_typical }
+  fast { set libs $kit_libs_fast }
+  default { error "VIEW_CORNER must be slow, typical or fast, not $corner" }
+}
+foreach lib $libs { read_liberty $lib }
+read_db $layout_dir/5_final.odb
+set ::clock_tree_built 1
+set ::views_no_driver 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+read_spef $layout_dir/5_final.spef
+
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_sdc $view_dir/$design.sdc
+}
