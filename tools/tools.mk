@@ -41,9 +41,14 @@ eq-placed: $(PLACED_NETLIST) $(SYN_NETLIST)
 SIM_RUN ?= $(SIM) sim --threads 4
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: reset-xcheck
+.PHONY: reset-xcheck reset-xcheck-final
 
 # four-state reset simulation: no control output unknown after both resets
 reset-xcheck:
 	$(SIM_RUN) --timescale 1ns/1ps $(DESIGN_RTL) sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_256x32.sv \
 		-v $(KIT_SEQ_MODEL) -nospecify checks/reset_xcheck_tb.sv --top reset_xcheck_tb
+
+# the same check on the final netlist, with the cell models that the scan
+# check builds from Liberty
+reset-xcheck-final: build/scan/netlist.f
+	$(SIM_RUN) --timescale 1ns/1ps -f build/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
