@@ -19,25 +19,26 @@ set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
 # layer 2 read register in a band above the layer 2 row
+# The band runs from the core's left edge to the row's right end, above the
+# layer 2 macros and their halo.
 if {$read_region} {
   set row_top 0
-  set row_left {}
   set row_right {}
   foreach inst [$block getInsts] {
-    if {![string match $layer2_macros [$inst getName]]} continue
+    if {![[$inst getMaster] isBlock] || ![string match $layer2_macros [$inst getName]]} continue
     set box [$inst getBBox]
     set row_top [expr {max($row_top, [$box yMax])}]
-    lappend row_left [$box xMin]
     lappend row_right [$box xMax]
   }
-  if {![llength $row_left]} {
+  if {![llength $row_right]} {
     error "no layer 2 macro matches $layer2_macros"
   }
+  set row_left [[$block getCoreArea] xMin]
   set band_bottom [expr {$row_top + [ord::microns_to_dbu $macro_halo]}]
   set band_top [expr {$band_bottom + [ord::microns_to_dbu $read_region_height]}]
   set region [odb::dbRegion_create $block layer2_read]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [tcl::mathfunc::min {*}$row_left] $band_bottom [tcl::mathfunc::max {*}$row_right] $band_top
+  odb::dbBox_create $region $row_left $band_bottom [tcl::mathfunc::max {*}$row_right] $band_top
   set group [odb::dbGroup_create $region layer2_read]
   set members 0
   foreach cell [get_cells -hierarchical $read_region_registers] {
@@ -51,11 +52,7 @@ if {$read_region} {
 }
 
 # global placement
-if {$place_routability} {
-  global_placement -timing_driven -routability_driven -density $place_density
-} else {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -timing_driven -density $place_density
 
 # scan chains
 source $flow_dir/scan_stitch.tcl

@@ -83,7 +83,6 @@ set scan_band_height 10.8
 
 # placement
 set place_density 0.60
-set place_routability [setting_from_env PLACE_ROUTABILITY 0]
 # The layer 2 read register gathers all six banks of the row along the
 # bottom edge. Where it sits at the bottom of a channel, the rd_out wires of
 # the other channels cross the macros on M6 alone, beside their pins; in a

@@ -6,7 +6,7 @@ layout = "build/layout"
 
 [files]
 synth = "build/syn/songlark_hdn.v"
-odb = "$layout/5_final.odb"
+def = "$layout/5_final.def"
 gds = "$layout/songlark_hdn.gds"
 
 [[mode]]
