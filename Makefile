@@ -72,7 +72,10 @@ ci: place check-floorplan eq-placed
 CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/settings_route.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl
-GDS_INPUTS := $(STAMPS)/final.sum flow/gds.py
+ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/settings_route.tcl
+GDS_INPUTS := $(STAMPS)/eco.sum flow/gds.py
+# the layout that is signed off and handed over: the final one after the ECO round
+SIGNED := $(LAYOUT)/6_eco
 
 $(STAMPS)/cts.sum: STAGE_INPUTS = $(CTS_INPUTS) $(LAYOUT)/2_place.odb
 $(STAMPS)/cts.sum: $(CTS_INPUTS) $(LAYOUT)/2_place.odb
@@ -80,8 +83,10 @@ $(STAMPS)/route.sum: STAGE_INPUTS = $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
 $(STAMPS)/final.sum: STAGE_INPUTS = $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
 $(STAMPS)/final.sum: $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
-$(STAMPS)/gds.sum: STAGE_INPUTS = $(GDS_INPUTS) $(LAYOUT)/5_final.def
-$(STAMPS)/gds.sum: $(GDS_INPUTS) $(LAYOUT)/5_final.def
+$(STAMPS)/eco.sum: STAGE_INPUTS = $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef
+$(STAMPS)/eco.sum: $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef
+$(STAMPS)/gds.sum: STAGE_INPUTS = $(GDS_INPUTS) $(SIGNED).def
+$(STAMPS)/gds.sum: $(GDS_INPUTS) $(SIGNED).def
 
 $(LAYOUT)/3_cts.odb: $(STAMPS)/cts.sum
 	set -o pipefail; $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT)/3_cts.log
@@ -94,42 +99,43 @@ $(LAYOUT)/5_final.odb: $(STAMPS)/final.sum
 
 $(LAYOUT)/5_final.def $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef: $(LAYOUT)/5_final.odb
 
+# ECO round on the routed database: port buffers, then setup and hold
+$(SIGNED).odb: $(STAMPS)/eco.sum
+	set -o pipefail; $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT)/6_eco.log
+
+$(SIGNED).def $(SIGNED).v $(SIGNED).spef: $(SIGNED).odb
+
 $(LAYOUT)/$(DESIGN_TOP).gds: $(STAMPS)/gds.sum
-	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(LAYOUT)/5_final.def --out $@ 2>&1 | tee $(LAYOUT)/gds.log
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(SIGNED).def --out $@ 2>&1 | tee $(LAYOUT)/gds.log
 
 cts: $(LAYOUT)/3_cts.odb
 route: $(LAYOUT)/4_route.odb
 finish: $(LAYOUT)/5_final.odb
+eco: $(SIGNED).odb
 gds: $(LAYOUT)/$(DESIGN_TOP).gds
 
 # picture of the final layout for the documents
-doc/layout.png: $(LAYOUT)/5_final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(LAYOUT)/5_final.def PICTURE_PNG=$(CURDIR)/$(LAYOUT)/final.png \
+doc/layout.png: $(SIGNED).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(SIGNED).def PICTURE_PNG=$(CURDIR)/$(LAYOUT)/final.png \
 		openroad -exit -no_splash flow/picture.tcl
 	convert $(LAYOUT)/final.png -resize 800x -colors 64 $@
 
-# the ECO round reads the parasitics of a sign-off run on the final layout
-$(LAYOUT)/6_eco.odb: $(LAYOUT)/5_final.odb flow/eco.tcl build/signoff/$(DESIGN_TOP)/report.json
-	set -o pipefail; $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT)/6_eco.log
-
-eco: $(LAYOUT)/6_eco.odb
-
 # own checks on the final layout
-clock-skew: $(LAYOUT)/5_final.odb
-	CORNER=slow DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
-	CORNER=fast DATABASE=$(LAYOUT)/5_final.odb SPEF=$(LAYOUT)/5_final.spef $(PNR) checks/clock_skew.tcl
+clock-skew: $(SIGNED).odb
+	CORNER=slow DATABASE=$(SIGNED).odb SPEF=$(SIGNED).spef $(PNR) checks/clock_skew.tcl
+	CORNER=fast DATABASE=$(SIGNED).odb SPEF=$(SIGNED).spef $(PNR) checks/clock_skew.tcl
 
-build/scan/files.f build/scan/netlist.f: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.v checks/scan_chains.py
-	python3 checks/scan_chains.py $(LAYOUT)/5_final.v --reference $(LAYOUT)/2_place.v --out build/scan
+build/scan/files.f build/scan/netlist.f: $(SIGNED).v $(LAYOUT)/2_place.v checks/scan_chains.py
+	python3 checks/scan_chains.py $(SIGNED).v --reference $(LAYOUT)/2_place.v --out build/scan
 
 scan-shift: build/scan/files.f
 	$(SIM_RUN) -f build/scan/files.f --top scan_shift_tb
 
-vt-check: $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
-	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(LAYOUT)/5_final.v $(LAYOUT)/$(DESIGN_TOP).gds
+vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
+	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 
 # each own check fed a bad copy of its input must fail
-bad-inputs: $(LAYOUT)/5_final.v $(LAYOUT)/2_place.def
+bad-inputs: $(SIGNED).v $(LAYOUT)/2_place.def
 	checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
 
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final bad-inputs
@@ -141,12 +147,12 @@ signoff: gds own-checks
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in
 # a session of its own), the final netlist, its parasitics and the SDC
 VIEWS := build/views
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef flow/views.tcl constraints/func.sdc
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(SIGNED).odb $(SIGNED).spef flow/views.tcl constraints/func.sdc
 	mkdir -p $(VIEWS)
 	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 
 views: gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_typical.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
-	cp $(LAYOUT)/$(DESIGN_TOP).gds $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef $(VIEWS)/
+	cp $(LAYOUT)/$(DESIGN_TOP).gds $(SIGNED).v $(SIGNED).spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)
 

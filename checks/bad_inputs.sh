@@ -2,7 +2,7 @@
 # Feeds each own check a deliberately bad copy of its input and expects it to
 # fail. A check that passes a bad input makes this script fail.
 #   checks/bad_inputs.sh LAYOUT_DIR SIM_RUN...
-# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and 5_final.v;
+# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and 6_eco.v (the final netlist after the ECO round);
 # the remaining arguments are the simulator command (with its options).
 set -uo pipefail
 layout=$1
@@ -42,20 +42,20 @@ expect_fail floorplan_moved_macro "FAIL macros" \
   --settings flow/settings.tcl --kit build/kit/platform.tcl
 
 # Vt: one RVT instance turned into its SLVT twin, and a netlist with no RVT cell
-sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_SL /' "$layout/5_final.v" >"$out/one_slvt.v"
+sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_SL /' "$layout/6_eco.v" >"$out/one_slvt.v"
 expect_fail vt_one_slvt "SLVT instances" python3 checks/vt_check.py "$out/one_slvt.v"
-sed 's/_ASAP7_75t_R /_ASAP7_75t_L /g' "$layout/5_final.v" >"$out/no_rvt.v"
+sed 's/_ASAP7_75t_R /_ASAP7_75t_L /g' "$layout/6_eco.v" >"$out/no_rvt.v"
 expect_fail vt_no_rvt "RVT share" python3 checks/vt_check.py "$out/no_rvt.v"
 
 # scan: the first two scan inputs swapped at the chain heads
 sed -e 's/(scan_in\[0\])/(scan_in_swap_a)/; s/(scan_in\[1\])/(scan_in[0])/; s/(scan_in_swap_a)/(scan_in[1])/' \
-  "$layout/5_final.v" >"$out/swapped_scan_in.v"
+  "$layout/6_eco.v" >"$out/swapped_scan_in.v"
 expect_fail scan_swapped_inputs "FAIL" bash -c \
   "python3 checks/scan_chains.py $out/swapped_scan_in.v --reference $layout/2_place.v --out $out/scan \
    && ${sim[*]} -f $out/scan/files.f --top scan_shift_tb"
 
 # reset: depth_valid cut from its driver, so it floats after reset
-sed 's/\.Y(depth_valid));/.Y(depth_valid_cut));/' "$layout/5_final.v" >"$out/floating_valid.v"
+sed 's/\.Y(depth_valid));/.Y(depth_valid_cut));/' "$layout/6_eco.v" >"$out/floating_valid.v"
 python3 checks/scan_chains.py "$out/floating_valid.v" --reference "$layout/2_place.v" --out "$out/xcheck" \
   >"$out/xcheck_setup.log" 2>&1
 expect_fail reset_floating_valid "RESET XCHECK FAIL" \

@@ -28,22 +28,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $report_dir
 
-# sign-off parasitics
-set parasitics $root_dir/build/signoff/$design/parasitics
-set read 0
-foreach spef [glob -nocomplain $parasitics/*.spef] {
-  set name [string tolower [file rootname [file tail $spef]]]
-  if {[regexp {ss|slow|wc} $name]} {
-    read_spef -corner slow $spef
-    incr read
-  } elseif {[regexp {ff|fast|bc} $name]} {
-    read_spef -corner fast $spef
-    incr read
-  }
-}
-if {$read < 2} {
-  error "no slow and fast parasitics in $parasitics: run sign-off on the final layout first"
-}
+# parasitics of the final layout, read once for each corner
+read_spef -corner slow $layout_dir/5_final.spef
+read_spef -corner fast $layout_dir/5_final.spef
 report_worst_slack -max > $report_dir/6_eco.rpt
 report_worst_slack -min >> $report_dir/6_eco.rpt
 report_tns -max >> $report_dir/6_eco.rpt
@@ -71,8 +58,35 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# timing repair
 global_route -start_incremental
+
+# port buffers
+# Sign-off wants a buffer between each switching port and the logic. Repair
+# buffers most input ports on its own; an input whose net still reaches any
+# cell other than one buffer gets a buffer of its own beside its pin.
+proc is_buffer_cell {inst} {
+  set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+  expr {$cell ne "" && [get_property $cell is_buffer]}
+}
+set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+set port_buffers 0
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $clock_ports $name] >= 0} continue
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+  if {[llength $loads] == 1 && [is_buffer_cell [[lindex $loads 0] getInst]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell $eco_port_buffer -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_$port_buffers
+  puts "port buffer on $name"
+  incr port_buffers
+}
+puts "ports buffered by the round: $port_buffers"
+
+# timing repair
 set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { lappend sram_clock_pins $pin }

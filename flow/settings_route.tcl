@@ -23,3 +23,4 @@ set route_layer_adjustment 0.25
 
 # eco
 set eco_hold_cell BUFx2_ASAP7_75t_R
+set eco_port_buffer BUFx2_ASAP7_75t_R

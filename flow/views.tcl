@@ -14,12 +14,12 @@ switch $corner {
   default { error "VIEW_CORNER must be slow, typical or fast, not $corner" }
 }
 foreach lib $libs { read_liberty $lib }
-read_db $layout_dir/5_final.odb
+read_db $layout_dir/6_eco.odb
 set ::clock_tree_built 1
 set ::views_no_driver 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/5_final.spef
+read_spef $layout_dir/6_eco.spef
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

@@ -16,3 +16,48 @@ Figures are from the run's own reports, at SS unless marked.
      - Overflow
      - DRC
      - Cell area (um2)
+   * - Trial clock tree (trial_tree.rst)
+     - 42be910
+     - clock tree, global route
+     - -265 (reset input)
+     - -
+     - -135
+     - -
+     - 5
+     - -
+   * - First routed layout (route_first.rst)
+     - 402c3c0
+     - final; no GDS
+     - +88
+     - 0
+     - +10
+     - 142 edges, free tracks
+     - 10
+     - 44,022
+   * - Routing congested (route_congested.rst)
+     - aa0317a, read band off
+     - final; extraction refused
+     - -131 at global route
+     - -278 at global route
+     - +3
+     - 3,658 edges
+     - 126
+     - -
+   * - Read band (route_read_band.rst)
+     - aa0317a / 54cc766
+     - final, GDS, full sign-off
+     - +35 (sign-off +47)
+     - 0
+     - +3 (sign-off +2.6)
+     - 216 edges, free tracks
+     - 0
+     - 44,193
+   * - ECO round (route_read_band.rst)
+     - see README
+     - ECO, GDS, SIGNOFF PASS
+     - +34 (sign-off +46)
+     - 0
+     - +13 (sign-off +12)
+     - -
+     - 0
+     - -

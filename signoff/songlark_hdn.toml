@@ -6,7 +6,7 @@ layout = "build/layout"
 
 [files]
 synth = "build/syn/songlark_hdn.v"
-def = "$layout/5_final.def"
+def = "$layout/6_eco.def"
 gds = "$layout/songlark_hdn.gds"
 
 [[mode]]
