@@ -135,8 +135,8 @@ vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 
 # each own check fed a bad copy of its input must fail
-bad-inputs: $(SIGNED).v $(LAYOUT)/2_place.def
-	checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
+bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
+	PNR="$(PNR)" checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
 
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final bad-inputs
 

@@ -2,12 +2,19 @@
 # Feeds each own check a deliberately bad copy of its input and expects it to
 # fail. A check that passes a bad input makes this script fail.
 #   checks/bad_inputs.sh LAYOUT_DIR SIM_RUN...
-# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and 6_eco.v (the final netlist after the ECO round);
+# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and the layout after the ECO round
+# (6_eco.odb, 6_eco.v, 6_eco.spef);
 # the remaining arguments are the simulator command (with its options).
+# PNR in the environment is the layout tool's command, for the clock skew case.
 set -uo pipefail
 layout=$1
 shift
 sim=("$@")
+if [[ -z "${PNR:-}" ]]; then
+  echo "PNR is not set: the clock skew case can't run" >&2
+  exit 2
+fi
+read -r -a pnr <<<"$PNR"
 out=build/bad_inputs
 rm -rf "$out"
 mkdir -p "$out"
@@ -41,6 +48,23 @@ expect_fail floorplan_moved_macro "FAIL macros" \
   python3 checks/floorplan_check.py --floorplan "$layout/1_floorplan.def" --placed "$out/moved_macro.def" \
   --settings flow/settings.tcl --kit build/kit/platform.tcl
 
+# utilization: the first floorplan's L widened by 60 um, so that the same cells fill less of it
+python3 - "$layout/1_floorplan.def" "$out/wide_floorplan.def" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+match = re.search(r"^DIEAREA (.*);$", text, re.M)
+if not match:
+    sys.exit("no DIEAREA in the floorplan DEF")
+points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", match.group(1))]
+right = max(x for x, _ in points)
+points = [(x + 60000 if x == right else x, y) for x, y in points]
+line = "DIEAREA " + " ".join(f"( {x} {y} )" for x, y in points) + " ;"
+open(sys.argv[2], "w").write(text[:match.start()] + line + text[match.end():])
+PY
+expect_fail floorplan_wide_outline "FAIL utilization" \
+  python3 checks/floorplan_check.py --floorplan "$out/wide_floorplan.def" --placed "$layout/2_place.def" \
+  --settings flow/settings.tcl --kit build/kit/platform.tcl
+
 # Vt: one RVT instance turned into its SLVT twin, and a netlist with no RVT cell
 sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_SL /' "$layout/6_eco.v" >"$out/one_slvt.v"
 expect_fail vt_one_slvt "SLVT instances" python3 checks/vt_check.py "$out/one_slvt.v"
@@ -60,6 +84,12 @@ python3 checks/scan_chains.py "$out/floating_valid.v" --reference "$layout/2_pla
   >"$out/xcheck_setup.log" 2>&1
 expect_fail reset_floating_valid "RESET XCHECK FAIL" \
   "${sim[@]}" --timescale 1ns/1ps -f "$out/xcheck/netlist.f" checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+
+# clock skew: the register that launches depth_valid clocked six buffers late
+DATABASE="$layout/6_eco.odb" BAD_DATABASE="$out/late_port_clock.odb" "${pnr[@]}" checks/late_port_clock.tcl \
+  >"$out/late_port_clock_setup.log" 2>&1
+expect_fail skew_late_port_register "clock skew: FAIL" \
+  env CORNER=slow DATABASE="$out/late_port_clock.odb" SPEF="$layout/6_eco.spef" "${pnr[@]}" checks/clock_skew.tcl
 
 echo "bad inputs: $missed missed"
 [[ $missed -eq 0 ]]

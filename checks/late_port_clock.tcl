@@ -1,0 +1,35 @@
+# Writes a deliberately bad copy of a routed database for the clock skew
+# check: the register that launches depth_valid gets a string of buffers in
+# front of its clock pin, so that it is clocked later than the limit allows.
+#   DATABASE=in.odb BAD_DATABASE=out.odb
+source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
+
+set database $::env(DATABASE)
+set bad_database $::env(BAD_DATABASE)
+set stages 6
+
+foreach lib $kit_libs_slow { read_liberty $lib }
+read_db $database
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+set paths [find_timing_paths -to [get_ports depth_valid] -path_delay max -group_path_count 1]
+if {![llength $paths]} {
+  error "no timed path ends at depth_valid"
+}
+set start [[lindex $paths 0] startpoint]
+set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter is_register_clock]
+if {![llength $clock_pin]} {
+  error "the path to depth_valid starts at [get_full_name $start], which is no register clock pin"
+}
+set inst [sta::sta_to_db_pin [lindex $clock_pin 0]]
+set inst [$inst getInst]
+lassign [$inst getLocation] x y
+for {set stage 0} {$stage < $stages} {incr stage} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [lindex $clock_pin 0] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name late_clock_$stage -net_name late_clock_$stage
+}
+puts "late clock: $stages buffers in front of [get_full_name [lindex $clock_pin 0]]"
+write_db $bad_database
