@@ -151,7 +151,11 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(SIGNED).odb $(SIGNED).spef flow/views.tcl constr
 	mkdir -p $(VIEWS)
 	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS)/$*.log
 
-views: gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_typical.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
+# the abstract's obstructions clipped to the L, so that the notch stays free
+$(VIEWS)/$(DESIGN_TOP).lef: $(VIEWS)/$(DESIGN_TOP)_slow.lib flow/lef_l_shape.py
+	python3 flow/lef_l_shape.py --def $(SIGNED).def --lef $(VIEWS)/$(DESIGN_TOP)_box.lef --out $@
+
+views: gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_typical.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib $(VIEWS)/$(DESIGN_TOP).lef
 	cp $(LAYOUT)/$(DESIGN_TOP).gds $(SIGNED).v $(SIGNED).spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)

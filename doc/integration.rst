@@ -80,3 +80,28 @@ Power
 
 Static IR drop inside the block is held to 3% of the supply per rail, with each 256x256 SRAM counted at 3 mW, each 256x128 at 2 mW and each 256x32 at 1 mW while active.
 The chip's own grid drop adds to this, so the chip-level budget must leave room for the block's share.
+
+Hand-off views
+--------------
+
+``make views`` writes them into ``build/views`` from the layout after the ECO round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - What it is
+   * - ``songlark_hdn.gds``
+     - The merged GDS, kit cells and SRAM views included, no SLVT cell
+   * - ``songlark_hdn.lef``
+     - The abstract: pins as drawn, each occupied layer one obstruction over the L; the notch carries no obstruction, so that the readout block can stand in it
+   * - ``songlark_hdn_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - Timing views of the routed block, one corner each, each written in a session of its own, so that the fast view keeps the fast corner's clock-to-output
+   * - ``songlark_hdn.sdc``
+     - The functional constraints as the timing views read them, with the helper procedures resolved; ``func.sdc`` and ``shift.sdc`` are the sources, which call the sign-off command's SDC helpers
+   * - ``6_eco.v``, ``6_eco.spef``
+     - The final netlist (without fill, decap and taps) and its parasitics
+
+The timing views are written without a driving cell on the inputs, since one on the clock port would count into every arc.
+The tool that writes them leaves out path exceptions that name ``-through`` or ``-to`` points, so the views carry no bound on the clock crossings and may be tighter than the block's own constraints; the chip must treat the crossings as the block's own constraints do.
+The SRAMs have typical timing views only, so their arcs in the slow and fast views come from the typical view with the 10% derate of the block's constraints.

@@ -23,6 +23,7 @@ read_spef $layout_dir/6_eco.spef
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  # bloated to the box here; flow/lef_l_shape.py cuts the notch out of it
+  write_abstract_lef -bloat_occupied_layers $view_dir/${design}_box.lef
   write_sdc $view_dir/$design.sdc
 }
