@@ -526,3 +526,10 @@ The ring-domain registers form one chain, and the core's registers 15 chains bal
 The kit's scan flop has only an inverted output, so a chain inverts between stages.
 No chain ends on a synchronizer's first stage.
 ``scan_en`` disables the SRAMs and opens every clock gate.
+
+RTL freeze
+----------
+
+RTL freeze is declared at commit 773baec, whose clean build from an empty ``build/`` through the GDS passed the full sign-off (SIGNOFF PASS) and the project's own checks.
+The frozen outline is the L above: a box of 346.032 x 276.48 um less its upper-right notch of 115.344 x 110.70 um from (230.688, 165.78), a core area of 82,902 um2, filled to 52.0% by cells, taps and macros at the first floorplan and to 53.4% after the ECO round, fill and decap aside.
+Any later RTL change names its reason: a report, a review finding or a failing test.

@@ -53,7 +53,7 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 44,193
    * - ECO round (route_read_band.rst)
-     - see README
+     - 54cc766, ECO script as committed in 773baec
      - ECO, GDS, SIGNOFF PASS
      - +34 (sign-off +46)
      - 0
@@ -61,3 +61,12 @@ Figures are from the run's own reports, at SS unless marked.
      - -
      - 0
      - -
+   * - Clean rebuild (clean_rebuild.rst)
+     - 773baec
+     - ECO, GDS, SIGNOFF PASS
+     - +34 (sign-off +46)
+     - 0
+     - +13 (sign-off +12)
+     - 216 edges, free tracks
+     - 0
+     - 44,301 with taps and macros
