@@ -9,8 +9,9 @@ DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 KIT_STAMP := build/kit/inputs.sha256
 SYN_NETLIST := build/syn/$(DESIGN_TOP).v
 PLACED_NETLIST ?= build/layout/2_place.v
+FINAL_NETLIST ?= build/layout/6_eco.v
 
-.PHONY: kit syn eq-syn eq-placed tools-force
+.PHONY: kit syn eq-syn eq-placed eq-final tools-force
 
 tools-force:
 
@@ -36,6 +37,10 @@ eq-syn: $(SYN_NETLIST)
 
 eq-placed: $(PLACED_NETLIST) $(SYN_NETLIST)
 	tools/eq_run.sh placed $(PLACED_NETLIST) scan
+
+# the final netlist after the ECO round, proved against the RTL in full
+eq-final: $(FINAL_NETLIST) $(SYN_NETLIST)
+	tools/eq_run.sh final $(FINAL_NETLIST) scan
 
 # simulation
 SIM_RUN ?= $(SIM) sim --threads 4
