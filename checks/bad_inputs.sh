@@ -1,11 +1,4 @@
 #!/usr/bin/env bash
-# Feeds each own check a deliberately bad copy of its input and expects it to
-# fail. A check that passes a bad input makes this script fail.
-#   checks/bad_inputs.sh LAYOUT_DIR SIM_RUN...
-# LAYOUT_DIR holds 1_floorplan.def, 2_place.def, 2_place.v and the layout after the ECO round
-# (6_eco.odb, 6_eco.v, 6_eco.spef);
-# the remaining arguments are the simulator command (with its options).
-# PNR in the environment is the layout tool's command, for the clock skew case.
 set -uo pipefail
 layout=$1
 shift
@@ -19,6 +12,8 @@ out=build/bad_inputs
 rm -rf "$out"
 mkdir -p "$out"
 missed=0
+
+# each case must fail its check, and a case that passes counts as missed
 
 expect_fail() {
   local name=$1 pattern=$2 log=$out/$1.log

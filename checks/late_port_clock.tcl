@@ -1,11 +1,9 @@
-# Writes a deliberately bad copy of a routed database for the clock skew
-# check: the register that launches depth_valid gets a string of buffers in
-# front of its clock pin, so that it is clocked later than the limit allows.
-#   DATABASE=in.odb BAD_DATABASE=out.odb
 source [file dirname [file dirname [file normalize [info script]]]]/flow/settings.tcl
 
 set database $::env(DATABASE)
 set bad_database $::env(BAD_DATABASE)
+# the register that launches depth_valid gets a string of buffers on its
+# clock pin, so that it is clocked later than the skew limit allows
 set stages 6
 
 foreach lib $kit_libs_slow { read_liberty $lib }

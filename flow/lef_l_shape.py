@@ -1,18 +1,10 @@
 #!/usr/bin/env python3
-"""Cuts the notch out of the abstract LEF's obstructions.
-
-The abstract is written with each occupied layer bloated to one rectangle
-over the whole box, which would also block the notch that the sensor readout
-block takes. Every obstruction rectangle is clipped to the L of the final
-DEF's DIEAREA (the box less its upper-right notch). The script fails if the
-DEF has no L, or if a pin of the abstract lies inside the notch.
-
-    lef_l_shape.py --def FINAL.def --lef BOX.lef --out L.lef
-"""
 import argparse
 import re
 import sys
 
+# the abstract bloats each occupied layer to one rectangle over the box, which
+# would also block the notch that the readout block takes
 OUTER_MARGIN = 0.1
 RECT = re.compile(r"^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$")
 
@@ -47,7 +39,7 @@ def inside(rect, box):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="clip the abstract's obstructions to the L of the final DEF")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)

@@ -1,9 +1,8 @@
-# Hand-off views of the final layout: the abstract LEF, and a timing view of
-# one corner. Each corner is written in a session of its own, because with
-# several corners loaded the fast view takes slow clock-to-output delays.
 source [file dirname [file normalize [info script]]]/settings.tcl
 set_thread_count $threads
 
+# one corner a session, since with several loaded the fast view takes the
+# slow clock-to-output delays
 set corner [setting_from_env VIEW_CORNER slow]
 set view_dir [setting_from_env VIEW_DIR $root_dir/build/views]
 file mkdir $view_dir
