@@ -45,9 +45,8 @@ The make flow is the only way the block is built from here; RTL freeze is declar
 
 Equivalence of the final netlist
 --------------------------------
-After this run, the project's own equivalence job proved the final netlist (``build/layout/6_eco.v``) equal to the RTL in 11 s, with ``scan_en`` held at 0 and ``scan_out`` left out (``make eq-final``, now part of ``make own-checks``)::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), ...
+After this run, the project's own equivalence job proved the final netlist (``build/layout/6_eco.v``) equal to the RTL in 11 s, with ``scan_en`` held at 0 and ``scan_out`` left out (``make eq-final``, now part of ``make own-checks``).
+The verdicts of this job and of the bad copies below are in ``tools/logs/``.
 
 The same job was then given two bad copies of that netlist, each in a run of its own:
 
@@ -59,7 +58,7 @@ The same job was then given two bad copies of that netlist, each in a run of its
    * - The first ``AND2x2`` turned into ``OR2x2``
      - still searching after 30 minutes, stopped by hand, so no verdict
    * - The inverter that drives ``depth_data[1]`` turned into a buffer
-     - exit 2 after 38 minutes: INCONCLUSIVE, the search for a relation between the registers used up its budget at 2,291 s
+     - exit 2 after 38 minutes, undecided: the search for a relation between the registers used up its budget at 2,291 s
 
 Only exit code 0 passes, so the job failed on the second bad copy, but it failed by running out of budget, not by showing a difference.
-A wrong netlist therefore costs up to an hour before the job fails, and the failure does not say where the fault is.
+A wrong netlist therefore costs up to an hour before the job fails, and its diagnosis named cells that drive ``depth_valid``, not the changed inverter.
