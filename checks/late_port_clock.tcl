@@ -17,17 +17,15 @@ if {![llength $paths]} {
   error "no timed path ends at depth_valid"
 }
 set start [[lindex $paths 0] startpoint]
-set clock_pin [get_pins -of_objects [get_cells -of_objects $start] -filter is_register_clock]
-if {![llength $clock_pin]} {
+set clock_pin [lindex [get_pins -of_objects [get_cells -of_objects $start] -filter is_register_clock] 0]
+if {$clock_pin eq ""} {
   error "the path to depth_valid starts at [get_full_name $start], which is no register clock pin"
 }
-set inst [sta::sta_to_db_pin [lindex $clock_pin 0]]
-set inst [$inst getInst]
-lassign [$inst getLocation] x y
+lassign [[[sta::sta_to_db_pin $clock_pin] getInst] getLocation] x y
 for {set stage 0} {$stage < $stages} {incr stage} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [lindex $clock_pin 0] \
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $clock_pin \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name late_clock_$stage -net_name late_clock_$stage
 }
-puts "late clock: $stages buffers in front of [get_full_name [lindex $clock_pin 0]]"
+puts "late clock: $stages buffers in front of [get_full_name $clock_pin]"
 write_db $bad_database
