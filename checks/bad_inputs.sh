@@ -14,7 +14,6 @@ mkdir -p "$out"
 missed=0
 
 # each case must fail its check, and a case that passes counts as missed
-
 expect_fail() {
   local name=$1 pattern=$2 log=$out/$1.log
   shift 2
