@@ -123,8 +123,15 @@ foreach entry $sram_pins {
     lappend clock_pins {*}[get_pins -of_objects $register -filter is_register_clock]
   }
   set clock_pins [lsort -unique $clock_pins]
+  # The clock pin is scheduled ahead of these registers by the hold that the
+  # inputs need at FF, scaled to each corner's latency. The write paths leave
+  # registers directly and have slack to spare, and the read paths gain.
   set targets {}
-  foreach corner {slow fast} { dict set targets $corner [mean_arrival $clock_pins $corner] }
+  set fast_mean [mean_arrival $clock_pins fast]
+  foreach corner {slow fast} {
+    set mean [mean_arrival $clock_pins $corner]
+    dict set targets $corner [expr {$mean - $sram_clock_advance * $mean / $fast_mean}]
+  }
 
   set ranked {}
   set latest [expr {[dict get $targets slow] - $sram_clock_lead}]
@@ -237,6 +244,27 @@ proc group_gap {pins targets} {
   return $gap
 }
 
+# the candidate net that brings a group nearest to the targets, kept only
+# where it beats the present one
+proc feed_again {point pins candidates gap targets} {
+  set best [$point getNet]
+  set best_gap $gap
+  foreach net $candidates {
+    $point disconnect
+    $point connect $net
+    estimate_parasitics -placement
+    set trial [group_gap $pins $targets]
+    if {$trial < $best_gap} {
+      set best $net
+      set best_gap $trial
+    }
+  }
+  $point disconnect
+  $point connect $best
+  estimate_parasitics -placement
+  list $best $best_gap
+}
+
 set register_pins {}
 foreach name [dict keys $core_registers] {
   lappend register_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
@@ -289,25 +317,67 @@ dict for {key pins} $hang_groups {
     lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
   set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$port_skew_candidates - 1}]] { lindex $item 1 }]
-  set best [$point getNet]
-  set best_gap $gap
-  foreach net $candidates {
-    $point disconnect
-    $point connect $net
-    estimate_parasitics -placement
-    set trial [group_gap $pins $register_targets]
-    if {$trial < $best_gap} {
-      set best $net
-      set best_gap $trial
-    }
-  }
-  $point disconnect
-  $point connect $best
-  estimate_parasitics -placement
+  lassign [feed_again $point $pins $candidates $gap $register_targets] best best_gap
   incr port_moves
   puts [format "%s with %d port registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
 }
 puts "port register groups fed again: $port_moves"
+
+# clock gates near the mean
+# The SRAM clock buffers load the tree nets that they hang on, and a gated
+# branch can then sit 60 ps off the register mean, which costs hold cells on
+# every path between it and the rest. Each clock gate whose registers sit
+# more than the tolerance off the mean is fed again as the port registers are.
+proc gate_registers {inst} {
+  set pins {}
+  set nets [list [output_net $inst]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[is_buffer $load]} {
+        lappend nets [output_net $load]
+      } elseif {[$load isBlock]} {
+        continue
+      } else {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+set gate_moves 0
+foreach inst [$block getInsts] {
+  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+  set point [clock_input $inst]
+  set key "[$inst getName]/[[$point getMTerm] getName]"
+  if {[dict exists $hang_groups $key]} continue
+  set pins [gate_registers $inst]
+  if {![llength $pins]} continue
+  set clock_name [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+  if {$clock_name ne $core_clock} continue
+  set gap [group_gap $pins $register_targets]
+  if {$gap <= $gate_skew_tolerance} continue
+  set slow_gap [expr {[mean_arrival $pins slow] - [dict get $register_targets slow]}]
+  set wanted [expr {[clock_arrival [sta::db_to_sta_pin $point] slow] - $slow_gap}]
+  lassign [$inst getLocation] x y
+  set ranked {}
+  dict for {net arrival} $net_arrivals {
+    if {abs($arrival - $wanted) > $port_skew_window} continue
+    lassign [[[driver $net] getInst] getLocation] dx dy
+    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+  }
+  set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$port_skew_candidates - 1}]] { lindex $item 1 }]
+  lassign [feed_again $point $pins $candidates $gap $register_targets] best best_gap
+  incr gate_moves
+  puts [format "%s with %d registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
+}
+puts "clock gates fed again: $gate_moves"
+
+source $flow_dir/scan_order.tcl
 
 report_clock_skew > $report_dir/3_cts_tree.rpt
 report_clock_latency >> $report_dir/3_cts_tree.rpt
@@ -328,7 +398,7 @@ set sram_clock_pins [lmap entry $sram_pins { sta::db_to_sta_pin [lindex $entry 0
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 detailed_placement
 check_placement -verbose

@@ -95,7 +95,7 @@ if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 
 # Hold repair can give up on a few endpoints. Those get a buffer of their own
 # in front of the failing pin.
@@ -107,6 +107,25 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10
   incr index
 }
 puts "hold buffers put in by hand: $index"
+
+# hold from input ports
+# Sign-off refers each input's delay to a register near the mean arrival of
+# the one corner that it times, up to 31 ps earlier at SS than the register
+# that this two-corner session picks. Paths from inputs therefore keep a
+# larger hold margin, and take a buffer a round until they have it.
+set port_holds 0
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $eco_port_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  foreach end $ends {
+    set pin [$end pin]
+    if {[get_property $pin is_port]} continue
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_port_hold_$port_holds -net_name eco_port_hold_$port_holds
+    incr port_holds
+  }
+}
+puts "hold buffers on input paths: $port_holds"
 
 # placement of new and resized cells only
 set locked {}
@@ -166,6 +185,9 @@ write_def $layout_dir/6_eco.def
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/6_eco.v
 
 # timing after the round
+# The technology LEF gives the cuts no resistance, so extraction would
+# leave the vias out. They get the platform's figures first.
+foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $layout_dir/6_eco.spef
 read_spef $layout_dir/6_eco.spef

@@ -35,6 +35,9 @@ write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/5_final.v
 # timing on extracted wires
 # The SPEF is read back once for each corner, because a single read left the
 # fast corner's hold several ps away from the sign-off figure.
+# The technology LEF gives the cuts no resistance, so extraction would
+# leave the vias out. They get the platform's figures first.
+foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] setResistance $ohms }
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $layout_dir/5_final.spef
 read_spef -corner slow $layout_dir/5_final.spef

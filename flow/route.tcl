@@ -47,7 +47,7 @@ if {[llength $sram_clock_pins]} {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
 check_placement -verbose

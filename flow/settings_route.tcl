@@ -4,11 +4,13 @@ set cts_max_skew 30
 set sram_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 set sram_clock_candidates 6
 set sram_clock_lead 20.0
+set sram_clock_advance 50.0
 set sram_clock_tolerance 20.0
 set clock_gate_pattern ICG*
 set port_skew_tolerance 10.0
 set port_skew_window 40.0
 set port_skew_candidates 8
+set gate_skew_tolerance 10.0
 
 # timing repair
 # Extracted slews came out up to 54 ps over the limit after repair on global
@@ -21,6 +23,12 @@ set sram_hold_uncertainty 18
 # routing
 set route_layer_adjustment 0.25
 
+# extraction
+# cut resistance in ohms, from the platform's RC figures; V9 as V8
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
 # eco
+set eco_hold_margin 10
+set eco_port_hold_margin 35
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_port_buffer BUFx2_ASAP7_75t_R
