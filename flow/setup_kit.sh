@@ -56,10 +56,28 @@ for file in "${inputs[@]}"; do
     [[ -f $file ]] || { echo "setup_kit: missing $file" >&2; exit 1; }
 done
 
+# nothing of the SLVT or SRAM flavours may be left in the view
+# The check also runs on a view that is up to date, because a file put into
+# it by hand would otherwise stay there.
+check_no_slvt() {
+    local leaks file
+    leaks=$(find -L "$kit" -type f | grep -E '_SL_|SLVT|_SRAM_' || true)
+    for file in $(find -L "$kit" -type f ! -name inputs.sha256); do
+        if zcat -f "$file" | grep -a -q -E 'SLVT|_ASAP7_75t_SL\b|_ASAP7_75t_SRAM\b'; then
+            leaks+=" $file"
+        fi
+    done
+    if [[ -n ${leaks// /} ]]; then
+        echo "setup_kit: SLVT or SRAM flavour found in $leaks" >&2
+        exit 1
+    fi
+}
+
 # skip when nothing changed
 mkdir -p "$kit"
 sums=$(sha256sum "${inputs[@]}")
 if [[ -f $kit/inputs.sha256 && -f $kit/platform.tcl ]] && [[ $(cat "$kit/inputs.sha256") == "$sums" ]]; then
+    check_no_slvt
     echo "setup_kit: $kit is up to date"
     exit 0
 fi
@@ -144,17 +162,6 @@ for file in "${gds[@]}"; do kit_gds+=("$kit/gds/$(basename "$file")"); done
     echo "set kit_lyt $kit/KLayout/asap7.lyt"
 } >"$kit/platform.tcl"
 
-# nothing of the SLVT or SRAM flavours may be left in the view
-leaks=$(find -L "$kit" -type f | grep -E '_SL_|SLVT|_SRAM_' || true)
-for file in $(find -L "$kit" -type f ! -name inputs.sha256); do
-    if zcat -f "$file" | grep -a -q -E 'SLVT|_ASAP7_75t_SL\b|_ASAP7_75t_SRAM\b'; then
-        leaks+=" $file"
-    fi
-done
-if [[ -n ${leaks// /} ]]; then
-    echo "setup_kit: SLVT or SRAM flavour found in $leaks" >&2
-    exit 1
-fi
-
+check_no_slvt
 echo "$sums" >"$kit/inputs.sha256"
 echo "setup_kit: wrote $kit/platform.tcl"
