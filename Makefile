@@ -3,6 +3,7 @@ SHELL := /bin/bash
 all: place picture check-floorplan
 
 include tools/tools.mk
+include flow/paths.mk
 
 THREADS := 8
 LAYOUT := build/layout
@@ -19,7 +20,7 @@ FLOORPLAN_INPUTS := $(SYN_NETLIST) constraints/func.sdc $(KIT_STAMP) \
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
-.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
+.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -115,10 +116,12 @@ eco: $(SIGNED).odb
 gds: $(LAYOUT)/$(DESIGN_TOP).gds
 
 # picture of the final layout for the documents
-doc/layout.png: $(SIGNED).def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(SIGNED).def PICTURE_PNG=$(CURDIR)/$(LAYOUT)/final.png \
-		openroad -exit -no_splash flow/picture.tcl
-	convert $(LAYOUT)/final.png -resize 800x -colors 64 $@
+doc/layout.png: $(SIGNED).def flow/picture.py
+	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $(SIGNED).def --out $@
+
+# hold cells of the final layout by the endpoint that they serve
+hold-census: $(SIGNED).odb flow/hold_census.tcl
+	DATABASE=$(SIGNED).odb CENSUS_OUT=$(LAYOUT)/reports/hold_census.txt $(PNR) flow/hold_census.tcl
 
 # own checks on the final layout
 clock-skew: $(SIGNED).odb

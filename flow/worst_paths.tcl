@@ -1,0 +1,243 @@
+source [file dirname [file normalize [info script]]]/settings.tcl
+
+set database [setting_from_env DATABASE $layout_dir/6_eco.odb]
+set spef [setting_from_env SPEF [file rootname $database].spef]
+set out_dir [setting_from_env OUT_DIR $root_dir/build/paths]
+set signoff_report [setting_from_env SIGNOFF_REPORT ""]
+foreach file [list $database $spef $signoff_report] {
+  if {$file ne "" && ![file exists $file]} {
+    error "worst paths: $file not found"
+  }
+}
+file mkdir $out_dir
+foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt summary.txt} {
+  file delete $out_dir/$name
+}
+
+# final layout at both corners
+define_corners slow fast
+foreach lib $kit_libs_slow { read_liberty -corner slow $lib }
+foreach lib $kit_libs_fast { read_liberty -corner fast $lib }
+read_db $database
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+proc ps {seconds} {
+  format %.1f [expr {$seconds * 1e12}]
+}
+
+proc heading {file text} {
+  set channel [open $file a]
+  puts $channel "\n$text\n"
+  close $channel
+}
+
+# The worst path between the start instance and the end pin is the path that
+# was found, because it was already the worst into that pin.
+proc report_end {end delay corner file} {
+  set start [$end startpoint]
+  if {[get_property $start is_port]} {
+    set from $start
+  } else {
+    set from [get_cells -of_objects $start]
+  }
+  report_checks -path_delay $delay -corner $corner -from $from -to [$end pin] \
+    -format full_clock_expanded -fields {input_pin slew cap fanout} -digits 1 >> $file
+}
+
+proc worst {args} {
+  lindex [find_timing_paths {*}$args -sort_by_slack] 0
+}
+
+proc cells_matching {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} {
+      error "worst paths: no cell matches $pattern"
+    }
+    lappend found {*}$cells
+  }
+  return $found
+}
+
+# arrival of one clock at a register clock pin, in one corner
+proc clock_arrival {pin corner min_max clock} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set iterator [$vertex path_iterator rise $min_max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      lassign [$path tag] index tag_corner transition tag_clock
+      if {$tag_corner eq $corner && $tag_clock eq $clock} {
+        lappend found [$path arrival]
+      }
+    }
+    $iterator finish
+  }
+  if {![llength $found]} {
+    error "worst paths: no $min_max arrival of $clock at [get_full_name $pin] in corner $corner"
+  }
+  tcl::mathfunc::max {*}$found
+}
+
+# register-to-register setup at SS
+set core_registers [all_registers -clock core_clk]
+set setup_file $out_dir/setup_ss.rpt
+close [open $setup_file w]
+set worst_setup [lrange [find_timing_paths -path_delay max -corner slow -from $core_registers -to $core_registers \
+                           -sort_by_slack -group_path_count 5] 0 4]
+if {[llength $worst_setup] < 5} {
+  error "worst paths: [llength $worst_setup] register-to-register setup paths of core_clk found, 5 wanted"
+}
+heading $setup_file "five worst register-to-register setup paths of core_clk, slow corner"
+foreach end $worst_setup {
+  report_end $end max slow $setup_file
+}
+
+# pipeline stages
+set stages {
+  read {
+    {*_rows.banks*}
+    {*_rows.rd_data*}
+  }
+  select {
+    {*_rows.rd_data*}
+    {tap_select.lanes*.operand[*}
+  }
+  multiply {
+    {tap_select.lanes*.operand[* mac_array.lanes*.groups*.weight*}
+    {mac_array.lanes*.mac.product*}
+  }
+  accumulate {
+    {mac_array.lanes*.mac.product* mac_array.lanes*.mac.sum*}
+    {mac_array.lanes*.mac.sum*}
+  }
+}
+
+set rows {}
+foreach {stage patterns} $stages {
+  lassign $patterns from_patterns to_patterns
+  set end [worst -path_delay max -corner slow -from [cells_matching $from_patterns] -to [cells_matching $to_patterns]]
+  if {$end eq ""} {
+    error "worst paths: no setup path in stage $stage from $from_patterns to $to_patterns"
+  }
+  heading $setup_file "worst setup path of stage $stage, slow corner"
+  report_end $end max slow $setup_file
+
+  # split of the arrival into launch, cells and wires
+  set points [$end points]
+  set launch [lindex $points 0]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects [$launch pin]] -filter is_register_clock]
+  if {[llength $clock_pin] != 1} {
+    error "worst paths: stage $stage starts at [get_full_name [$launch pin]], which has no single clock pin"
+  }
+  set latency [clock_arrival $clock_pin slow max [get_name [$end startpoint_clock]]]
+  set cells 0.0
+  set wires 0.0
+  set previous [$launch arrival]
+  foreach point [lrange $points 1 end] {
+    set delay [expr {[$point arrival] - $previous}]
+    if {[get_property [$point pin] direction] eq "output"} {
+      set cells [expr {$cells + $delay}]
+    } else {
+      set wires [expr {$wires + $delay}]
+    }
+    set previous [$point arrival]
+  }
+  set setup [$end margin]
+  set clock [expr {[$end data_required_time] + $setup - [$end target_clk_time] - $latency}]
+  lappend rows [list $stage [ps [expr {[$launch arrival] - $latency}]] [ps $wires] [ps $cells] [ps $setup] \
+                  [ps $clock] [ps [$end slack]] [get_full_name [$launch pin]] [get_full_name [$end pin]]]
+}
+
+# stage table
+# The clock column is the capture latency less the launch latency, plus the
+# reconvergence credit, less the uncertainty, so that the period plus clock
+# less the four delays gives the slack.
+set lines {}
+lappend lines "pipeline stages at the slow corner (ps), core_clk period [format %.0f [get_property [get_clocks core_clk] period]]"
+lappend lines "slack = period + clock - launch - wires - cells - setup"
+lappend lines [format "%-10s %7s %7s %7s %7s %7s %7s  %s" stage launch wires cells setup clock slack "startpoint -> endpoint"]
+foreach row $rows {
+  lassign $row stage launch wires cells setup clock slack start finish
+  lappend lines [format "%-10s %7s %7s %7s %7s %7s %7s  %s -> %s" $stage $launch $wires $cells $setup $clock $slack $start $finish]
+}
+set table [join $lines \n]
+set channel [open $out_dir/stages_ss.txt w]
+puts $channel $table
+close $channel
+puts $table
+
+# hold at FF
+set hold_file $out_dir/hold_ff.rpt
+close [open $hold_file w]
+set worst_hold [lrange [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 5] 0 4]
+if {[llength $worst_hold] < 5} {
+  error "worst paths: [llength $worst_hold] hold paths found at the fast corner, 5 wanted"
+}
+heading $hold_file "five worst hold paths, fast corner"
+foreach end $worst_hold {
+  report_end $end min fast $hold_file
+}
+
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [get_cells [$inst getName]]
+  }
+}
+set scan_inputs [get_pins -quiet */SI]
+set hold_ends [dict create]
+foreach {kind ends} [list "SRAM inputs" $macros "scan inputs" $scan_inputs] {
+  if {![llength $ends]} {
+    error "worst paths: no $kind in the design"
+  }
+  set end [worst -path_delay min -corner fast -to $ends]
+  if {$end eq ""} {
+    error "worst paths: no hold path into the $kind"
+  }
+  dict set hold_ends $kind $end
+  heading $hold_file "worst hold path into the $kind, fast corner"
+  report_end $end min fast $hold_file
+}
+
+# summary
+set setup_all [worst -path_delay max -corner slow]
+set hold_all [lindex $worst_hold 0]
+set checks [list \
+  "setup, slow, all paths" $setup_all \
+  "setup, slow, register to register" [lindex $worst_setup 0] \
+  "hold, fast, all paths" $hold_all \
+  "hold, fast, into SRAM inputs" [dict get $hold_ends "SRAM inputs"] \
+  "hold, fast, into scan inputs" [dict get $hold_ends "scan inputs"]]
+set lines [list "database $database" "parasitics $spef" ""]
+lappend lines [format "%-34s %9s  %s" check "slack ps" "startpoint -> endpoint"]
+foreach {check end} $checks {
+  lappend lines [format "%-34s %9s  %s -> %s" $check [ps [$end slack]] [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+}
+
+# Sign-off times each corner in a session of its own, on its own extraction,
+# so its figures are set beside these rather than checked against them.
+if {$signoff_report ne ""} {
+  set channel [open $signoff_report]
+  set text [read $channel]
+  close $channel
+  lappend lines "" [format "%-26s %12s %9s %11s" "sign-off figure" "sign-off ps" "here ps" "difference"]
+  foreach {figure end} [list setup_slack_func_SS_ns $setup_all hold_slack_func_FF_ns $hold_all] {
+    if {![regexp "\"$figure\":\\s*(\[-0-9.eE+\]+)" $text -> value]} {
+      error "worst paths: $figure not found in $signoff_report"
+    }
+    set here [ps [$end slack]]
+    set theirs [format %.1f [expr {$value * 1000.0}]]
+    lappend lines [format "%-26s %12s %9s %+11.1f" $figure $theirs $here [expr {$here - $theirs}]]
+  }
+}
+set summary [join $lines \n]
+set channel [open $out_dir/summary.txt w]
+puts $channel $summary
+close $channel
+puts $summary
