@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, each time by reviewers who had no part in it.
+The plan was reviewed against the requirements before design work by reviewers who had no part in it (first review).
+The second set of cases came after the design was built, and each case was run against the built design (second review).
 Each row below is a fault that the review showed with a concrete case, the change that the specification made, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
