@@ -81,3 +81,11 @@ max = 340
 [[goal]]
 figure = "bench_latency_excess_cycles"
 max = 2000
+
+[[goal]]
+figure = "bench_pause_latency_excess_cycles"
+max = 2000
+
+[[goal]]
+figure = "die_area_um2"
+max = 95671
