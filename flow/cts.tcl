@@ -124,8 +124,8 @@ foreach entry $sram_pins {
   }
   set clock_pins [lsort -unique $clock_pins]
   # The clock pin is scheduled ahead of these registers by the hold that the
-  # inputs need at FF, scaled to each corner's latency. The write paths leave
-  # registers directly and have slack to spare, and the read paths gain.
+  # inputs need at FF, scaled to each corner's latency. The write paths can
+  # spare it at SS, and the read paths gain it.
   set targets {}
   set fast_mean [mean_arrival $clock_pins fast]
   foreach corner {slow fast} {
@@ -146,18 +146,31 @@ foreach entry $sram_pins {
   set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [get_pins $pin_name] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
+  lassign [[[driver [lindex $candidates 0]] getInst] getLocation] dx dy
+  set feed [insert_buffer -buffer_cell $sram_clock_feed_buffer -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
+    -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+    -buffer_name sram_clock_feed_$index -net_name sram_clock_feed_$index]
   dict set sram_targets $pin_name $targets
-  dict set sram_buffers $pin_name [list [$block findInst [get_full_name $buffer]] $candidates [llength $clock_pins]]
+  dict set sram_buffers $pin_name [list [$block findInst [get_full_name $buffer]] $candidates [llength $clock_pins] \
+    [$block findInst [get_full_name $feed]]]
   incr index
+}
+
+# Each macro's clock buffer stands beside its pin and is fed by a second
+# buffer beside the driver of the tree net, so that the long wire to the
+# macro loads that buffer and not the register tree.
+proc move_beside {buffer net} {
+  lassign [[[driver $net] getInst] getLocation] x y
+  $buffer setLocation $x $y
 }
 
 # Every macro is tuned twice over net and buffer size, because a macro hung
 # later can load the net of an earlier one.
 foreach round {1 2} {
   dict for {pin_name entry} $sram_buffers {
-    lassign $entry buffer candidates count
+    lassign $entry buffer candidates count feed
     set targets [dict get $sram_targets $pin_name]
-    foreach input [$buffer getITerms] {
+    foreach input [$feed getITerms] {
       if {[$input isInputSignal]} { set buffer_input $input }
     }
     set best [list [$buffer_input getNet] [[$buffer getMaster] getName]]
@@ -167,6 +180,7 @@ foreach round {1 2} {
       foreach net $candidates {
         $buffer_input disconnect
         $buffer_input connect $net
+        move_beside $feed $net
         estimate_parasitics -placement
         set gap [gap_to [get_pins $pin_name] $targets]
         if {$gap < $best_gap} {
@@ -179,6 +193,7 @@ foreach round {1 2} {
     replace_cell [get_cells [$buffer getName]] $cell
     $buffer_input disconnect
     $buffer_input connect $net
+    move_beside $feed $net
     estimate_parasitics -placement
     if {$round == 2} {
       puts [format "%s on %s through %s: %.1f ps from the mean of %d registers (%.1f ps slow, %.1f ps fast)" \
@@ -244,27 +259,6 @@ proc group_gap {pins targets} {
   return $gap
 }
 
-# the candidate net that brings a group nearest to the targets, kept only
-# where it beats the present one
-proc feed_again {point pins candidates gap targets} {
-  set best [$point getNet]
-  set best_gap $gap
-  foreach net $candidates {
-    $point disconnect
-    $point connect $net
-    estimate_parasitics -placement
-    set trial [group_gap $pins $targets]
-    if {$trial < $best_gap} {
-      set best $net
-      set best_gap $trial
-    }
-  }
-  $point disconnect
-  $point connect $best
-  estimate_parasitics -placement
-  list $best $best_gap
-}
-
 set register_pins {}
 foreach name [dict keys $core_registers] {
   lappend register_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
@@ -317,65 +311,25 @@ dict for {key pins} $hang_groups {
     lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
   set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$port_skew_candidates - 1}]] { lindex $item 1 }]
-  lassign [feed_again $point $pins $candidates $gap $register_targets] best best_gap
+  set best [$point getNet]
+  set best_gap $gap
+  foreach net $candidates {
+    $point disconnect
+    $point connect $net
+    estimate_parasitics -placement
+    set trial [group_gap $pins $register_targets]
+    if {$trial < $best_gap} {
+      set best $net
+      set best_gap $trial
+    }
+  }
+  $point disconnect
+  $point connect $best
+  estimate_parasitics -placement
   incr port_moves
   puts [format "%s with %d port registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
 }
 puts "port register groups fed again: $port_moves"
-
-# clock gates near the mean
-# The SRAM clock buffers load the tree nets that they hang on, and a gated
-# branch can then sit 60 ps off the register mean, which costs hold cells on
-# every path between it and the rest. Each clock gate whose registers sit
-# more than the tolerance off the mean is fed again as the port registers are.
-proc gate_registers {inst} {
-  set pins {}
-  set nets [list [output_net $inst]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[is_buffer $load]} {
-        lappend nets [output_net $load]
-      } elseif {[$load isBlock]} {
-        continue
-      } else {
-        lappend pins [sta::db_to_sta_pin $iterm]
-      }
-    }
-  }
-  return $pins
-}
-
-set gate_moves 0
-foreach inst [$block getInsts] {
-  if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
-  set point [clock_input $inst]
-  set key "[$inst getName]/[[$point getMTerm] getName]"
-  if {[dict exists $hang_groups $key]} continue
-  set pins [gate_registers $inst]
-  if {![llength $pins]} continue
-  set clock_name [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
-  if {$clock_name ne $core_clock} continue
-  set gap [group_gap $pins $register_targets]
-  if {$gap <= $gate_skew_tolerance} continue
-  set slow_gap [expr {[mean_arrival $pins slow] - [dict get $register_targets slow]}]
-  set wanted [expr {[clock_arrival [sta::db_to_sta_pin $point] slow] - $slow_gap}]
-  lassign [$inst getLocation] x y
-  set ranked {}
-  dict for {net arrival} $net_arrivals {
-    if {abs($arrival - $wanted) > $port_skew_window} continue
-    lassign [[[driver $net] getInst] getLocation] dx dy
-    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
-  }
-  set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$port_skew_candidates - 1}]] { lindex $item 1 }]
-  lassign [feed_again $point $pins $candidates $gap $register_targets] best best_gap
-  incr gate_moves
-  puts [format "%s with %d registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
-}
-puts "clock gates fed again: $gate_moves"
 
 source $flow_dir/scan_order.tcl
 

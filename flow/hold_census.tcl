@@ -142,7 +142,7 @@ lappend lines [format "%-6s %8d" total $total]
 # every cell by where it came from
 set origins {
   hold {hold* eco_hold* eco_port_hold*}
-  tree {clkbuf* sram_clock_buffer*}
+  tree {clkbuf* sram_clock_buffer* sram_clock_feed*}
   repair {rebuffer* load_slew* fanout* split* wire*}
   port {eco_port_buffer* input[0-9]* output[0-9]*}
   tap {TAP*}

@@ -5,12 +5,12 @@ set sram_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R}
 set sram_clock_candidates 6
 set sram_clock_lead 20.0
 set sram_clock_advance 50.0
+set sram_clock_feed_buffer BUFx10_ASAP7_75t_R
 set sram_clock_tolerance 20.0
 set clock_gate_pattern ICG*
 set port_skew_tolerance 10.0
 set port_skew_window 40.0
 set port_skew_candidates 8
-set gate_skew_tolerance 10.0
 
 # timing repair
 # Extracted slews came out up to 54 ps over the limit after repair on global
