@@ -19,3 +19,11 @@ proc hook_eco_route_failed {message} {
   detailed_route -droute_end_iter 64 -verbose 1
   return 1
 }
+
+# laypnr's hold repair pads endpoints that already meet the margin, which
+# took thousands of cells for a handful of misses. -hold_missed_only keeps
+# nothing in hand there.
+proc hook_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+  return 1
+}
