@@ -70,10 +70,11 @@ ci: place check-floorplan eq-placed
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 
 # clock trees, repair, routing and the final layout
-CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/settings_route.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl
-FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl
-ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/settings_route.tcl
+HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl
+CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
+ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl $(HOOK_INPUTS)
+FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl flow/extract.tcl
+ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 GDS_INPUTS := $(STAMPS)/eco.sum flow/gds.py
 # the layout that is signed off and handed over: the final one after the ECO round
 SIGNED := $(LAYOUT)/6_eco
@@ -84,8 +85,8 @@ $(STAMPS)/route.sum: STAGE_INPUTS = $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
 $(STAMPS)/route.sum: $(ROUTE_INPUTS) $(LAYOUT)/3_cts.odb
 $(STAMPS)/final.sum: STAGE_INPUTS = $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
 $(STAMPS)/final.sum: $(FINAL_INPUTS) $(LAYOUT)/4_route.odb
-$(STAMPS)/eco.sum: STAGE_INPUTS = $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef
-$(STAMPS)/eco.sum: $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final.spef
+$(STAMPS)/eco.sum: STAGE_INPUTS = $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final_rc.spef
+$(STAMPS)/eco.sum: $(ECO_INPUTS) $(LAYOUT)/5_final.odb $(LAYOUT)/5_final_rc.spef
 $(STAMPS)/gds.sum: STAGE_INPUTS = $(GDS_INPUTS) $(SIGNED).def
 $(STAMPS)/gds.sum: $(GDS_INPUTS) $(SIGNED).def
 
@@ -95,10 +96,15 @@ $(LAYOUT)/3_cts.odb: $(STAMPS)/cts.sum
 $(LAYOUT)/4_route.odb: $(STAMPS)/route.sum
 	set -o pipefail; $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT)/4_route.log
 
+# The ECO round times on parasitics from the open extractor, as sign-off
+# extracts them, because the router's own extraction splits long wires
+# differently and read up to 10 ps less hold on gated clock branches.
 $(LAYOUT)/5_final.odb: $(STAMPS)/final.sum
 	set -o pipefail; $(PNR) flow/final.tcl 2>&1 | tee $(LAYOUT)/5_final.log
+	set -o pipefail; EXTRACT_DEF=$(CURDIR)/$(LAYOUT)/5_final.def EXTRACT_SPEF=$(CURDIR)/$(LAYOUT)/5_final_rc.spef \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee $(LAYOUT)/5_final_rc.log
 
-$(LAYOUT)/5_final.def $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef: $(LAYOUT)/5_final.odb
+$(LAYOUT)/5_final.def $(LAYOUT)/5_final.v $(LAYOUT)/5_final.spef $(LAYOUT)/5_final_rc.spef: $(LAYOUT)/5_final.odb
 
 # ECO round on the routed database: port buffers, then setup and hold
 $(SIGNED).odb: $(STAMPS)/eco.sum

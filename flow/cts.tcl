@@ -1,5 +1,6 @@
 source [file dirname [file normalize [info script]]]/settings.tcl
 source $flow_dir/settings_route.tcl
+source $flow_dir/hooks.tcl
 set_thread_count $threads
 
 # design at both corners
@@ -352,7 +353,9 @@ set sram_clock_pins [lmap entry $sram_pins { sta::db_to_sta_pin [lindex $entry 0
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+if {![hook repair_hold $hold_margin]} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 detailed_placement
 check_placement -verbose

@@ -2,16 +2,7 @@ source [file dirname [file normalize [info script]]]/settings.tcl
 source $flow_dir/settings_route.tcl
 set_thread_count $threads
 
-set hooks $root_dir/tools/pnr_hooks_route.tcl
-if {[file exists $hooks]} {
-  source $hooks
-}
-proc hook {name args} {
-  if {[llength [info procs ::hook_$name]]} {
-    return [::hook_$name {*}$args]
-  }
-  return 0
-}
+source $flow_dir/hooks.tcl
 
 # routed design at both corners
 define_corners slow fast
@@ -28,9 +19,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 file mkdir $report_dir
 
-# parasitics of the final layout, read once for each corner
-read_spef -corner slow $layout_dir/5_final.spef
-read_spef -corner fast $layout_dir/5_final.spef
+# parasitics of the final layout from the open extractor, read once for
+# each corner
+read_spef -corner slow $layout_dir/5_final_rc.spef
+read_spef -corner fast $layout_dir/5_final_rc.spef
 report_worst_slack -max > $report_dir/6_eco.rpt
 report_worst_slack -min >> $report_dir/6_eco.rpt
 report_tns -max >> $report_dir/6_eco.rpt
@@ -95,7 +87,9 @@ if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
 repair_timing -setup
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+if {![hook repair_hold $eco_hold_margin]} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Hold repair can give up on a few endpoints. Those get a buffer of their own
 # in front of the failing pin.

@@ -2,16 +2,7 @@ source [file dirname [file normalize [info script]]]/settings.tcl
 source $flow_dir/settings_route.tcl
 set_thread_count $threads
 
-set hooks $root_dir/tools/pnr_hooks_route.tcl
-if {[file exists $hooks]} {
-  source $hooks
-}
-proc hook {name args} {
-  if {[llength [info procs ::hook_$name]]} {
-    return [::hook_$name {*}$args]
-  }
-  return 0
-}
+source $flow_dir/hooks.tcl
 
 # design at both corners
 define_corners slow fast
@@ -47,7 +38,9 @@ if {[llength $sram_clock_pins]} {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+if {![hook repair_hold $hold_margin]} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt
 check_placement -verbose
