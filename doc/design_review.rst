@@ -3,6 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work by reviewers who had no part in it (first review).
 The second set of cases came after the design was built, and each case was run against the built design (second review).
+The third and fourth sets came after the RTL freeze and cover a change of the clock plan and of hold repair in the layout flow, each reviewed by a reviewer with no part in it against trial layouts of that change.
 Each row below is a fault that the review showed with a concrete case, the change that the specification made, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -71,7 +72,7 @@ First review
    * - B3
      - Hold into the SRAM inputs at FF was short by 15 to 27 ps on every write, address and enable net.
      - serious
-     - One hold buffer per SRAM input net, about 750, is in the cell count and the channel area.
+     - One hold buffer per SRAM input net, about 750, is in the cell count and the channel area. After the freeze each SRAM clock was moved 50 ps ahead of its registers at FF instead, and the SRAM inputs need no hold cell (third and fourth reviews).
      - Hold at FF in sign-off
    * - B4
      - Two columns of three macros plus the model pair needed 294 um against a box height of 288.
@@ -151,3 +152,129 @@ Second review
      - serious
      - A core reset marks every shadow word, W and H as not written, and a commit is refused with ``ERROR.INCOMPLETE`` until all 182 have been written again.
      - ``core_reset`` (partial reload after a reset, reset during a copy)
+
+Third review
+------------
+
+This review covers the change to the clock tree and to hold repair in the layout flow, with the RTL unchanged: SRAM clocks scheduled ahead of their registers, clock gates fed again near the register mean, scan chains reordered by clock leaf after the tree, and hold repair without padding.
+Each case was measured on the trial layouts after the tree and after the ECO round, timed one corner at a time as sign-off times them, and held against the requirements, the specification and the layout before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At SS the 78 registers behind ``argmax_head.buffer_gate`` that drive ``depth_data`` arrive on average 30.0 ps before the register mean, and ``argmax_head.entry[1][17]`` 31.1 ps before it, so ``checks/clock_skew.tcl`` fails its 30 ps limit (16.9 ps before the change, 25.1 ps now at FF). The SRAM clock buffers now hang on trunk nets, whose load grows from 5.9 to 47.9 fF on ``clknet_2_2__f_core_clk`` and from 5.4 to 28.9 fF on ``clknet_3_1__f_core_clk``, and five clock gates are moved after the port registers have been balanced. The register mean therefore moves from 405 to 432 ps while this group stays where it was, and the output hold of ``depth_data`` at FF falls from 87.4 to 68.5 ps.
+     - serious
+     - Not kept in this form. Each SRAM clock buffer is now fed by a second buffer beside the tree net's driver, so the long wire no longer loads the tree, and no port group is fed again; the port registers then lie within 15.5 ps of the mean at SS (fourth review, D6).
+     - ``checks/clock_skew.tcl`` at SS and FF on the layout after the ECO round
+   * - C2
+     - Each SRAM target is set from its registers before the later macros, the port registers and the clock gates load the tree, and the closing check compares the pins with those old targets. On the routed trial the clock of ``layer1_rows.banks[0]`` leads its write registers by 147 ps at SS, where the schedule gives about 85 ps, and that of ``layer2_rows.banks[1]`` by 39.7 ps at FF, where it gives 50 ps. Over the 17 macros the lead is 63 to 147 ps at SS and 40 to 72 ps at FF. The write paths do not all leave registers directly, because ``ce_in`` and ``addr_in`` pass through the bank select, the address mux and the ``scan_en`` gate, and the worst of them at SS (``model_store.shadow_written[150]`` to ``ce_in`` of ``bank_a``) keeps 154.7 ps, down from 250.2 ps. The tree stage reported 3 of 17 pins beyond its 20 ps tolerance and went on.
+     - minor
+     - The comment on the write paths is corrected. The scatter of the leads remains, see D2.
+     - The tree stage's SRAM check, sign-off ``slack`` on the SRAM pins at SS and FF
+   * - C3
+     - The worst clock slew at TT is 59.5 ps at ``stream_in.frame_open``, against the sign-off limit of 60 ps (53.2 ps before the change). The port pass hung this register alone on ``clknet_5_9__f_core_clk``, a net driven by a BUFx2 that spans 26 by 25 um with six loads. The pass moved 50 groups, where it moved 20 before the change, because the loaded trunk displaced them.
+     - minor
+     - Resolved with C1: the worst register clock slew at TT is 29.7 ps (D6).
+     - Sign-off ``clocks`` (slew at TT)
+   * - C4
+     - Sign-off refers each input delay to a register chosen at one corner, and the flow's session of two corners sees input hold 32 ps better at SS and 19 ps better at FF than sign-off does. On the final trial ``scan_in[4]`` to ``layer1_rows.write_data[243]`` shows 77.6 ps in the flow and 45.4 ps in sign-off at SS, and ``hist_data[19]`` shows 34.8 ps against 16.2 ps at FF. On the trial routed without the input margin the same ``scan_in[4]`` path, whose first flop the reorder had changed, missed hold by 9.5 ps at SS. A path that the 35 ps margin leaves at 35 ps at SS would keep about 3 ps in sign-off. The two reference registers differ by 4 ps in mean arrival on the final trial, so the choice of reference does not explain the gap alone.
+     - minor
+     - Kept as a margin: the ECO round holds paths from inputs to 35 ps, which leaves 33.2 ps in sign-off at FF (D7). The per-corner reference was not built.
+     - Sign-off ``slack``, hold from inputs at SS, TT and FF
+   * - C5
+     - The Timing section still plans one hold buffer on each SRAM input net, about 750, while the final trial has none of its 1,584 hold cells there. The Clocks and resets section does not say that each SRAM clock leads the registers that write and read it, nor by how much, although the write budget at SS and the hold at the SRAM pins depend on that figure. The margins that the flow now relies on (the 50 ps lead at FF scaled by latency, the 10 ps gate tolerance, the 10 ps hold aim of the ECO round and the 35 ps on input paths) are derived nowhere, and row B3 of the first review no longer holds.
+     - minor
+     - The Timing section derives the lead and the 3, 10 and 35 ps aims, and the clock table states the lead.
+     - Review of the revised sections
+   * - C6
+     - The Test section says the chains are stitched by location after global placement, but they are reordered by clock leaf after the tree, and chains 3, 4, 5, 8, 10 and 15 now start on another flop. The RTL freeze section gives 53.4% after the ECO round, where the final trial gives 52.7%. The README shows 40,086 final cells, a mean clock arrival of 405 ps (SS) and 232 ps (FF), 16.9 ps at the port registers and +12 ps of hold, where the final trial gives about 32,170 cells, 432 ps and 247 ps, 31.1 ps and +4.4 ps.
+     - minor
+     - The Test section describes the reorder; the README's figures come from the release run.
+     - The run record of the rebuild
+   * - C7
+     - With its clock edge ahead of the registers, each macro must still capture the word launched one cycle earlier and deliver read data to the read register in the next cycle. On the final trial the write paths keep 154.7 ps of setup at SS and 23.3 ps of hold at FF, and the read paths keep 516.6 ps of setup at SS (417.1 ps before), so the macros behave cycle for cycle as before. Read hold falls from 161.5 to 64.3 ps at SS, because a lead of up to 142 ps meets the typical 218 ps clock to output, which the corner does not slow. These are estimates on the typical SRAM view, and a faster macro at FF would take from the 114.3 ps of read hold there.
+     - note
+     - None.
+     - Sign-off ``slack`` on the SRAM pins
+   * - C8
+     - Hold repair now keeps nothing in hand beyond its aim. The final trial's worst hold is 4.4 ps at FF, 12.2 ps at TT and 19.6 ps at SS, against 12.2 ps before the change. On ``requant.word[153]`` to ``layer2_rows.write_data[153]`` the flow's extraction gives 11.4 ps and sign-off 4.6 ps, although both now give the vias the same resistance, and a trial with a 5 ps aim missed by 1.0 ps on the same group of paths.
+     - note
+     - None. The 10 ps aim covers the 6.8 ps difference measured here and is derived in the Timing section (C5).
+     - Sign-off ``slack``, hold at FF
+   * - C9
+     - The reorder keeps each chain's flops, ports, last flop, length and inversion, and the shift bench passes on all 16 chains of the final trial netlist, traced against the placed netlist. Links between clock leaves fall from 3,772 to 542, the flop-to-flop distance along the chains from 20.8 to 12.2 mm and the hold cells on scan paths from 4,726 to 488. Shift hold, with the SRAMs idle, is 4.4 ps at FF as in functional mode, and every link between gated branches is timed and repaired, so no lockup latch is needed.
+     - note
+     - None.
+     - Scan shift bench, sign-off ``slack`` in ``shift``
+   * - C10
+     - The change alters only clock connections, scan inputs and buffers. The final netlist's proof holds ``scan_en`` at 0 and leaves out ``scan_out``, so it cannot see the scan order, which the shift bench checks instead, and it was not run on the trial netlist. The enables of the five clock gates fed again meet setup within the worst slack of 57.8 ps at SS.
+     - note
+     - None.
+     - Equivalence of the final netlist on the rebuilt layout
+   * - C11
+     - The block's mean clock arrival rises from 405 to 432 ps at SS and from 232 to 247 ps at FF, and its skew at FF from 42 to 58 ps, which the timing views carry to the top. At SS the depth outputs keep 256 ps of setup and the inputs at least 148 ps.
+     - note
+     - The timing views are written again from the rebuilt layout.
+     - The views of ``make views``
+
+Fourth review
+-------------
+
+This review covers the second version of the clock and hold change in the layout flow, in which each SRAM clock hangs on the register tree through a feed buffer beside the tree net's driver and the clock gates are no longer fed again. It was held against the requirements, the specification and the third review, with every figure measured on the trial layout from the same placement, timed one corner at a time on the sign-off extraction unless stated otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Hold at FF from ``requant.word[213]`` to ``layer2_rows.write_data[213]`` keeps 10.8 ps in the flow and 0.8 ps in sign-off, in ``func`` and in ``shift``, so the 10 ps aim of the ECO round does not cover the gap. The two sessions agree once the flow reads sign-off's SPEF (0.79 ps), so the cause is the extraction and not the session or the reference register. The capture clock arrives 9.4 ps later in sign-off, and 6.7 ps of that is the stage into ``clkbuf_2_1_0__09612_`` (36.2 against 42.9 ps). Its input net ``clknet_0__09612_``, the root of the gated tree behind ``layer2_rows.write_gate``, carries 1.8 kohm in both files, but sign-off's SPEF holds the long wire as one 1,530 ohm piece with its coupling lumped at the far node, where the flow's has 31 pieces of about 49 ohm. The Elmore delay to the buffer input is 19.3 ps against 13.7 ps. Any hold path whose capture clock crosses such a wire loses the same amount, and the rebuild can miss.
+     - serious
+     - The ECO round now times on parasitics from the open extractor that sign-off runs (``flow/extract.tcl``), and aims 10 ps there.
+     - Sign-off ``slack``, hold at FF in both modes on the rebuilt layout
+   * - D2
+     - The SRAM leads still scatter well beyond the 20 ps tolerance around their schedule (50 ps at FF, about 85 ps at SS). On the final trial they run from 35.6 ps (``input_rows.banks[0]``, ``layer1_rows.banks[0]``) to 74.0 ps (``layer2_rows.banks[4]``) at FF and from 73.3 to 119.3 ps at SS. The tree stage reported ``layer1_rows.banks[0]`` 26.4 ps off its target and went on, and its targets are still fixed before the later macros are hung. The feed wires run up to 202 um (``layer1_rows.banks[0]``) and 192 um (``layer2_rows.banks[5]``) from one BUFx10, so the SRAM clock buffer inputs see up to 114 ps of slew at SS, 105 ps at TT and 101 ps at FF. The clock slew check counts register pins only, so it does not see these. The long wires also make the lead follow the extraction, which moved it by about 12 ps between the tree stage and sign-off on ``layer1_rows.banks[0]`` (23.6 to 35.6 ps at FF) and on ``layer2_rows.banks[4]`` (61.6 to 74.0 ps).
+     - minor
+     - Open, listed in the README. Sign-off passes on the SRAM pins, and the SRAM clock pins' own slew stays as before.
+     - The tree stage's SRAM check, sign-off ``slack`` on the SRAM pins at SS and FF
+   * - D3
+     - The three hold repairs in the clock tree, routing and ECO scripts now pass an option that only the router's own repair command has, so that it keeps no padding at ends that meet the margin. OpenROAD's ``repair_timing`` has no such option, and the layout scripts must keep to OpenROAD's commands.
+     - minor
+     - The call moved into the router hooks in ``tools/``, and the layout scripts call the hook, with OpenROAD's plain repair when no hook is there.
+     - Review of ``flow/`` against ``tools/``
+   * - D4
+     - The specification is no longer true in four places. The clock table gives about 8,000 registers and says only that the SRAM clocks hang on the register tree, while the tree has 5,884 core registers and each SRAM clock leads its own registers through two buffers. The Timing section still plans a hold buffer on each SRAM input net, about 750, where the trial has 1,247 hold cells in all. The Test section says the chains are stitched by location after global placement, but they are reordered by clock leaf after the tree and the first flop of a chain can change. The uncommitted edit of the Timing section describes clock gates fed again near the register mean, which this version no longer does, and still holds a placeholder for the hold cell count.
+     - minor
+     - The clock table, the Timing and the Test sections are revised, and the count is taken from the release run.
+     - Review of the revised sections
+   * - D5
+     - With its clock first, each macro still captures the word launched in the previous cycle and delivers read data in the next one. Write setup at SS keeps at least 316.0 ps (``input_rows.banks[1]``), write hold at FF at least 21.9 ps (``layer1_rows.banks[2]``), read setup at SS at least 448.6 ps (``layer2_rows.banks[2]``), and read hold at least 59.4 ps at SS and 111.6 ps at FF (``layer1_rows.banks[1]``). The SRAM clock pins see at most 78 ps of slew at SS and 50 ps at TT, as before the change. These are estimates on the typical SRAM view.
+     - note
+     - None.
+     - Sign-off ``slack`` on the SRAM pins
+   * - D6
+     - Findings C1, C3 and C11 no longer apply. ``checks/clock_skew.tcl`` gives 15.5 ps at SS and 17.5 ps at FF at the port registers (``layer2_rows.write_data[235]``). The worst register clock slew at TT is 29.7 ps, and the worst clock gate input is 58.1 ps at ``layer1_rows.read_gate`` (55.4 ps before the change). The mean clock arrival that the top sees is 402.0 ps at SS and 231.4 ps at FF, against 406.5 and 233.2 ps before, and the skew falls from 87.0 to 42.9 ps.
+     - note
+     - None.
+     - ``checks/clock_skew.tcl`` at SS and FF, sign-off ``clocks``
+   * - D7
+     - The input hold margin of 35 ps (C4) leaves the worst input path at 33.2 ps at FF (``scan_in[1]`` to ``layer2_rows.write_data[3]``), 49.8 ps at TT and 76.6 ps at SS in sign-off. It took 254 delay cells. Setup at SS falls from 46.1 to 32.7 ps, now on ``depth_ready`` to the enable of ``argmax_head.buffer_gate``, which carries no added hold cell.
+     - note
+     - None.
+     - Sign-off ``slack``, setup at SS and hold from inputs at every corner
+   * - D8
+     - The reorder keeps each chain's members, ports, last flop and length, and every flop keeps its own output net, so the inversion count of a chain is unchanged. On the trial it ordered 6,071 flops in 16 chains and cut the links between clock leaves from 3,756 to 532. The shift bench and the equivalence proof (C10) were not run on this trial.
+     - note
+     - None.
+     - Scan shift bench and equivalence on the rebuilt layout

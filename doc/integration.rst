@@ -1,36 +1,83 @@
 Songlark-HDN integration notes
 ==============================
 
-Songlark-HDN is delivered as a hard block with its GDS, final netlist, LEF abstract, Liberty timing model, SPEF and SDC, all built by ``make`` from this repository.
+Songlark-HDN is delivered as a hard block, built by ``make views`` from the layout that sign-off passed.
 The ports and their behaviour are in *Songlark-HDN interface*.
+Figures below come from run "Release 1.0" in ``runs/`` unless another run is named.
 
 Placement in the chip
 ---------------------
 
-The block is an L.
-Its upper-right notch, 115.344 x 110.70 um, is left for the sensor readout block, and this block puts no cell, wire, via or strap there.
-The histogram pins stand on the notch's inner vertical edge, from the inner corner upward, in the readout block's order (``hist_ready``, ``hist_valid``, ``hist_sof``, then ``hist_data[0]`` to ``[63]``), so that the readout block can abut them.
-The depth pins, ``core_clk`` and ``core_rst_n`` are on the bottom edge, and the ring and scan pins on the left edge.
-All signal pins are on M4 or M5.
-The block routes signals on M1 to M7, and its M9 straps are the ``VDD`` and ``VSS`` pins, so the chip's grid joins it on M9.
+The block is an L: a box of 346.032 x 276.48 um less its upper-right notch of 115.344 x 110.70 um, which starts at (230.688, 165.78) from the block's origin.
+The notch is kept for the sensor readout block, and this block puts no cell, wire, via or strap there.
+The abstract has no obstruction in the notch, so the readout block can stand in it and abut the histogram pins.
 
-Clocks and resets
------------------
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Order
+   * - ``hist_ready``, ``hist_valid``, ``hist_sof``, ``hist_data[63:0]``
+     - Inner vertical edge of the notch, M4
+     - From the inner corner upward: ``hist_ready``, ``hist_valid``, ``hist_sof``, then ``hist_data[0]`` to ``[63]``, in the readout block's order
+   * - ``core_clk``, ``core_rst_n``, ``depth_*``
+     - Bottom edge
+     - As in the LEF
+   * - ``ring_*`` (``ring_clk`` and ``ring_rst_n`` included), ``scan_*``
+     - Left edge, below the layer 1 macros
+     - As in the LEF
+   * - ``VDD``, ``VSS``
+     - 16 M9 straps each, across the L
+     - As in the LEF
+
+Signals route on M1 to M7 inside the block, and M8 and M9 carry only its grid.
+The chip's grid joins the block on M9, over the straps that the LEF names as ``VDD`` and ``VSS`` pins.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Requirement
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Insertion delay, mean over the registers
    * - ``core_clk``
-     - 800 MHz, from the bottom edge; 38 ps setup and 8 ps hold uncertainty are budgeted inside
+     - 800 MHz
+     - 100 MHz
+     - 402 ps at SS, 231 ps at FF
    * - ``ring_clk``
-     - 100 MHz, asynchronous to ``core_clk``
-   * - ``core_rst_n``, ``ring_rst_n``
-     - Active low, asynchronous at the port, at least four cycles of their clock, with the clock running
+     - 100 MHz
+     - 100 MHz
+     - 330 ps at SS, 194 ps at FF
 
-Both resets pass through two-flop synchronizers inside the block.
-After scan shift both resets must be applied.
+The two clocks are asynchronous to each other, and the block synchronizes every signal between them.
+The block budgets 38 ps of setup and 8 ps of hold uncertainty for ``core_clk`` inside.
+The timing models carry the insertion delay in their arcs, so the chip's tree needs no latency figure of its own when it times against them.
+Each SRAM clock pin is clocked 50 ps ahead of its registers at FF, inside the block, and this is invisible at the ports.
+
+Resets
+------
+
+Each reset is asynchronous at its port, must last at least four cycles of its own clock with the clock running, and acts two to three cycles later through a two-flop synchronizer.
+Either reset can be applied alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+     - Ports that refuse transfers, and until when
+   * - ``core_rst_n``
+     - Drops the open frame, results not yet taken and the loaded model, and marks every shadow word, W and H as not written. The ring keeps running.
+     - ``hist_ready`` and ``depth_valid`` are low within three core cycles. ``hist_ready`` stays low until all 182 shadow words have been written again over the ring and a COMMIT has been swapped in. Ring requests during the reset are answered as refused.
+   * - ``ring_rst_n``
+     - Resets the ring node's registers (``ERROR``, ``RESULT``). The core finishes its frame with the model it holds and keeps its shadow words.
+     - ``ring_out_valid`` is low within three ring cycles. The node parses the first packet that starts after it has seen ``ring_in_valid`` low out of reset, and forwards bytes from the cycle it leaves reset.
+
+After any time with ``scan_en`` high, both resets must be applied before functional use.
 
 Port budgets
 ------------
@@ -39,52 +86,120 @@ Port budgets
    :header-rows: 1
 
    * - Ports
-     - Input delay
-     - Output delay
+     - Input delay, function mode
+     - Output delay, function mode
+     - Shift mode
      - Driver and load
    * - ``hist_*``
      - 500 ps
      - 500 ps
+     - 4.5 ns each way
      - BUFx2_ASAP7_75t_R, 5 fF
    * - ``depth_*``
      - 625 ps
      - 625 ps
+     - 4.5 ns each way
      - BUFx2_ASAP7_75t_R, 5 fF
    * - ``ring_*``
      - 4.5 ns
      - 4.5 ns
+     - 4.5 ns each way
      - BUFx2_ASAP7_75t_R, 10 fF
-   * - other ports
+   * - ``scan_*``, other inputs
      - 500 ps
      - 500 ps
+     - 4.5 ns each way
      - BUFx2_ASAP7_75t_R, 10 fF
 
 Delays count from the mean clock arrival at the block's registers.
-In scan shift every port has 4.5 ns each way against its 10 ns clock.
+Every register on a port path is within 30 ps of that mean at each corner (11.6 ps at SS and 10.6 ps at FF, ``checks/clock_skew.tcl``).
+Paths from inputs keep at least 35 ps of hold slack in the flow's own timing, because sign-off, which refers each input delay to a register of its own choosing at each corner, saw up to 32 ps less on such paths.
 
-Register ring
--------------
+Crossings the top must constrain
+--------------------------------
 
-The block is one node of the chip's daisy-chained register ring, with node id ``RING_NODE_ID`` (8'h31 unless the chip sets the parameter).
-It forwards every byte two ring cycles later.
+The timing models cannot carry exceptions with ``-through`` or ``-to`` points, so they hold no bound on the block's crossings and its reset inputs.
+A chip that times the block flat, from its netlist and SPEF, must add these lines, with ``hdn`` set to the block's instance path (times in ps):
 
-Scan
-----
+.. code-block:: tcl
 
-The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the ring-domain registers, the other 15 the core's, balanced within one flop.
-The kit's scan flop has only an inverted output, so each chain inverts between stages.
-``scan_en`` must be low in functional operation.
+   set hdn u_songlark_hdn
+   set_max_delay 1250 -ignore_clock_latency -through [get_pins $hdn/core_rst_n] -to [get_pins $hdn/core_reset.first_stage*/D]
+   set_false_path -hold -through [get_pins $hdn/core_rst_n] -to [get_pins $hdn/core_reset.first_stage*/D]
+   set_max_delay 1250 -ignore_clock_latency -through [get_pins $hdn/ring_rst_n] -to [get_pins $hdn/ring_reset.first_stage*/D]
+   set_false_path -hold -through [get_pins $hdn/ring_rst_n] -to [get_pins $hdn/ring_reset.first_stage*/D]
+   set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_pins $hdn/model_store.request_sync.first_stage*/D]
+   set_false_path -hold -from [get_clocks ring_clk] -to [get_pins $hdn/model_store.request_sync.first_stage*/D]
+   set_max_delay 1250 -ignore_clock_latency \
+     -from [get_cells "$hdn/ring_node.req_kind* $hdn/ring_node.req_addr* $hdn/ring_node.req_data*"] \
+     -to [get_cells "$hdn/model_store.request_kind* $hdn/model_store.request_address* $hdn/model_store.request_data*"]
+   set_false_path -hold \
+     -from [get_cells "$hdn/ring_node.req_kind* $hdn/ring_node.req_addr* $hdn/ring_node.req_data*"] \
+     -to [get_cells "$hdn/model_store.request_kind* $hdn/model_store.request_address* $hdn/model_store.request_data*"]
+   set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_pins $hdn/ring_node.core_levels.first_stage*/D]
+   set_false_path -hold -from [get_clocks core_clk] -to [get_pins $hdn/ring_node.core_levels.first_stage*/D]
+   set_max_delay 1250 -ignore_clock_latency -from [get_cells "$hdn/model_store.ack_status* $hdn/model_store.ack_data*"] -to [get_clocks ring_clk]
+   set_false_path -hold -from [get_cells "$hdn/model_store.ack_status* $hdn/model_store.ack_data*"] -to [get_clocks ring_clk]
+
+A chip that times against the Liberty models instead sees the reset inputs with a setup and hold check, which these lines would waive, and sees no path across the crossings.
 
 Power
 -----
 
-Static IR drop inside the block is held to 3% of the supply per rail, with each 256x256 SRAM counted at 3 mW, each 256x128 at 2 mW and each 256x32 at 1 mW while active.
-The chip's own grid drop adds to this, so the chip-level budget must leave room for the block's share.
+``VDD`` and ``VSS`` are the M9 straps of the block's grid, 16 each.
+The block's worst static drop at the workload's power, with each 256x256 SRAM counted at 3 mW, each 256x128 at 2 mW and each 256x32 at 1 mW while active, fed at the M9 pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of the supply
+     - Where
+   * - ``VDD``
+     - 5.86 mV
+     - 0.84%
+     - ``model_store.bank_a.ram``, at (116.3, 255.6)
+   * - ``VSS``
+     - 6.02 mV
+     - 0.86%
+     - ``model_store.bank_a.ram``, at (116.3, 255.3)
+
+The limit of 3% per rail covers the block and the chip's grid together, since their drops add, so 2.14% of the supply (15.0 mV of 700) is left for the chip's grid up to the block's M9 pins.
+The block's power at the workload is 91.2 mW, of which the SRAMs draw 82.9 mW.
+
+Scan
+----
+
+The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the 187 ring-domain flops, and the other 15 hold the core's flops, 392 or 393 each.
+``songlark_hdn_scan.rst`` and ``songlark_hdn_scan.json`` in the views give each chain's ports, clock, length and inversion, written by ``checks/scan_chains.py`` from the final netlist.
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
+Every scan flop then takes its scan input, every clock gate is open because its test enable is ``scan_en``, and the SRAMs stay idle because their wrappers hold ``ce_in`` and ``we_in`` low.
+The kit's scan flop has only an inverted output, so a chain marked as inverted returns the complement of the bits shifted in.
+``scan_en`` must be low in functional operation.
+
+SRAM timing
+-----------
+
+The kit gives the SRAMs one typical Liberty view and no layout.
+The block's constraints derate the SRAM arcs by 10% in place of slow and fast views, and the SS and FF timing models carry the typical SRAM arcs with that derate.
+A chip with real memories must replace the macros and time the block again.
+
+Kit set-up
+----------
+
+``flow/setup_kit.sh`` builds the run-time view of the ASAP7 platform in ``build/kit``.
+It runs as ``make kit`` and before synthesis, and ``FLOW_HOME`` and ``KIT_DIR`` can move the platform and the view.
+The view holds the technology LEF, the RVT and LVT cell LEF, GDS and Liberty at SS, TT and FF, the SRAM LEF and Liberty, the RC set-up, the extraction rules and the KLayout technology for the GDS merge, all listed in ``build/kit/platform.tcl``.
+Every SLVT and SRAM-flavour cell view that the flow would read is left out, the SLVT layers are cut from the technology LEF, and their layer properties from the KLayout file.
+The view is rebuilt only when an input changes, the script included.
+The script exits with an error when an input is missing or when any file of the view names an SLVT or SRAM-flavour cell or layer, also when the view is up to date.
 
 Hand-off views
 --------------
 
-``make views`` writes them into ``build/views`` from the layout after the ECO round.
+``make views`` writes them into ``build/views`` after ``make signoff``, and fails unless sign-off's report names the same DEF and GDS.
+``MANIFEST.txt`` there lists each file with its size and checksum.
 
 .. list-table::
    :header-rows: 1
@@ -92,16 +207,23 @@ Hand-off views
    * - File
      - What it is
    * - ``songlark_hdn.gds``
-     - The merged GDS, kit cells and SRAM views included, no SLVT cell
+     - The merged GDS, kit cells included, with no SLVT cell
+   * - ``songlark_hdn.v``
+     - The final netlist, as the equivalence job proved it, without fill, decap and taps
+   * - ``songlark_hdn_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` on every cell and macro, for LVS at the top
    * - ``songlark_hdn.lef``
-     - The abstract: pins as drawn, each occupied layer one obstruction over the L; the notch carries no obstruction, so that the readout block can stand in it
-   * - ``songlark_hdn_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing views of the routed block, one corner each, each written in a session of its own, so that the fast view keeps the fast corner's clock-to-output
-   * - ``songlark_hdn.sdc``
-     - The functional constraints as the timing views read them, with the helper procedures resolved; ``func.sdc`` and ``shift.sdc`` are the sources, which call the sign-off command's SDC helpers
-   * - ``6_eco.v``, ``6_eco.spef``
-     - The final netlist (without fill, decap and taps) and its parasitics
+     - The abstract: pins as drawn, obstructions clipped to the L, the M9 ``VDD`` and ``VSS`` pins; ``checks/lef_pins.py`` checks pin edges, the readout order and the free notch
+   * - ``songlark_hdn_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, each written in a session with only its own corner loaded, from an SDC without driving cells, so that the fast model keeps the fast clock to output
+   * - ``songlark_hdn_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Sign-off's extraction at each corner; the kit's extraction rules have one RC corner, so the three are equal
+   * - ``songlark_hdn_func.sdc``, ``_shift.sdc``
+     - Each mode's constraints with the sign-off helpers resolved, read back in a plain timer to the same statements
+   * - ``songlark_hdn_scan.rst``, ``.json``
+     - The scan chains, as above
 
-The timing views are written without a driving cell on the inputs, since one on the clock port would count into every arc.
-The tool that writes them leaves out path exceptions that name ``-through`` or ``-to`` points, so the views carry no bound on the clock crossings and may be tighter than the block's own constraints; the chip must treat the crossings as the block's own constraints do.
-The SRAMs have typical timing views only, so their arcs in the slow and fast views come from the typical view with the 10% derate of the block's constraints.
+Open items
+----------
+
+The items that remain open are listed in the README, section Open items.

@@ -416,8 +416,8 @@ Clocks and resets
      - Notes
    * - ``core_clk``
      - 1.25 ns
-     - about 8,000 and the 17 SRAM clock pins
-     - One tree from the bottom edge; SRAM clock pins hang on the register tree
+     - 5,884 and the 17 SRAM clock pins
+     - One tree from the bottom edge; each SRAM clock pin hangs on the register tree 50 ps ahead of its own registers at FF
    * - ``ring_clk``
      - 10 ns
      - about 150
@@ -468,21 +468,36 @@ The only exceptions are the crossings and the reset inputs, each bounded by a ``
    * - Stage
      - Path
      - Estimate (ps)
+     - Measured (ps): launch + wire + cells + setup, slack
    * - read
      - SRAM clock to group read register, through the 6:1 group mux
      - 240 + 60 wire + 120 mux + 40 setup
+     - 240 + 90 + 434 + 50, slack 449
    * - select
      - read register to the MAC-local operand register, through layer mux, bin shift and zeroing, up to 230 um
      - 100 + 170 wire + 150 + 40
+     - 176 + 23 + 351 + 27, slack 587
    * - multiply
      - operand and weight registers to the product register
      - 100 + 800 + 40
+     - 115 + 8 + 934 + 34, slack 69
    * - accumulate
      - product plus accumulator
      - 100 + 350 + 40
+     - 85 + 4 + 965 + 30, slack 80
+
+The measured column is the worst path of each stage in the release layout, timed on sign-off's extraction (``runs/worst_paths/``).
+Its wire figure is the RC delay from pin to pin alone, and the delay that a wire's load adds to its driver counts under cells, so the wires read small against the estimates.
+The slack also holds the clock difference between launch and capture and the uncertainty.
 
 Placed setup slack at SS with scan flops, clock gates, OCV and uncertainty must be within 5% of the period (-62 ps) before routing starts.
-Each SRAM input net needs about 50 ps of hold (55 with the derate, plus 8 ps of uncertainty) against about 52 ps from a scan flop beside the pin at FF, so each gets a hold buffer, about 750 in all.
+Hold at FF sets the number of delay cells.
+An SRAM input needs 55 ps of hold with the derate, plus 8 ps of uncertainty, against 40 to 50 ps of clock to output from a flop beside it, and a check between registers on two leaves of the tree carries about 20 ps of derate on the branches below their common point.
+Each SRAM clock pin is therefore aimed 50 ps ahead of the registers that write and read it at FF (about 85 ps at SS), which the write paths can spare (237 ps of setup slack or more at SS when aligned) and the read paths gain. The routed leads come out between 36 and 74 ps at FF (trial L of run record "Hold repair at its cause").
+Its clock buffer stands beside the pin and is fed by a second buffer beside the driver of the tree net, so that the long wire to the macro does not load the register tree.
+The scan chains are reordered after the tree so that flops on one leaf follow each other, and hold is repaired only where it misses: to 3 ps after the tree and after routing, and to 10 ps in the ECO round, 35 ps on paths from inputs.
+The 10 ps cover sign-off's later clock on gated branches at FF (up to 9 ps on ``requant.word`` to ``layer2_rows.write_data``), and the 35 ps its choice of reference register for input delays at each corner (up to 32 ps).
+The final layout then holds 1,394 hold cells (run "Release 1.0" in ``runs/``), where aligned SRAM clocks, chains in placement order and padded repair had given 9,372 (run record "Hold repair at its cause").
 
 Floorplan
 ---------
@@ -490,6 +505,35 @@ Floorplan
 The outline is an L: a box of 346.032 x 276.48 um whose upper-right notch, 115.344 x 110.70 um from (230.688, 165.78), holds the sensor readout block and no cell, wire, via or strap of this one.
 The L's area is 82,902 um2.
 The synthesis gave 26,505 cells (6,071 registers) with 4,394 um2 of cell area after the scan swap, against 38,432 um2 of macros, so the macros set the size.
+
+The requirements estimate the block at about 48,000 cells.
+With ``LANES`` at 2, the top of its range (32 MACs), the planned size is taken from the measured counts below, and the final netlist stays at about two thirds of that estimate.
+The size check's ceiling, 1.5 times a planned 96,000 cells, lies far above both counts on purpose, so that synthesis settings alone cannot trip it.
+
+.. list-table:: Cell counts (run "Release 1.0")
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - Synthesized netlist, as sign-off counts it (scan flops and the 25 clock gates included)
+     - 26,465
+   * - Final netlist, taps and fill aside
+     - 31,895
+   * - of which synthesized logic, after repair resized some
+     - 26,339
+   * - of which clock tree and SRAM clock buffers
+     - 550
+   * - of which hold cells
+     - 1,394
+   * - of which repair buffers for slew, fanout and setup
+     - 3,587
+   * - of which port buffers of the ECO round
+     - 8
+   * - of which SRAM macros
+     - 17
+   * - Taps, outside the count
+     - 9,115
+
 Cells, taps and macros fill 52.0% of the L at the first floorplan, against the target of 52%.
 Because the cell area is about half of the plan's 8,000 um2, the box is narrower than the plan's 372 um, and the layer 2 row reaches the right edge, so the depth pins stand in its last channel rather than in a corner of their own.
 
@@ -522,6 +566,7 @@ Test
 ----
 
 Every register is a scan flop on one of 16 chains, swapped after the floorplan and stitched by location after global placement.
+Once the clock tree is built, each chain is reordered so that flops on one leaf of the tree follow each other, which keeps its members, ports, length and last flop but can change its first flop.
 The ring-domain registers form one chain, and the core's registers 15 chains balanced within one flop.
 The kit's scan flop has only an inverted output, so a chain inverts between stages.
 No chain ends on a synchronizer's first stage.
@@ -533,3 +578,5 @@ RTL freeze
 RTL freeze is declared at commit 773baec, whose clean build from an empty ``build/`` through the GDS passed the full sign-off (SIGNOFF PASS) and the project's own checks.
 The frozen outline is the L above: a box of 346.032 x 276.48 um less its upper-right notch of 115.344 x 110.70 um from (230.688, 165.78), a core area of 82,902 um2, filled to 52.0% by cells, taps and macros at the first floorplan and to 53.4% after the ECO round, fill and decap aside.
 Any later RTL change names its reason: a report, a review finding or a failing test.
+The RTL has not changed since.
+The hold rework after the freeze changed only the layout flow (clock tree, scan order, repair and extraction), and release 1.0 fills the L to 52.6% after the ECO round.

@@ -70,3 +70,21 @@ Figures are from the run's own reports, at SS unless marked.
      - 216 edges, free tracks
      - 0
      - 44,301 with taps and macros
+   * - Hold repair trials (hold_repair.rst)
+     - trials on the flow of 773baec to 1968cd5
+     - ECO, sign-off slack, electrical and clocks
+     - +28 to +69 (sign-off +33 to +58)
+     - 0
+     - +2.7 to +10.2 (sign-off -9.5 to +10.1)
+     - -
+     - 0
+     - -
+   * - Release 1.0 (release_1_0.rst)
+     - 1968cd5, then the release commit
+     - ECO, GDS, SIGNOFF PASS, views
+     - +27 (sign-off +33)
+     - 0
+     - +6 (sign-off +10)
+     - -
+     - 0
+     - 43,632 with taps and macros

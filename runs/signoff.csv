@@ -3,16 +3,16 @@ songlark_hdn,bench_latency_excess_cycles,1673
 songlark_hdn,bench_pause_latency_excess_cycles,1622
 songlark_hdn,bench_pause_wait_cycles,1352
 songlark_hdn,bench_pixel_cycles,326
-songlark_hdn,cell_area_um2,5603.09
+songlark_hdn,cell_area_um2,4933.3
 songlark_hdn,core_area_um2,95670.9
 songlark_hdn,die_area_um2,95670.9
 songlark_hdn,excepted_endpoints,336
 songlark_hdn,exceptions,26
-songlark_hdn,hold_slack_ns,0.012228
+songlark_hdn,hold_slack_ns,0.010074
 songlark_hdn,max_delays_ns,1.25
 songlark_hdn,period_ns,1.25
-songlark_hdn,power_mw,91.7267
-songlark_hdn,setup_slack_ns,0.046057
+songlark_hdn,power_mw,91.1619
+songlark_hdn,setup_slack_ns,0.032728
 songlark_hdn,synth_cells,26488
 songlark_hdn,timed_endpoints,31786
-songlark_hdn,wire_length_um,676128
+songlark_hdn,wire_length_um,654814
