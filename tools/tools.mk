@@ -57,3 +57,4 @@ reset-xcheck:
 # check builds from Liberty
 reset-xcheck-final: build/scan/netlist.f
 	$(SIM_RUN) --timescale 1ns/1ps -f build/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+include tools/mutants.mk
