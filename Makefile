@@ -147,7 +147,7 @@ vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 	PNR="$(PNR)" checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
 
-own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final bad-inputs
+own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS
 signoff: gds own-checks
