@@ -80,7 +80,7 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - -
    * - Release 1.0 (release_1_0.rst)
-     - 1968cd5, then the release commit
+     - 1968cd5, 4580151, 60ad012
      - ECO, GDS, SIGNOFF PASS, views
      - +27 (sign-off +33)
      - 0

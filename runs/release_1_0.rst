@@ -1,8 +1,8 @@
 Release 1.0
 ===========
 
-:Commits: 1968cd5 (rebuild that wrote ``runs/signoff.csv``) and the release commit named in the README (rebuild and views)
-:Command: ``make gds own-checks`` then ``signoff run signoff/songlark_hdn.toml --record`` at 1968cd5; ``make signoff`` then ``make views`` at the release commit; each from an empty ``build/``, 8 threads
+:Commits: 1968cd5 (rebuild that wrote ``runs/signoff.csv``), 4580151 (rebuild and views with the closure's records) and 60ad012, release 1.0 (rebuild and views)
+:Command: ``make gds own-checks`` then ``signoff run signoff/songlark_hdn.toml --record`` at 1968cd5; ``make signoff`` then ``make views`` at 4580151 and at 60ad012; each from an empty ``build/``, 8 threads
 :Stage reached: kit view, synthesis, floorplan, placement, clock tree, routing, final database, extraction, ECO round, GDS, the project's own checks, the full sign-off run, the hand-off views
 :Decided: release 1.0
 
@@ -36,7 +36,49 @@ The worst paths of this layout, timed on sign-off's extraction, are in ``worst_p
 
 Release rebuild
 ---------------
-The release rebuild's check lines and the views' manifest are added here once it has run.
+
+The flow's inputs are the same at 1968cd5, 4580151 and 60ad012, and the two later rebuilds gave the same final netlist and the same sign-off figures as the first.
+Each ``make signoff`` ended in SIGNOFF PASS with 29 checks passed, the ``record`` check now comparing the 19 figures with ``runs/signoff.csv`` (setup +32.7 ps, hold +10.1 ps, power 91.2 mW, cell area 4,933.3 um2, all equal).
+The whole run took 21 minutes at 60ad012, of which the sign-off run took about 16, and ``make views`` 80 s.
+
+At 60ad012 the own checks also ran the mutant proofs (``make eq-mutants``)::
+
+   original: sby exit 0 after 7 s, expected pass: ok
+   valid_stage: sby exit 0 after 8 s, expected pass: ok
+   clear_stuck: sby exit 2 after 3 s, expected fail: ok
+   last_stage: sby exit 2 after 2 s, expected fail: ok
+   tap_column: sby exit 0 after 9 s, expected pass: ok
+   tap_column_bit: sby exit 2 after 3 s, expected fail: ok
+
+Check lines of the sign-off run at 60ad012: ``signoff_release_excerpt.txt``.
+
+``MANIFEST.txt`` of ``make views`` at 60ad012:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``songlark_hdn.gds``
+     - 140,768,364
+   * - ``songlark_hdn.v``
+     - 4,106,076
+   * - ``songlark_hdn_pg.v``
+     - 5,062,992
+   * - ``songlark_hdn.lef``
+     - 27,473
+   * - ``songlark_hdn_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 406,902, 408,742, 406,003
+   * - ``songlark_hdn_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - 94,850,376 each
+   * - ``songlark_hdn_func.sdc``, ``_shift.sdc``
+     - 89,076, 88,583
+   * - ``songlark_hdn_scan.rst``, ``.json``
+     - 2,662, 4,687
+
+The netlists, the LEF, the Liberty files, the SDC and the scan description have the same checksums as at 4580151.
+The GDS and the SPEF differ only in their checksums, at equal sizes, since each carries the time it was written (the SPEF's ``*DATE`` line).
+The GDS was not compared beyond its size and checksum.
 
 Not checked
 -----------
