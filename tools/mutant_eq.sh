@@ -1,17 +1,14 @@
 #!/usr/bin/env bash
-# usage: tools/mutant_eq.sh MUTANT [eqcheck]
+# usage: tools/mutant_eq.sh MUTANT
 # valid_stage and tap_column are the survivors of the mutation check and must
 # prove. last_stage, clear_stuck and tap_column_bit change what the block
-# shows and must fail, and original must prove. The default proof is a model
-# check by the open tools. With "eqcheck" the mutated netlist of the tap path
-# unit is compared with its original RTL instead, which ended undecided.
+# shows and must fail, and original must prove.
 set -euo pipefail
 
 mutant=$1
-tool=${2:-sby}
 main=$(pwd -P)
 
-# eqcheck refuses paths through a link and inputs in its own folder
+# work folder
 folder=$(realpath -m build/mutant_dev)/$mutant
 rm -rf "$folder"
 mkdir -p "$folder/rtl"
@@ -72,107 +69,56 @@ open(target, "w").write(text.replace(old, new) if old else text)
 PYTHON
 diff "$file" "$folder/$file" >"$folder/mutant.diff" || true
 
-unit=(rtl/hdn_reset_sync.sv rtl/hdn_clock_gate.sv rtl/hdn_sequencer.sv rtl/hdn_tap_select.sv
-      rtl/hdn_mac.sv rtl/hdn_mac_array.sv tools/tap_path_unit.sv)
 start=$SECONDS
 
-if [[ $tool == sby ]]; then
-    # A sequencer mutant is compared with the original sequencer at the
-    # outputs that the block reads. A MAC array mutant is checked for what
-    # makes its sums equal: every snapshot follows a reload of the sums after
-    # the first edge out of reset, the only edge at which valid_stage differs.
-    if [[ $file == rtl/hdn_sequencer.sv ]]; then
-        top=sequencer_miter
-        sed "s/^module hdn_sequencer /module hdn_sequencer_mutant /" "$folder/$file" \
-            >"$folder/rtl/hdn_sequencer_mutant.sv"
-        files=("$main/rtl/hdn_sequencer.sv" "$folder/rtl/hdn_sequencer_mutant.sv" "$main/tools/sequencer_miter.sv")
-        multiclock=off
-    else
-        top=sum_reload_check
-        files=("$main/tools/icg_model.sv" "$main/rtl/hdn_clock_gate.sv" "$main/rtl/hdn_sequencer.sv"
-               "$main/tools/sum_reload_check.sv")
-        for source in rtl/hdn_mac.sv rtl/hdn_mac_array.sv; do
-            if [[ $source == "$file" ]]; then
-                files+=("$folder/$source")
-            else
-                files+=("$main/$source")
-            fi
-        done
-        multiclock=on
-    fi
-
-    {
-        printf '[options]\nmode prove\nmulticlock %s\ntimeout 900\n\n' "$multiclock"
-        printf '[engines]\nabc pdr\n\n'
-        printf '[script]\nread_slang --top %s' "$top"
-        for source in "${files[@]}"; do
-            printf ' %s' "$(basename "$source")"
-        done
-        # the design's own assertions need the rest of the block
-        printf '\nchformal -remove a:src=*hdn_*\nprep -top %s\n\n[files]\n' "$top"
-        printf '%s\n' "${files[@]}"
-    } >"$folder/proof.sby"
-
-    status=0
-    (cd "$folder" && sby -f proof.sby) >"$folder/sby.log" 2>&1 || status=$?
-    grep -E 'summary: +(engine|failed)|DONE' "$folder/sby.log" | sed -e 's/^SBY *[0-9:]* //' -e "s|^|$mutant: |" || true
+# A sequencer mutant is compared with the original sequencer at the
+# outputs that the block reads. A MAC array mutant is checked for what
+# makes its sums equal: every snapshot follows a reload of the sums after
+# the first edge out of reset, the only edge at which valid_stage differs.
+if [[ $file == rtl/hdn_sequencer.sv ]]; then
+    top=sequencer_miter
+    sed "s/^module hdn_sequencer /module hdn_sequencer_mutant /" "$folder/$file" \
+        >"$folder/rtl/hdn_sequencer_mutant.sv"
+    files=("$main/rtl/hdn_sequencer.sv" "$folder/rtl/hdn_sequencer_mutant.sv" "$main/tools/sequencer_miter.sv")
+    multiclock=off
 else
-    mkdir -p "$folder/syn"
-    mutated=()
-    for source in "${unit[@]}"; do
+    top=sum_reload_check
+    files=("$main/tools/icg_model.sv" "$main/rtl/hdn_clock_gate.sv" "$main/rtl/hdn_sequencer.sv"
+           "$main/tools/sum_reload_check.sv")
+    for source in rtl/hdn_mac.sv rtl/hdn_mac_array.sv; do
         if [[ $source == "$file" ]]; then
-            source=$folder/$file
+            files+=("$folder/$source")
+        else
+            files+=("$main/$source")
         fi
-        mutated+=("$source")
     done
-
-    mapfile -t libs < <(tclsh <<<'source build/kit/platform.tcl; puts [join $kit_libs_slow \n]')
-    lib_args=()
-    lib_list=
-    for lib in "${libs[@]}"; do
-        lib=$(realpath "$lib")
-        lib_args+=(--lib "$lib")
-        lib_list+="${lib_list:+, }'$lib'"
-    done
-
-    gatesyn --top tap_path_unit "${lib_args[@]}" --threads 4 --same-polarity \
-        --stages "$folder/syn/stages" -o "$folder/syn/tap_path_unit.v" "${mutated[@]}" >"$folder/syn/synth.log" 2>&1
-
-    # the mutated netlist against the original RTL
-    job=$folder/original
-    mkdir -p "$job/in"
-    cp "$folder/syn/tap_path_unit.v" "$job/in/net.v"
-    cp -r "$folder/syn/stages" "$job/in/stages"
-    gatesyn ref --top tap_path_unit "${lib_args[@]}" -o "$job/in/ref.v" --findings "$job/in/findings.txt" "${unit[@]}" \
-        >"$job/ref.log" 2>&1
-
-    # Only the x of a pmux default whose select is covered by the hold mux
-    # below it has been seen in the findings.
-    golden_x=free
-    if grep -q -E '^(x|undriven|full_case|parallel_case) ' "$job/in/findings.txt"; then
-        golden_x=dont_care
-    fi
-    sed -e "s|@LIBS@|$lib_list|" -e "s|@GOLDEN_X@|$golden_x|" tools/mutant_job.yaml.in >"$job/job.yaml"
-
-    status=0
-    (cd "$job" && eqcheck --config job.yaml) >"$job/eqcheck.log" 2>&1 || status=$?
-    grep -E 'Verdict' "$job/eqcheck.log" | sed -e 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' -e "s|^|$mutant: |" || true
-    # eqcheck exits 0 on a proof and 1 on a difference
-    case $status in
-        0) status=0 ;;
-        1) status=2 ;;
-        *) status=3 ;;
-    esac
+    multiclock=on
 fi
+
+{
+    printf '[options]\nmode prove\nmulticlock %s\ntimeout 900\n\n' "$multiclock"
+    printf '[engines]\nabc pdr\n\n'
+    printf '[script]\nread_slang --top %s' "$top"
+    for source in "${files[@]}"; do
+        printf ' %s' "$(basename "$source")"
+    done
+    # the design's own assertions need the rest of the block
+    printf '\nchformal -remove a:src=*hdn_*\nprep -top %s\n\n[files]\n' "$top"
+    printf '%s\n' "${files[@]}"
+} >"$folder/proof.sby"
+
+status=0
+(cd "$folder" && sby -f proof.sby) >"$folder/sby.log" 2>&1 || status=$?
+grep -E 'summary: +(engine|failed)|DONE' "$folder/sby.log" | sed -e 's/^SBY *[0-9:]* //' -e "s|^|$mutant: |" || true
 
 # sby exits 0 on a proof and 2 on a counterexample, anything else is no answer
 seconds=$((SECONDS - start))
 case $expect:$status in
     pass:0 | fail:2)
-        echo "$mutant: $tool exit $status after $seconds s, expected $expect: ok"
+        echo "$mutant: sby exit $status after $seconds s, expected $expect: ok"
         ;;
     *)
-        echo "$mutant: $tool exit $status after $seconds s, expected $expect: WRONG"
+        echo "$mutant: sby exit $status after $seconds s, expected $expect: WRONG"
         exit 1
         ;;
 esac
