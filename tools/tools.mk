@@ -11,7 +11,7 @@ SYN_NETLIST := build/syn/$(DESIGN_TOP).v
 PLACED_NETLIST ?= build/layout/2_place.v
 FINAL_NETLIST ?= build/layout/6_eco.v
 
-.PHONY: kit syn eq-syn eq-placed eq-final tools-force
+.PHONY: eco-syn kit syn eq-syn eq-placed eq-final tools-force
 
 tools-force:
 
@@ -30,6 +30,17 @@ $(SYN_NETLIST): $(DESIGN_RTL) constraints/func.sdc tools/synth.tcl $(KIT_STAMP)
 	mv build/syn/rtl.sha256.new build/syn/rtl.sha256
 
 syn: $(SYN_NETLIST)
+
+# synthesis of the patched copy for release 1.1, with the same script
+ECO_SYN_NETLIST := build/eco/syn/$(DESIGN_TOP).v
+
+$(ECO_SYN_NETLIST): $(ECO_RTL) constraints/func.sdc tools/synth.tcl $(KIT_STAMP)
+	mkdir -p build/eco/syn
+	sha256sum $(ECO_RTL) >build/eco/syn/rtl.sha256.new
+	set -o pipefail; $(SYNTH) tools/synth.tcl $(DESIGN_TOP) build/eco/syn $(ECO_RTL) 2>&1 | tee build/eco/syn/synth.log
+	mv build/eco/syn/rtl.sha256.new build/eco/syn/rtl.sha256
+
+eco-syn: $(ECO_SYN_NETLIST)
 
 # equivalence
 eq-syn: $(SYN_NETLIST)
