@@ -1,9 +1,10 @@
 Songlark-HDN interface
 ======================
 
-Songlark-HDN takes the compressed histogram cube of a flash lidar frame on a 64-bit stream, denoises it with a three-layer 3x3x3 convolution network and returns one depth and one confidence per pixel on a 32-bit stream.
+Songlark-HDN takes the compressed histogram cube of a flash lidar frame on a 64-bit stream, denoises it with a three-layer 3x3x3 convolution network and returns one depth and one confidence per pixel on a 32-bit stream, with a flag on pixels whose confidence is below a threshold of the model.
 The network's weights, biases, scales and the frame size are loaded through a byte-wide register ring on a clock of its own.
-This document gives what can be seen at the ports, and is the reference for the testbench.
+This document gives what can be seen at the ports in release 1.1, and is the reference for the testbench.
+Where release 1.0 behaves differently, section *Release 1.0* says so.
 The arithmetic is given in the specification (see *Songlark-HDN specification*, section *Arithmetic*).
 
 Ports
@@ -148,7 +149,7 @@ One depth word is sent for each pixel of a completed frame, in raster order.
      - Description
    * - 15:0
      - depth
-     - Soft-argmax position in bins, unsigned, 8 fractional bits (0 to 3840)
+     - Soft-argmax position in bins, unsigned, 8 fractional bits (0 to 3840); 0 when ``low`` is set
    * - 23:16
      - confidence
      - 0 to 255
@@ -158,9 +159,16 @@ One depth word is sent for each pixel of a completed frame, in raster order.
    * - 25
      - row_end
      - Last pixel of a row (column W-1)
-   * - 31:26
+   * - 26
+     - low
+     - Set exactly when the confidence is below the threshold T of the model that computed the pixel
+   * - 31:27
      -
      - Zero
+
+The threshold T is bits 31:24 of model word 179 (see *Songlark-HDN specification*, section *Model image*).
+With T = 0 no pixel is flagged, and with T = 255 every pixel below the full confidence of 255 is flagged.
+``low`` changes only the depth field: confidence, ``first`` and ``row_end`` are those of the unflagged word.
 
 ``depth_valid`` stays high, and ``depth_data`` stable, until the word is taken.
 ``depth_ready`` may be low for any length of time.
@@ -344,8 +352,8 @@ Shadow and core words
      - SHADOW_WRITE
      - FETCH
    * - 0 to 179
-     - Model word (see *Songlark-HDN specification*, section *Model image*)
-     - Shadow model word
+     - Model word (see *Songlark-HDN specification*, section *Model image*); bits 31:24 of word 179 are the threshold T
+     - Shadow model word, all 32 bits as written
    * - 180
      - Frame width W, 4 to 240 (bits 7:0, other bits zero)
      - Shadow W
@@ -372,6 +380,7 @@ At the swap the shadow model and the shadow W and H become active and ``LOADED``
 The core then copies the new active model into the shadow store, which takes about 200 core cycles.
 Swap pending stays high until the copy has ended, so every request during the swap and the copy is refused.
 A frame is opened when its first beat is accepted, and W and H of the active model apply to the whole frame.
+So does the threshold T: every pixel of a frame is judged by the T that was active when the frame opened, also when a COMMIT arrives while the frame is open or its words wait under ``depth_ready``.
 
 A frame is closed in one of two ways:
 
@@ -447,3 +456,14 @@ Requests that meet on one resource
      - The second is dropped, ``ERROR.BUSY``
    * - ``hist_sof`` while a swap is pending and the frame is open
      - The frame is abandoned, the swap is taken at that boundary
+
+Release 1.0
+-----------
+
+Release 1.0 has no low-confidence flag.
+It ignores bits 31:24 of model word 179, keeps bit 26 of the depth word at zero and never sets the depth field to 0 for a low confidence.
+FETCH of word 179 returns all 32 bits as written in both releases.
+
+A model image written for release 1.0 with bits 31:24 of word 179 not zero flags pixels in release 1.1.
+Such an image must have those bits cleared to keep release 1.0's output, since with T = 0 every depth word equals release 1.0's.
+Throughput, latency, resets and stream errors are the same in both releases.

@@ -67,7 +67,8 @@ The soft-argmax head takes the 16 logits z_b of a pixel:
 * e_b = EXP[d_b mod 8] >> floor(d_b / 8), with EXP = 32768, 30048, 27554, 25268, 23170, 21247, 19484, 17867,
 * S is the sum of e_b (32,768 to 524,288) and N the sum of b e_b,
 * depth = floor(256 N / S), 0 to 3840,
-* confidence = min(255, floor(2^23 / S)).
+* confidence = min(255, floor(2^23 / S)),
+* low = 1 if confidence < T, else 0, with T the threshold in model word 179, and the depth field is then 0.
 
 The table is 2^15 x 2^(-k/8) rounded to the nearest integer, so one logit step is an eighth of a binary order of magnitude.
 A single dominant bin gives a confidence of 255, and 16 equal bins give 16.
@@ -97,7 +98,10 @@ Weight byte j of a word lies at bits 8j+7 to 8j and is a signed 8-bit value.
      - Bias of output channel n, bits 23:0, signed; bits 31:24 are ignored
      -
    * - 163 + 2n
-     - Scale of output channel n, bits 15:0, and shift, bits 20:16; bits 31:21 are ignored
+     - Scale of output channel n, bits 15:0, and shift, bits 20:16; bits 31:21 are ignored, except bits 31:24 of word 179
+     -
+   * - 179
+     - Bits 31:24: confidence threshold T, unsigned (release 1.1; release 1.0 ignores them)
      -
 
 Output channel n counts 0 to 3 for layer 1, 4 to 7 for layer 2 and 8 for layer 3.
@@ -231,7 +235,7 @@ Units
    * - ``hdn_requant``
      - Snapshot of the 32 sums, bias, scale with two multipliers, rounding shift, clamp, word assembly
    * - ``hdn_argmax_head``
-     - Exponent table, sums, iterative divide, confidence, output buffer
+     - Exponent table, sums, iterative divide, confidence, low-confidence flag, output buffer
    * - ``hdn_model_store``
      - Two 256x32 banks, shadow writes, swap and copy, parameter registers, the core side of the ring handshake
    * - ``hdn_ring_node``
@@ -310,6 +314,9 @@ The requantize stage takes its parameters from ``param_words`` (18 x 32 bits, wo
    * - ``logit_valid``, ``logit_data``, ``logit_first``, ``logit_row_end``
      - 1, 128, 1, 1
      - From requantize; never high while ``held`` is 3
+   * - ``threshold``
+     - 8
+     - Bits 31:24 of model word 179 from the parameter registers (``param_words[575:568]``), taken with the logits
    * - ``held``
      - 2
      - Results taken from requantize and not yet sent on the depth port (0 to 3)
@@ -580,3 +587,50 @@ The frozen outline is the L above: a box of 346.032 x 276.48 um less its upper-r
 Any later RTL change names its reason: a report, a review finding or a failing test.
 The RTL has not changed since.
 The hold rework after the freeze changed only the layout flow (clock tree, scan order, repair and extraction), and release 1.0 fills the L to 52.6% after the ECO round.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the low-confidence flag (section *Arithmetic*) as a functional ECO on the release 1.0 layout.
+The RTL, testbench and scripts of release 1.0 stay as they are, so that ``make signoff`` still rebuilds and signs off the 1.0 database.
+The RTL, model and testbench changes are patches in ``eco/``, which make applies to a copy in ``build/eco/src``.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Unit and clock gate
+     - Function
+   * - ``param_words[575:568]``
+     - ``hdn_model_store``, ``param_gate``
+     - Bits 31:24 of word 179, loaded by the copy after a swap like the rest of the word (release 1.0's synthesis removed them, since nothing read them)
+   * - ``pixel_threshold[7:0]``
+     - ``hdn_argmax_head``, ``capture_gate``
+     - The threshold, taken together with the pixel's logits
+   * - ``entry[0..2][26]``
+     - ``hdn_argmax_head``, ``buffer_gate``
+     - The flag of each output buffer entry
+
+In the result cycle the head compares the confidence with ``pixel_threshold`` and, for a low confidence, puts 0 into the depth field of the result before it enters the output buffer.
+The flag then travels with the word through the buffer, so a stall under ``depth_ready`` cannot mix thresholds.
+The threshold is taken with the logits rather than read at the result, because a swap can be taken in the cycle after the last pixel's logits and the copy then reloads the parameter registers while that pixel is still in the head.
+Requantize is busy from the snapshot to the logits, which holds off the swap, so the threshold taken is that of the model whose parameters requantize used.
+The copy loads word 179 before the next frame's first beat is accepted, so a new threshold applies from the first pixel of the next frame.
+
+The new logic lies in the head's result cycle: an 8-bit comparison on the confidence, which already ends at the output buffer's input, and one gate on each of the 12 depth bits.
+All 19 registers are core-domain flops on existing clock gates, so the crossings, resets and modes are unchanged.
+
+ECO
+~~~
+
+The patched RTL is synthesized with the script of release 1.0.
+The ECO stage (``flow/functional_eco.tcl``) starts from the signed-off release 1.0 database and copies into it the logic cone of every register that the patch adds or whose input changes (the 19 above and the depth bits 11:0 of the three entries), taken from the new netlist.
+The registers of release 1.0 keep their names, and the new ones take the names that synthesis gave them, so the equivalence checks match the two netlists register by register.
+Cells of release 1.0 that then drive nothing are removed.
+New cells are placed in free sites next to the cells that they connect to, with every 1.0 cell locked.
+Each new register becomes a scan flop and is clocked from the leaf of its clock gate's tree whose buffer is nearest.
+It joins the chain link nearest to it among the chains of the core that are one flop short, so that the chains stay balanced within one flop.
+Repair of slew, capacitance, setup and hold acts only on the new cells and the nets that they drive, and only the nets whose pins changed are routed again.
