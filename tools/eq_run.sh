@@ -2,17 +2,21 @@
 # usage: tools/eq_run.sh JOB NETLIST [scan]
 # Proves NETLIST against the RTL of design.json. With "scan", scan_en is held
 # at 0 and scan_out is taken off both designs, since the RTL ties it low.
+# DESIGN_JSON and SYN_DIR name another design and its synthesis, such as the
+# patched copy of release 1.1.
 set -euo pipefail
 
 job=$1
 netlist=$2
 scan=${3:-}
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+design=${DESIGN_JSON:-design.json}
+syn=${SYN_DIR:-build/syn}
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 # A netlist of older RTL fails only after a long search, so stop at once.
-if ! sha256sum --check --quiet build/syn/rtl.sha256; then
+if ! sha256sum --check --quiet "$syn/rtl.sha256"; then
     echo "eq_run: the RTL has changed since synthesis; run make syn first" >&2
     exit 3
 fi
@@ -48,7 +52,7 @@ else
     cp "$netlist" "$folder/in/net.v"
 fi
 
-cp -rL build/syn/stages "$folder/in/stages"
+cp -rL "$syn/stages" "$folder/in/stages"
 
 gatesyn ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" \
     -o "$folder/in/ref.v" --findings "$folder/in/findings.txt" "${rtl[@]}"

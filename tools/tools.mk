@@ -53,11 +53,17 @@ eq-placed: $(PLACED_NETLIST) $(SYN_NETLIST)
 eq-final: $(FINAL_NETLIST) $(SYN_NETLIST)
 	tools/eq_run.sh final $(FINAL_NETLIST) scan
 
+# release 1.1: the ECO netlist against the patched RTL, in full
+ECO_FINAL_NETLIST ?= build/eco/layout/7_eco.v
+
+eco-eq-final: $(ECO_FINAL_NETLIST) $(ECO_SYN_NETLIST)
+	DESIGN_JSON=build/eco/src/design.json SYN_DIR=build/eco/syn tools/eq_run.sh eco_final $(ECO_FINAL_NETLIST) scan
+
 # simulation
 SIM_RUN ?= $(SIM) sim --threads 4
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: reset-xcheck reset-xcheck-final
+.PHONY: reset-xcheck reset-xcheck-final eco-reset-xcheck eco-reset-xcheck-final eco-eq-final
 
 # four-state reset simulation: no control output unknown after both resets
 reset-xcheck:
@@ -68,4 +74,12 @@ reset-xcheck:
 # check builds from Liberty
 reset-xcheck-final: build/scan/netlist.f
 	$(SIM_RUN) --timescale 1ns/1ps -f build/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+
+# both on release 1.1: the patched RTL and the ECO netlist
+eco-reset-xcheck: $(ECO_RTL)
+	$(SIM_RUN) --timescale 1ns/1ps $(ECO_RTL) sim/fakeram7_256x256.sv sim/fakeram_256x128.sv sim/fakeram7_256x32.sv \
+		-v $(KIT_SEQ_MODEL) -nospecify checks/reset_xcheck_tb.sv --top reset_xcheck_tb
+
+eco-reset-xcheck-final: build/eco/scan/netlist.f
+	$(SIM_RUN) --timescale 1ns/1ps -f build/eco/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
 include tools/mutants.mk
