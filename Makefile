@@ -2,6 +2,15 @@ SHELL := /bin/bash
 
 all: place picture check-floorplan
 
+# release 1.1 works on a patched copy of the sources
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE := $(DESIGN_RTL) $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/* sim/*.sv) design.json
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
+
 include tools/tools.mk
 include flow/paths.mk
 
@@ -20,6 +29,8 @@ FLOORPLAN_INPUTS := $(SYN_NETLIST) constraints/func.sdc $(KIT_STAMP) \
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
+
+.PHONY: eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
 .PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
@@ -236,6 +247,97 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_WORK)/vt_check.log
 		printf '%-26s %10s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum <$$file | cut -c1-64); \
 	  done; } >$(VIEWS)/MANIFEST.txt
 	cat $(VIEWS)/MANIFEST.txt
+
+# release 1.1: the patched copy of the RTL, model and testbench
+# The copy starts from the release 1.0 sources and takes the patches of eco/
+# in name order. Its design.json names the copy's files from the project's
+# root, where sign-off runs the bench.
+
+$(ECO_STAMPS)/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES)
+$(ECO_STAMPS)/src.sum: $(ECO_BASE) $(ECO_PATCHES)
+$(ECO_STAMPS)/%.sum: content-force
+	@mkdir -p $(@D)
+	@sha256sum $(STAGE_INPUTS) >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_SRC)/design.json $(ECO_RTL) &: $(ECO_STAMPS)/src.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests sim design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch <$$patch || exit 1; done
+	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
+		top = lambda names: [sys.argv[2] + "/" + name for name in names]; \
+		design["files"] = top(design["files"]); design["bench"]["files"] = top(design["bench"]["files"]); \
+		design["bench"]["data"] = top(design["bench"]["data"]); design["model"] = top([design["model"]])[0]; \
+		json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+# release 1.1: the functional ECO on the signed-off release 1.0 layout
+# The depth bits and the flag of the head's output buffer are the registers
+# whose function the patch alters, beside the new registers that the cone
+# script finds on its own.
+ECO_LAYOUT := $(ECO)/layout
+ECO_SIGNED := $(ECO_LAYOUT)/7_eco
+ECO_CHANGED := ^(argmax_head\.entry\[[0-2]\]\[([0-9]|1[01]|26)\]|o:depth_data\[26\])
+ECO_START_INPUTS := $(SIGNED).def flow/extract.tcl flow/settings.tcl flow/settings_route.tcl
+ECO_PATCH_INPUTS := $(SYN_NETLIST) $(ECO_SYN_NETLIST) flow/eco_cones.py
+ECO_STAGE_INPUTS := $(ECO_STAMPS)/start.sum $(ECO_STAMPS)/patch.sum $(SIGNED).odb flow/functional_eco.tcl \
+	flow/settings.tcl flow/settings_route.tcl flow/util.tcl $(HOOK_INPUTS)
+
+$(ECO_STAMPS)/start.sum: STAGE_INPUTS = $(ECO_START_INPUTS)
+$(ECO_STAMPS)/start.sum: $(ECO_START_INPUTS)
+$(ECO_STAMPS)/patch.sum: STAGE_INPUTS = $(ECO_PATCH_INPUTS)
+$(ECO_STAMPS)/patch.sum: $(ECO_PATCH_INPUTS)
+$(ECO_STAMPS)/stage.sum: STAGE_INPUTS = $(ECO_STAGE_INPUTS) $(ECO_LAYOUT)/start_rc.spef $(ECO_LAYOUT)/eco_patch.tcl
+$(ECO_STAMPS)/stage.sum: $(ECO_STAGE_INPUTS) $(ECO_LAYOUT)/start_rc.spef $(ECO_LAYOUT)/eco_patch.tcl
+$(ECO_STAMPS)/gds.sum: STAGE_INPUTS = $(ECO_SIGNED).def flow/gds.py
+$(ECO_STAMPS)/gds.sum: $(ECO_SIGNED).def flow/gds.py
+
+# parasitics of the release 1.0 layout from the open extractor, as the
+# release 1.0 ECO round timed it
+$(ECO_LAYOUT)/start_rc.spef: $(ECO_STAMPS)/start.sum
+	mkdir -p $(ECO_LAYOUT)
+	set -o pipefail; EXTRACT_DEF=$(CURDIR)/$(SIGNED).def EXTRACT_SPEF=$(CURDIR)/$@ \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee $(ECO_LAYOUT)/start_rc.log
+
+$(ECO_LAYOUT)/eco_patch.tcl: $(ECO_STAMPS)/patch.sum
+	mkdir -p $(ECO_LAYOUT)
+	python3 flow/eco_cones.py $(SYN_NETLIST) $(ECO_SYN_NETLIST) --changed '$(ECO_CHANGED)' --out $@ \
+		--lef $$(tclsh <<<'source build/kit/platform.tcl; puts [join [concat $$kit_cell_lefs $$kit_macro_lefs]]')
+
+$(ECO_SIGNED).odb: $(ECO_STAMPS)/stage.sum
+	set -o pipefail; LAYOUT_DIR=$(CURDIR)/$(ECO_LAYOUT) ECO_START_DB=$(CURDIR)/$(SIGNED).odb \
+		ECO_START_SPEF=$(CURDIR)/$(ECO_LAYOUT)/start_rc.spef ECO_PATCH=$(CURDIR)/$(ECO_LAYOUT)/eco_patch.tcl \
+		$(PNR) flow/functional_eco.tcl 2>&1 | tee $(ECO_LAYOUT)/7_eco.log
+
+
+$(ECO_LAYOUT)/$(DESIGN_TOP).gds: $(ECO_STAMPS)/gds.sum
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(ECO_SIGNED).def --out $@ 2>&1 | tee $(ECO_LAYOUT)/gds.log
+
+$(ECO_SIGNED).def $(ECO_SIGNED).v $(ECO_SIGNED).spef $(ECO_LAYOUT)/7_stitched.v: $(ECO_SIGNED).odb
+
+eco-layout: $(ECO_SIGNED).odb
+eco-gds: $(ECO_LAYOUT)/$(DESIGN_TOP).gds
+
+# own checks on the release 1.1 layout
+eco-clock-skew: $(ECO_SIGNED).odb
+	CORNER=slow DATABASE=$(ECO_SIGNED).odb SPEF=$(ECO_SIGNED).spef $(PNR) checks/clock_skew.tcl
+	CORNER=fast DATABASE=$(ECO_SIGNED).odb SPEF=$(ECO_SIGNED).spef $(PNR) checks/clock_skew.tcl
+
+$(ECO)/scan/files.f $(ECO)/scan/netlist.f &: $(ECO_SIGNED).v $(ECO_LAYOUT)/7_stitched.v checks/scan_chains.py
+	python3 checks/scan_chains.py $(ECO_SIGNED).v --reference $(ECO_LAYOUT)/7_stitched.v --out $(ECO)/scan
+
+eco-scan-shift: $(ECO)/scan/files.f
+	$(SIM_RUN) -f $(ECO)/scan/files.f --top scan_shift_tb
+
+eco-vt-check: $(ECO_SIGNED).v $(ECO_LAYOUT)/$(DESIGN_TOP).gds
+	python3 checks/vt_check.py $(ECO_SYN_NETLIST) $(ECO_SIGNED).v $(ECO_LAYOUT)/$(DESIGN_TOP).gds
+
+eco-hold-census: $(ECO_SIGNED).odb flow/hold_census.tcl
+	DATABASE=$(ECO_SIGNED).odb CENSUS_OUT=$(ECO_LAYOUT)/reports/hold_census.txt $(PNR) flow/hold_census.tcl
+
+eco-own-checks: eco-clock-skew eco-scan-shift eco-vt-check eco-reset-xcheck eco-reset-xcheck-final eco-eq-final eco-hold-census
 
 clean-layout:
 	rm -rf $(LAYOUT)/[1-6]_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(LAYOUT)/*.gds $(STAMPS)

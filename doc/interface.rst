@@ -353,7 +353,7 @@ Shadow and core words
      - FETCH
    * - 0 to 179
      - Model word (see *Songlark-HDN specification*, section *Model image*); bits 31:24 of word 179 are the threshold T
-     - Shadow model word, all 32 bits as written
+     - Shadow model word, all 32 bits, the threshold included
    * - 180
      - Frame width W, 4 to 240 (bits 7:0, other bits zero)
      - Shadow W
@@ -462,7 +462,7 @@ Release 1.0
 
 Release 1.0 has no low-confidence flag.
 It ignores bits 31:24 of model word 179, keeps bit 26 of the depth word at zero and never sets the depth field to 0 for a low confidence.
-FETCH of word 179 returns all 32 bits as written in both releases.
+FETCH of word 179 returns all 32 bits of the shadow word in both releases.
 
 A model image written for release 1.0 with bits 31:24 of word 179 not zero flags pixels in release 1.1.
 Such an image must have those bits cleared to keep release 1.0's output, since with T = 0 every depth word equals release 1.0's.

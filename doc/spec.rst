@@ -616,7 +616,9 @@ Logic
 
 In the result cycle the head compares the confidence with ``pixel_threshold`` and, for a low confidence, puts 0 into the depth field of the result before it enters the output buffer.
 The flag then travels with the word through the buffer, so a stall under ``depth_ready`` cannot mix thresholds.
-The threshold is taken with the logits rather than read at the result, because a swap can be taken in the cycle after the last pixel's logits and the copy then reloads the parameter registers while that pixel is still in the head.
+The threshold is taken with the logits rather than read at the result.
+A swap can be taken in the cycle after the last pixel's logits, and the copy writes word 179 about 182 cycles later, while the head gives its result 34 cycles after the logits, so reading at the result would also serve today, but only by that ordering of the copy.
+With the capture, the head does not depend on the copy's order.
 Requantize is busy from the snapshot to the logits, which holds off the swap, so the threshold taken is that of the model whose parameters requantize used.
 The copy loads word 179 before the next frame's first beat is accepted, so a new threshold applies from the first pixel of the next frame.
 
@@ -627,10 +629,13 @@ ECO
 ~~~
 
 The patched RTL is synthesized with the script of release 1.0.
-The ECO stage (``flow/functional_eco.tcl``) starts from the signed-off release 1.0 database and copies into it the logic cone of every register that the patch adds or whose input changes (the 19 above and the depth bits 11:0 of the three entries), taken from the new netlist.
+The ECO stage (``flow/functional_eco.tcl``) starts from the signed-off release 1.0 database and copies into it the logic cone of every register that the patch adds or whose input changes (the 19 above and the depth bits 11:0 of the three entries) and of ``depth_data[26]``, taken from the new netlist.
+The port buffer of ``depth_data[26]`` stays, and its input moves from the tie cell that it shares with bits 27 to 31 to the new logic, so ``entry[0][26]`` becomes a port register.
 The registers of release 1.0 keep their names, and the new ones take the names that synthesis gave them, so the equivalence checks match the two netlists register by register.
 Cells of release 1.0 that then drive nothing are removed.
 New cells are placed in free sites next to the cells that they connect to, with every 1.0 cell locked.
 Each new register becomes a scan flop and is clocked from the leaf of its clock gate's tree whose buffer is nearest.
-It joins the chain link nearest to it among the chains of the core that are one flop short, so that the chains stay balanced within one flop.
-Repair of slew, capacitance, setup and hold acts only on the new cells and the nets that they drive, and only the nets whose pins changed are routed again.
+It joins the chain link that costs the least wire among the core chains that are shortest at that moment, so that the chains stay balanced within one flop (from 4 chains of 393 flops and 11 of 392 to 8 of 394 and 7 of 393).
+Each new flop adds an inversion to its chain, and the scan shift check and the scan description take the chains from the ECO netlist.
+Repair of slew, capacitance, setup and hold acts only on the new cells and the nets whose pins changed, the scan links of the new flops included, and only those nets are routed again.
+The cells of release 1.0 that drive changed nets (the ``depth_ready`` port buffer among them) are neither sized nor moved, so the new loads on the path from ``depth_ready`` to the output buffer, which set the setup slack of release 1.0, are repaired with buffers of their own.
