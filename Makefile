@@ -10,6 +10,8 @@ ECO_STAMPS := $(ECO)/stamps
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BASE := $(DESIGN_RTL) $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/* sim/*.sv) design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
+ECO_LAYOUT := $(ECO)/layout
+ECO_SIGNED := $(ECO_LAYOUT)/7_eco
 
 include tools/tools.mk
 include flow/paths.mk
@@ -30,7 +32,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
 
-.PHONY: eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
+.PHONY: views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
 .PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
@@ -76,8 +78,9 @@ check-floorplan: $(LAYOUT)/2_place.odb
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT)/1_floorplan.def --placed $(LAYOUT)/2_place.def \
 		--settings flow/settings.tcl --kit build/kit/platform.tcl
 
-ci: place check-floorplan eq-placed
+ci: place check-floorplan eq-placed eco-src
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 
 # clock trees, repair, routing and the final layout
@@ -132,9 +135,13 @@ finish: $(LAYOUT)/5_final.odb
 eco: $(SIGNED).odb
 gds: $(LAYOUT)/$(DESIGN_TOP).gds
 
-# picture of the final layout for the documents
-doc/layout.png: $(SIGNED).def flow/picture.py
-	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $(SIGNED).def --out $@
+# picture of the release 1.1 layout for the documents
+doc/layout.png: $(ECO_SIGNED).def flow/picture.py
+	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $(ECO_SIGNED).def --out $@
+
+# where the ECO of release 1.1 added and removed cells
+doc/eco_cells.png: $(SIGNED).def $(ECO_SIGNED).def flow/eco_picture.py
+	python3 flow/eco_picture.py --before $(SIGNED).def --after $(ECO_SIGNED).def --out $@
 
 # hold cells of the final layout by the endpoint that they serve
 hold-census: $(SIGNED).odb flow/hold_census.tcl
@@ -160,17 +167,25 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
-# the whole sign-off, from a clean checkout to GDS
-signoff: gds own-checks
-	signoff run signoff/$(DESIGN_TOP).toml
+# the whole sign-off, from a clean checkout to GDS: release 1.0, then the
+# ECO of release 1.1 on it, each run whether or not the other passed
+signoff: gds own-checks eco-gds eco-own-checks
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
+	exit $$status
 
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in
 # a session of its own), the final netlist, its parasitics and the SDC
-VIEWS := build/views
+# Release 1.1 is handed over from the ECO layout into build/views, and
+# views-1.0 builds release 1.0's into build/views_1_0.
+VIEWS ?= build/views
+VIEW_LAYOUT ?= $(ECO_LAYOUT)
+VIEW_SIGNED ?= $(ECO_SIGNED)
+VIEW_SIGNOFF ?= build/signoff/$(DESIGN_TOP)_eco
 VIEW_WORK := $(VIEWS)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-SIGNOFF_OUT := build/signoff/$(DESIGN_TOP)
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_pg.v $(DESIGN_TOP).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc) $(DESIGN_TOP)_scan.rst $(DESIGN_TOP)_scan.json
@@ -180,26 +195,26 @@ VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_pg.v $(DESIGN_TOP)
 # DEF and GDS, and its parasitics. The stamp changes only with their content.
 $(VIEW_WORK)/signed.sha256: content-force
 	@mkdir -p $(@D)
-	@for file in $(SIGNED).def $(LAYOUT)/$(DESIGN_TOP).gds; do \
+	@for file in $(VIEW_SIGNED).def $(VIEW_LAYOUT)/$(DESIGN_TOP).gds; do \
 		sum=$$(sha256sum <$$file | cut -c1-64); \
-		grep -q "\"$$file\": \"$$sum\"" $(SIGNOFF_OUT)/report.json || \
-			{ echo "views: $(SIGNOFF_OUT)/report.json is not of $$file as it stands" >&2; exit 1; }; \
+		grep -q "\"$$file\": \"$$sum\"" $(VIEW_SIGNOFF)/report.json || \
+			{ echo "views: $(VIEW_SIGNOFF)/report.json is not of $$file as it stands" >&2; exit 1; }; \
 	done
-	@sha256sum $(SIGNED).def $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds \
-		$(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef) >$@.new
+	@sha256sum $(VIEW_SIGNED).def $(VIEW_SIGNED).v $(VIEW_LAYOUT)/$(DESIGN_TOP).gds \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEW_SIGNOFF)/parasitics/$(corner).spef) >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(VIEWS)/$(DESIGN_TOP).gds: $(VIEW_WORK)/signed.sha256
-	cp $(LAYOUT)/$(DESIGN_TOP).gds $@
+	cp $(VIEW_LAYOUT)/$(DESIGN_TOP).gds $@
 
 # Parasitics are sign-off's extraction at each corner, with which the block
 # was signed off. The flow's own SPEF has no via resistance.
 $(VIEWS)/$(DESIGN_TOP)_%.spef: $(VIEW_WORK)/signed.sha256
-	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+	cp $(VIEW_SIGNOFF)/parasitics/$*.spef $@
 
 # timing models, one corner a session
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef flow/views.tcl constraints/func.sdc
-	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(SIGNED).def \
+	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(VIEW_SIGNED).def \
 		$(PNR) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 
 $(VIEW_WORK)/$(DESIGN_TOP)_pg.v $(VIEW_WORK)/$(DESIGN_TOP)_box.lef $(VIEW_WORK)/$(DESIGN_TOP)_layout.v: $(VIEWS)/$(DESIGN_TOP)_SS.lib
@@ -207,11 +222,11 @@ $(VIEW_WORK)/$(DESIGN_TOP)_pg.v $(VIEW_WORK)/$(DESIGN_TOP)_box.lef $(VIEW_WORK)/
 # The netlist handed over is the one that equivalence proved, once it is seen
 # to hold the same lines as the netlist of the signed DEF.
 $(VIEWS)/$(DESIGN_TOP).v: $(VIEW_WORK)/$(DESIGN_TOP)_layout.v
-	cmp <(sort $(SIGNED).v) <(sort $<)
-	{ echo "// generated by flow/eco.tcl as $(SIGNED).v"; cat $(SIGNED).v; } >$@
+	cmp <(sort $(VIEW_SIGNED).v) <(sort $<)
+	{ echo "// generated by the layout flow as $(VIEW_SIGNED).v"; cat $(VIEW_SIGNED).v; } >$@
 
 $(VIEWS)/$(DESIGN_TOP)_pg.v: $(VIEW_WORK)/$(DESIGN_TOP)_pg.v
-	{ echo "// generated by flow/views.tcl from $(SIGNED).def, with supply pins"; cat $<; } >$@
+	{ echo "// generated by flow/views.tcl from $(VIEW_SIGNED).def, with supply pins"; cat $<; } >$@
 
 $(VIEW_WORK)/vt_check.log: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_pg.v checks/vt_check.py
 	set -o pipefail; python3 checks/vt_check.py $(filter-out %.py,$^) | tee $@.new
@@ -219,8 +234,8 @@ $(VIEW_WORK)/vt_check.log: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).v $
 
 # the abstract's obstructions clipped to the L, so that the notch stays free
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEW_WORK)/$(DESIGN_TOP)_box.lef flow/lef_l_shape.py checks/lef_pins.py
-	python3 flow/lef_l_shape.py --def $(SIGNED).def --lef $< --out $(VIEW_WORK)/$(DESIGN_TOP).lef
-	python3 checks/lef_pins.py --def $(SIGNED).def $(VIEW_WORK)/$(DESIGN_TOP).lef
+	python3 flow/lef_l_shape.py --def $(VIEW_SIGNED).def --lef $< --out $(VIEW_WORK)/$(DESIGN_TOP).lef
+	python3 checks/lef_pins.py --def $(VIEW_SIGNED).def $(VIEW_WORK)/$(DESIGN_TOP).lef
 	cp $(VIEW_WORK)/$(DESIGN_TOP).lef $@
 
 # Each mode's constraints are written with the sign-off helpers resolved and
@@ -228,7 +243,7 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(VIEW_WORK)/$(DESIGN_TOP)_box.lef flow/lef_l_shape.
 # statements.
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN_TOP)_SS.spef $(VIEWS)/$(DESIGN_TOP).v \
 		flow/views.tcl checks/sdc_readback.tcl
-	set -o pipefail; VIEW_MODE=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(SIGNED).def \
+	set -o pipefail; VIEW_MODE=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(VIEW_SIGNED).def \
 		$(PNR) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	set -o pipefail; READBACK_SDC=$(VIEW_WORK)/$*.sdc READBACK_NETLIST=$(VIEWS)/$(DESIGN_TOP).v \
 		READBACK_SPEF=$(VIEWS)/$(DESIGN_TOP)_SS.spef READBACK_OUT=$(VIEW_WORK)/$*_readback.sdc \
@@ -239,9 +254,12 @@ $(VIEWS)/$(DESIGN_TOP)_scan.rst $(VIEWS)/$(DESIGN_TOP)_scan.json &: $(VIEWS)/$(D
 		constraints/shift.sdc
 	python3 checks/scan_chains.py $< --describe $(VIEWS)/$(DESIGN_TOP)_scan
 
+views-1.0:
+	$(MAKE) views VIEWS=build/views_1_0 VIEW_LAYOUT=$(LAYOUT) VIEW_SIGNED=$(SIGNED) VIEW_SIGNOFF=build/signoff/$(DESIGN_TOP)
+
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_WORK)/vt_check.log
-	{ echo "# generated by make views from $(SIGNED), sign-off verdict" \
-		"$$(grep -o '"verdict": "[A-Z]*"' $(SIGNOFF_OUT)/report.json | cut -d'"' -f4)"; \
+	{ echo "# generated by make views from $(VIEW_SIGNED), sign-off verdict" \
+		"$$(grep -o '"verdict": "[A-Z]*"' $(VIEW_SIGNOFF)/report.json | cut -d'"' -f4)"; \
 	  printf '%-26s %10s  %s\n' file bytes sha256; \
 	  cd $(VIEWS) && for file in $(VIEW_FILES); do \
 		printf '%-26s %10s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum <$$file | cut -c1-64); \
@@ -265,6 +283,7 @@ $(ECO_SRC)/design.json $(ECO_RTL) &: $(ECO_STAMPS)/src.sum
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests sim design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch <$$patch || exit 1; done
+	python3 $(ECO_SRC)/tests/gen_cases.py
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 		top = lambda names: [sys.argv[2] + "/" + name for name in names]; \
 		design["files"] = top(design["files"]); design["bench"]["files"] = top(design["bench"]["files"]); \
@@ -277,8 +296,6 @@ eco-src: $(ECO_SRC)/design.json
 # The depth bits and the flag of the head's output buffer are the registers
 # whose function the patch alters, beside the new registers that the cone
 # script finds on its own.
-ECO_LAYOUT := $(ECO)/layout
-ECO_SIGNED := $(ECO_LAYOUT)/7_eco
 ECO_CHANGED := ^(argmax_head\.entry\[[0-2]\]\[([0-9]|1[01]|26)\]|o:depth_data\[26\])
 ECO_START_INPUTS := $(SIGNED).def flow/extract.tcl flow/settings.tcl flow/settings_route.tcl
 ECO_PATCH_INPUTS := $(SYN_NETLIST) $(ECO_SYN_NETLIST) flow/eco_cones.py

@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work by reviewers who had no part in it (first review).
 The second set of cases came after the design was built, and each case was run against the built design (second review).
 The third and fourth sets came after the RTL freeze and cover a change of the clock plan and of hold repair in the layout flow, each reviewed by a reviewer with no part in it against trial layouts of that change.
+The fifth set covers the low-confidence flag of release 1.1 and its ECO, reviewed by a reviewer with no part in it against the plan of the change (the specification's section *Release 1.1*, the interface and the RTL patch), with the cases run in simulation on the patched RTL before any ECO layout existed.
 Each row below is a fault that the review showed with a concrete case, the change that the specification made, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -278,3 +279,90 @@ This review covers the second version of the clock and hold change in the layout
      - note
      - None.
      - Scan shift bench and equivalence on the rebuilt layout
+
+Fifth review
+------------
+
+This review covers release 1.1: the threshold T in bits 31:24 of model word 179, the flag in bit 26 of the depth word and the zeroed depth field, added as a functional ECO on the release 1.0 layout.
+Its cases ran in simulation on the patched RTL with a copy of the release 1.0 testbench whose scoreboard judges each frame by its own T, before the patched testbench and the ECO layout existed.
+Runs named ``model`` and ``core_reset`` below are those of the patched testbench, whose sections are listed in the run record "Release 1.1 ECO".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The project's own image B, and the copy image built from it, carry T = 117 in word 179, because the case generator fills bits 31:21 of each scale word with bits that release 1.0 ignores. With the patched RTL and the release 1.0 testbench, ``model`` fails at cycle 114,034: frame 2, image 1, pixel 0 gives ``05620000`` where ``01620631`` is expected (confidence 98 is below 117). Image B would flag 281 of the 1,440 words of the workload frame.
+     - serious
+     - The reference model reads T from word 179 and sets the flag. The patched testbench keeps image B as a release 1.0 image that flags pixels, and adds image PLAIN (image B with bits 31:24 of word 179 cleared), whose words equal release 1.0's.
+     - Every testbench run of the ECO's configuration, ``model`` and ``core_reset`` first
+   * - E2
+     - The worst release 1.0 setup path runs from ``depth_ready`` through the port buffer, the pop gate and ``rebuffer5277`` (30 loads) to ``argmax_head.buffer_gate.icg/ENA`` with 32.7 ps at SS. In the new netlist the cones of the changed entry bits take their select from nets on this path, and the plan's repair rule cannot size the release 1.0 cells on it.
+     - minor
+     - The new cones' loads hang on the ``depth_ready`` port buffer's net, which is a touched net, and repair buffers them with a 40 ps setup margin, since the first trial missed by 32 ps on estimates that met. The specification names the path. The result is in the run record "Release 1.1 ECO".
+     - Sign-off ``slack``, setup at SS from ``depth_ready`` on the ECO layout
+   * - E3
+     - The 15 core chains hold 393 flops (four chains) and 392 (eleven), so only 11 chains are one flop short, and the plan's rule places only 11 of the 19 new flops. Each new flop also adds an inversion to its chain.
+     - minor
+     - A new flop joins the core chain that is shortest at that moment, which ends with eight chains of 394 flops and seven of 393. The scan check and the scan description take the chains from the ECO netlist.
+     - Scan shift bench on the ECO netlist, the balance check of ``checks/scan_chains.py``
+   * - E4
+     - ``depth_data[26]`` is not a register, so it lies outside the plan's list of changed cones, and read as written the ECO leaves the port on the tie cell that it shares with bits 27 to 31. ``entry[0][26]`` also becomes a port register.
+     - minor
+     - The port is a changed endpoint of the ECO. Its port buffer stays, and its input moves to the new logic. The port register skew check counts the new flop (252 port registers).
+     - Equivalence of the ECO netlist, ``checks/clock_skew.tcl``, sign-off port budgets
+   * - E5
+     - A new flop joins the link that is cheapest by wire, whose flops may be on other gated branches, and such links need hold repair at FF. The hold fix goes on the new flop's scan input net, which the previous release 1.0 flop drives, and the plan's rule excludes it.
+     - minor
+     - Repair acts on the new cells and on every net whose pins changed, the scan links included. The first trial still missed hold by 6.3 ps at FF on such a link in sign-off, so the new logic keeps a 25 ps hold margin in the stage.
+     - Sign-off ``slack``, hold at FF in ``func`` and ``shift``, scan shift bench
+   * - E6
+     - With T 200 active, a SHADOW_WRITE of word 179 with T 40 and then a core reset, FETCH 179 returns ``c814a3d7`` (T 200), the word of the model that was active before the reset. The plan's sentence that FETCH returns all 32 bits "as written" does not hold across a core reset, as for every other shadow word in release 1.0.
+     - minor
+     - The interface says that FETCH returns the shadow word, all 32 bits with the threshold included.
+     - ``core_reset`` (FETCH of word 179 after each copy)
+   * - E7
+     - The plan took T with the logits because the copy would reload the parameter registers while the pixel is still in the head. In the simulation the swap comes one cycle after the last logits, the head's result at logits + 34 and the copy's write of word 179 at swap + 182, so this never happens.
+     - note
+     - The reason is reworded. The capture stays, so that the head does not depend on the order of the copy.
+     - Review of the specification
+   * - E8
+     - A COMMIT of T 0 while a 4 x 8 frame with T 200 is open. The swap waits for the frame and is taken one cycle after the last pixel's logits, while the head holds two words and its engine is busy. All 32 words of the frame match T 200, and the next frame matches T 0.
+     - note
+     - None.
+     - ``model`` (threshold raised and lowered at a swap, COMMIT while the frame is open)
+   * - E9
+     - T equal to the confidence does not flag (T 16 and T 252 on pixels of confidence 16 and 252), and T one above does. Confidence, ``first`` and ``row_end`` are kept.
+     - note
+     - None.
+     - ``model`` (threshold sweep on SMALL_A)
+   * - E10
+     - With T = 255, 8 of 16 pixels of the edge frame are flagged and the 8 at confidence 255 are not. The head gives 255 for a dominant bin, and 255 is never below T.
+     - note
+     - None.
+     - ``model`` (T = 255 on the edge image)
+   * - E11
+     - A core reset between the SHADOW_WRITE of word 179 and the COMMIT. The parameter register and ``pixel_threshold`` keep T 200, since they have no reset, but ``hist_ready`` stays low and nothing reads them before a swap reloads word 179. A COMMIT is refused as incomplete until the whole model is written again, and the frame after it matches the new T.
+     - note
+     - None.
+     - ``core_reset`` (reset between the write and the COMMIT)
+   * - E12
+     - ``depth_ready`` held low for about 1,900 cycles while three words wait, one flagged under T 200, and the swap and copy to T 0 are taken meanwhile. The words come out unchanged, since the flag and the zero depth are stored in the entry.
+     - note
+     - None.
+     - ``model`` (words held under ``depth_ready`` across the swap), ``stalls`` with seed 2 and T 116
+   * - E13
+     - On the release 1.0 layout the path from ``argmax_head.total[4]`` to the confidence bits of ``entry[0]`` keeps 298.2 ps at SS, and the comparison and the depth gates are added behind it. The head still takes 35 cycles, so latency and throughput are as in release 1.0.
+     - note
+     - None.
+     - Sign-off ``slack`` on the ECO layout, ``workload`` and ``row_pause`` figures
+   * - E14
+     - ``param_words[575:568]``, ``pixel_threshold`` and ``entry[*][26]`` have no reset, like the other data registers, and drive only the depth field and bit 26, never ``hist_ready`` or ``depth_valid``. They sit on existing clock gates, which open in reset and in shift.
+     - note
+     - None.
+     - Four-state reset check on the patched RTL and the ECO netlist

@@ -2,8 +2,9 @@ Songlark-HDN integration notes
 ==============================
 
 Songlark-HDN is delivered as a hard block, built by ``make views`` from the layout that sign-off passed.
+Release 1.1 is the release 1.0 layout with the low-confidence flag added by a functional ECO, and section *Release 1.1* below says what that changes for the chip.
 The ports and their behaviour are in *Songlark-HDN interface*.
-Figures below come from run "Release 1.0" in ``runs/`` unless another run is named.
+Figures below come from run "Release 1.1 ECO" in ``runs/``, and are equal to those of release 1.0 where both are given.
 
 Placement in the chip
 ---------------------
@@ -171,7 +172,7 @@ The block's power at the workload is 91.2 mW, of which the SRAMs draw 82.9 mW.
 Scan
 ----
 
-The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the 187 ring-domain flops, and the other 15 hold the core's flops, 392 or 393 each.
+The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the 187 ring-domain flops, and the other 15 hold the core's flops, 393 or 394 each (392 or 393 in release 1.0).
 ``songlark_hdn_scan.rst`` and ``songlark_hdn_scan.json`` in the views give each chain's ports, clock, length and inversion, written by ``checks/scan_chains.py`` from the final netlist.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Every scan flop then takes its scan input, every clock gate is open because its test enable is ``scan_en``, and the SRAMs stay idle because their wrappers hold ``ce_in`` and ``we_in`` low.
@@ -222,6 +223,30 @@ Hand-off views
      - Each mode's constraints with the sign-off helpers resolved, read back in a plain timer to the same statements
    * - ``songlark_hdn_scan.rst``, ``.json``
      - The scan chains, as above
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the ports, the pins and their order, the outline, the power grid and the placement of every release 1.0 cell, so the abstract (``songlark_hdn.lef``) of release 1.0 still fits, and its power pins and drop are unchanged.
+The chip sees these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Change
+   * - ``depth_data[26]``
+     - A register output (``argmax_head.entry[0][26]``) in place of a constant 0, with the 625 ps output budget of the depth port; the timing models carry its clock-to-output arc
+   * - Model image
+     - Bits 31:24 of word 179 are a confidence threshold, and a release 1.0 image with non-zero bits there flags pixels (*Songlark-HDN interface*, section *Release 1.0*)
+   * - Scan
+     - 19 more flops, in the core chains, which now hold 393 or 394 flops, and a new inversion count on the chains that took them; the scan description of the views gives each chain
+   * - Netlist, GDS, SPEF, timing models
+     - New views from the ECO layout: 260 cells added and 79 removed, setup +21.4 ps and hold +7.4 ps at sign-off against +32.7 and +10.1 ps in release 1.0
+   * - Power and drop
+     - 91.2 mW at the workload and 5.86 mV (VDD) and 6.02 mV (VSS) of static drop, as in release 1.0
+
+The views of release 1.0 stay buildable with ``make views-1.0`` after ``make signoff``.
 
 Open items
 ----------

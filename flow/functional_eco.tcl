@@ -117,7 +117,8 @@ foreach register $eco_registers {
   if {$twin eq "" || $out_pin ne "QN"} {
     error "new register $name ($master) has no scan twin with the same output"
   }
-  set flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+  # the database keeps the brackets of a flattened name escaped
+  set flop [odb::dbInst_create $block [$db findMaster $twin] [string map {[ \\[ ] \\]} $name]]
   dict set new_registers $name $gate
   puts $log "register $name $twin"
 }
@@ -439,7 +440,7 @@ check_placement -verbose
 foreach inst $movable {
   lassign [dict get $place $inst] x y
   lassign [$inst getLocation] nx ny
-  puts $log "placed [$inst getName] [$inst getMaster] [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny], [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]] um from its aim"
+  puts $log "placed [$inst getName] [[$inst getMaster] getName] [ord::dbu_to_microns $nx] [ord::dbu_to_microns $ny], [ord::dbu_to_microns [expr {abs($nx - $x) + abs($ny - $y)}]] um from its aim"
 }
 
 # repair on the new logic only
@@ -482,8 +483,12 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-if {![hook repair_hold $eco_hold_margin]} {
-  repair_timing -hold -hold_margin $eco_hold_margin
+# Sign-off saw up to 12 ps less hold than this session on the new scan
+# links in the first trial, since the touched nets are timed here on
+# estimates and the flow's extraction, so the new logic keeps more margin.
+set eco_patch_hold_margin 25
+if {![hook repair_hold $eco_patch_hold_margin]} {
+  repair_timing -hold -hold_margin $eco_patch_hold_margin
 }
 
 # hold from inputs keeps the flow's larger margin, a buffer a round

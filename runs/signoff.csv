@@ -16,3 +16,20 @@ songlark_hdn,setup_slack_ns,0.032728
 songlark_hdn,synth_cells,26488
 songlark_hdn,timed_endpoints,31786
 songlark_hdn,wire_length_um,654814
+songlark_hdn_eco,bench_latency_excess_cycles,1673
+songlark_hdn_eco,bench_pause_latency_excess_cycles,1622
+songlark_hdn_eco,bench_pause_wait_cycles,1352
+songlark_hdn_eco,bench_pixel_cycles,326
+songlark_hdn_eco,cell_area_um2,4952.68
+songlark_hdn_eco,core_area_um2,95670.9
+songlark_hdn_eco,die_area_um2,95670.9
+songlark_hdn_eco,excepted_endpoints,336
+songlark_hdn_eco,exceptions,26
+songlark_hdn_eco,hold_slack_ns,0.007378
+songlark_hdn_eco,max_delays_ns,1.25
+songlark_hdn_eco,period_ns,1.25
+songlark_hdn_eco,power_mw,91.1733
+songlark_hdn_eco,setup_slack_ns,0.021364
+songlark_hdn_eco,synth_cells,26199
+songlark_hdn_eco,timed_endpoints,31864
+songlark_hdn_eco,wire_length_um,661329

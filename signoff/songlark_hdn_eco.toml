@@ -14,7 +14,22 @@ gds = "$layout/songlark_hdn.gds"
 [frozen]
 start = "$start/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the signed-off release 1.0 layout"
+# The cells of release 1.0 that drove only the old logic of the output
+# buffer's depth bits and of depth_data[26], and that the ECO stage takes out
+# once nothing reads them (its report reports/7_eco_patch.txt lists them).
+except = [
+  "_34575_", "_34574_", "_34573_", "_34572_", "_34571_", "_34570_", "_34569_", "_34568_",
+  "_34567_", "_34566_", "_34565_", "_34578_", "_34577_", "_34576_", "_34564_", "_34355_",
+  "_34354_", "_34353_", "_34352_", "_34351_", "_34350_", "_34349_", "_34348_", "_34347_",
+  "_34346_", "_34345_", "_34344_", "_34343_", "_34342_", "_34341_", "_34340_", "_34339_",
+  "_34338_", "_34337_", "_34336_", "_34335_", "_34334_", "_34333_", "_34332_", "_34361_",
+  "_34360_", "_34359_", "_34358_", "_34357_", "_34356_", "_34331_", "_34330_", "_34329_",
+  "_34159_", "_34157_", "_34156_", "_34154_", "_34153_", "_34152_", "_34151_", "_34150_",
+  "_34149_", "_34148_", "_34147_", "_34146_", "_34145_", "_34144_", "_34143_", "_34142_",
+  "_34141_", "_34140_", "_34139_", "_34138_", "_34137_", "_34165_", "_34164_", "rebuffer4877",
+  "_34163_", "_31970_", "_34162_", "_34160_", "_34136_", "_34135_", "_34134_",
+]
+reason = "release 1.1 is a functional ECO on the signed-off release 1.0 layout; the cells named under except drove only the logic that the patch replaces, and the ECO stage removes them once they drive nothing"
 
 [[mode]]
 name = "func"
@@ -78,3 +93,24 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 
 [power]
 workload = "test=workload"
+
+# bounds of the ECO, derived in run record "Release 1.1 ECO"
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 79
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
