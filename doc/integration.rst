@@ -4,7 +4,7 @@ Songlark-HDN integration notes
 Songlark-HDN is delivered as a hard block, built by ``make views`` from the layout that sign-off passed.
 Release 1.1 is the release 1.0 layout with the low-confidence flag added by a functional ECO, and section *Release 1.1* below says what that changes for the chip.
 The ports and their behaviour are in *Songlark-HDN interface*.
-Figures below come from run "Release 1.1 ECO" in ``runs/``, and are equal to those of release 1.0 where both are given.
+Figures below come from the clean rebuild of release 1.1 (commit f43a45f, run "Release 1.1 ECO" in ``runs/``), and are equal to those of release 1.0 where both are given.
 
 Placement in the chip
 ---------------------

@@ -89,8 +89,8 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 43,632 with taps and macros
    * - Release 1.1 ECO (release_1_1_eco.rst)
-     - 02390d0 (trials 1 and 2), trial 3 as committed with the record
-     - functional ECO on the release 1.0 database, GDS, SIGNOFF PASS
+     - 02390d0 (trials 1 and 2), f43a45f (trial 3 and the clean rebuild)
+     - functional ECO on the release 1.0 database, GDS, SIGNOFF PASS of both configurations, views
      - -32 to +14 in the stage (sign-off +21 to +24)
      - 0
      - +5 to +6 in the stage (sign-off -6.3 to +7.4)

@@ -1,10 +1,10 @@
 Release 1.1 ECO
 ===============
 
-:Commits: 02390d0 (first trials of the ECO stage), and the commits named below for the sign-off runs
-:Command: ``make eco-src eco-layout eco-gds eco-own-checks`` on the release 1.0 database that ``make signoff`` rebuilt, then ``signoff run signoff/songlark_hdn_eco.toml``, 8 threads for sign-off and 4 for the stage
-:Stage reached: patched copy, its synthesis, the ECO stage to GDS, the own checks of the ECO layout, the full sign-off run of the ECO configuration
-:Decided: the ECO stage and the configuration of release 1.1
+:Commits: 02390d0 (trials 1 and 2 of the ECO stage), f43a45f (trial 3 as committed, and the clean rebuild of release 1.1)
+:Command: ``make eco-src eco-layout eco-gds eco-own-checks`` on the release 1.0 database that ``make signoff`` rebuilt, then ``signoff run signoff/songlark_hdn_eco.toml`` (``--record`` for trial 3); at f43a45f ``make signoff``, ``make views`` and ``make views-1.0`` from an empty ``build/``; 8 threads for sign-off and 4 for the stage
+:Stage reached: patched copy, its synthesis, the ECO stage to GDS, the own checks of both layouts, the full sign-off run of both configurations, the hand-off views of both releases
+:Decided: release 1.1
 
 What the ECO adds
 -----------------
@@ -73,7 +73,7 @@ Sign-off still sees less hold on the new scan links than the stage does (7.4 ps 
 Before and after
 ----------------
 
-Release 1.0 figures are from run "Release 1.0", release 1.1 figures from the sign-off run of trial 3 and the own checks on its layout.
+Release 1.0 figures are from run "Release 1.0", release 1.1 figures from the clean rebuild at f43a45f below, whose ECO layout equals that of trial 3.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ Release 1.0 figures are from run "Release 1.0", release 1.1 figures from the sig
      - Release 1.1
    * - Cells of the final netlist
      - 31,895
-     - 32,057
+     - 32,076
    * - Registers (core, ring)
      - 5,884, 187
      - 5,903, 187
@@ -107,13 +107,13 @@ Release 1.0 figures are from run "Release 1.0", release 1.1 figures from the sig
      - 5.86 mV (0.84%), 6.02 mV (0.86%), both at ``model_store.bank_a.ram``
    * - Hold cells (scan, input paths, other)
      - 1,394 (286, 471, 637)
-     - 1,403 (295, 471, 637)
+     - 1,422 (314, 471, 637)
    * - ``core_clk`` at SS: mean, skew, worst port register
      - 400.1 ps, 32.6 ps, 11.6 ps
-     - 400.8 ps, 32.4 ps, 11.7 ps (252 port registers)
+     - 402.0 ps, 32.4 ps, 11.7 ps (252 port registers)
    * - ``core_clk`` at FF: mean, skew, worst port register
      - 229.3 ps, 23.4 ps, 10.6 ps
-     - 229.7 ps, 23.6 ps, 10.7 ps
+     - 230.1 ps, 23.6 ps, 10.6 ps
    * - Frozen figures: cells added, removed, resized, moved, nets rerouted
      - -
      - 260, 79, 0, 0, 843
@@ -137,12 +137,51 @@ Checks
 Sign-off of ``songlark_hdn_eco``: SIGNOFF PASS, 29 checks passed (``frozen`` with ports, pins, pin order, outline and placement unchanged and the 79 listed removals, ``equiv`` against the new netlist, ``rtl`` against the patched RTL, ``goals`` 9 of 9); antenna, rebuilt, levels, faults and, on the recording run, record not applicable.
 Check lines: ``signoff_eco_excerpt.txt``.
 
-Own checks on the ECO layout (``make eco-own-checks``): the ECO netlist proved equal to the patched RTL in full in 13 s (``tools/logs/eq_eco_final.txt``); clock skew passed at SS and FF; scan shift passed through all 16 chains, traced in the netlist as stitched by the stage (``7_stitched.v``); no SLVT cell in the new synthesis, the ECO netlist or its GDS, 87.5% RVT; the four-state reset check passed on the patched RTL and on the ECO netlist; the hold census gave the counts above.
+Own checks on the ECO layout (``make eco-own-checks``): the ECO netlist proved equal to the patched RTL in full (``tools/logs/eq_eco_final.txt``); clock skew passed at SS and FF; scan shift passed through all 16 chains, traced in the netlist as stitched by the stage (``7_stitched.v``); no SLVT cell in the new synthesis, the ECO netlist or its GDS, 87.5% RVT; the four-state reset check passed on the patched RTL and on the ECO netlist; the hold census gave the counts above.
 
 Testbench of the copy (``eco/bench.patch``, ``eco/model.patch``): 12 runs, 100% of 707 lines and 341 branches, mutants 29 of 30 and 19 of 20 control with the same two survivors as release 1.0 (``mac_array.valid_stage`` and ``sequencer.tap_column``, settled by ``make eq-mutants`` on the unchanged RTL files).
 Neither sign-off's draw nor a draw with another seed put a mutant in the new logic, so 30 mutants of the head's new logic were built by hand on a scratch copy (the flag stuck at 0 and 1, ``<=`` for ``<``, the depth zeroing lost or forced, each bit of ``pixel_threshold`` stuck at 0 and 1, bit 26 of each entry stuck, T kept from the first pixel, T taken one pixel late).
-The testbench caught 29.
+All twelve runs of the patched testbench ran on each, and at least one run failed on 29.
 The one left reads T from the parameter registers at the result instead of with the logits, which no input can show, because the copy writes word 179 about 150 cycles after the last pixel's result.
+The scratch copy with its mutant selector was a one-off and is not kept in the repository, so this figure cannot be rebuilt by make.
+
+Release rebuild
+---------------
+
+A clean ``make signoff`` at f43a45f from an empty ``build/`` took 46 minutes.
+It rebuilt release 1.0 with the same final netlist as the release (``6_eco.v``, sha256 ``aa2cf1d7``), and the ECO stage gave the same ECO netlist as trial 3 (sha256 ``497f29f5``).
+Both sign-off runs ended in SIGNOFF PASS: ``songlark_hdn`` with 29 checks passed and ``songlark_hdn_eco`` with 30, each ``record`` check comparing 19 figures with ``runs/signoff.csv``, all equal (frozen, antenna, rebuilt, levels and faults not applicable for release 1.0, and antenna, rebuilt, levels and faults for release 1.1).
+Every own check passed on both layouts: for release 1.0 the floorplan check, clock skew, scan shift, Vt, four-state reset on RTL and netlist, equivalence, the mutant proofs and the bad inputs (0 missed), and for release 1.1 those listed above.
+Check lines: ``signoff_eco_excerpt.txt``.
+
+``make views`` then built the views of release 1.1 in 101 s, and ``make views-1.0`` those of release 1.0 in 80 s, each with its own checks (the abstract's pins, the read-back of the SDC, the Vt check).
+The abstract is the same file in both releases (sha256 ``77ab4696``).
+The timing models of release 1.1 give ``depth_data[26]`` an arc from ``core_clk``, which release 1.0's constant output has not.
+The scan description gives 6,090 flops: the nine chains that took one new flop changed their inversion, and the five that took two kept it.
+
+.. list-table:: ``MANIFEST.txt`` of ``make views`` at f43a45f
+   :header-rows: 1
+
+   * - File
+     - Bytes
+   * - ``songlark_hdn.gds``
+     - 141,366,116
+   * - ``songlark_hdn.v``
+     - 4,129,666
+   * - ``songlark_hdn_pg.v``
+     - 5,092,009
+   * - ``songlark_hdn.lef``
+     - 27,473
+   * - ``songlark_hdn_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - 408,283, 410,768, 407,703
+   * - ``songlark_hdn_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - 95,848,241 each
+   * - ``songlark_hdn_func.sdc``, ``_shift.sdc``
+     - 87,214, 86,735
+   * - ``songlark_hdn_scan.rst``, ``.json``
+     - 2,665, 4,684
+
+``.ci/run`` with an empty ``HOME`` passed in a fresh clone of f43a45f in 6.6 minutes, with the design, bench, coverage and mutant checks of both configurations.
 
 Not checked and open
 --------------------
