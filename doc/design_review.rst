@@ -319,7 +319,7 @@ Runs named ``model`` and ``core_reset`` below are those of the patched testbench
    * - E5
      - A new flop joins the link that is cheapest by wire, whose flops may be on other gated branches, and such links need hold repair at FF. The hold fix goes on the new flop's scan input net, which the previous release 1.0 flop drives, and the plan's rule excludes it.
      - minor
-     - Repair acts on the new cells and on every net whose pins changed, the scan links included. The first trial still missed hold by 6.3 ps at FF on such a link in sign-off, so the new logic keeps a 25 ps hold margin in the stage.
+     - Repair acts on the new cells and on every net whose pins changed, the scan links included. The second trial still missed hold by 6.3 ps at FF on such a link in sign-off, so the new logic keeps a 25 ps hold margin in the stage.
      - Sign-off ``slack``, hold at FF in ``func`` and ``shift``, scan shift bench
    * - E6
      - With T 200 active, a SHADOW_WRITE of word 179 with T 40 and then a core reset, FETCH 179 returns ``c814a3d7`` (T 200), the word of the model that was active before the reset. The plan's sentence that FETCH returns all 32 bits "as written" does not hold across a core reset, as for every other shadow word in release 1.0.
