@@ -140,7 +140,8 @@ Check lines: ``signoff_eco_excerpt.txt``.
 Own checks on the ECO layout (``make eco-own-checks``): the ECO netlist proved equal to the patched RTL in full (``tools/logs/eq_eco_final.txt``); clock skew passed at SS and FF; scan shift passed through all 16 chains, traced in the netlist as stitched by the stage (``7_stitched.v``); no SLVT cell in the new synthesis, the ECO netlist or its GDS, 87.5% RVT; the four-state reset check passed on the patched RTL and on the ECO netlist; the hold census gave the counts above.
 
 Testbench of the copy (``eco/bench.patch``, ``eco/model.patch``): 12 runs, 100% of 707 lines and 341 branches, mutants 29 of 30 and 19 of 20 control with the same two survivors as release 1.0 (``mac_array.valid_stage`` and ``sequencer.tap_column``, settled by ``make eq-mutants`` on the unchanged RTL files).
-Neither sign-off's draw nor a draw with another seed put a mutant in the new logic, so 30 mutants of the head's new logic were built by hand on a scratch copy (the flag stuck at 0 and 1, ``<=`` for ``<``, the depth zeroing lost or forced, each bit of ``pixel_threshold`` stuck at 0 and 1, bit 26 of each entry stuck, T kept from the first pixel, T taken one pixel late).
+Neither sign-off's draw nor draws with other seeds put a mutant in the new logic (lines 110, 207 to 209 and 242 of the patched head): ``signoff run signoff/songlark_hdn_eco.toml --only mutants --seed N`` for N = 11 to 16 passed both bars each time and drew nothing there, the nearest being ``depth_valid`` and the push and pop conditions of release 1.0, all caught.
+So 30 mutants of the head's new logic were built by hand on a scratch copy (the flag stuck at 0 and 1, ``<=`` for ``<``, the depth zeroing lost or forced, each bit of ``pixel_threshold`` stuck at 0 and 1, bit 26 of each entry stuck, T kept from the first pixel, T taken one pixel late).
 All twelve runs of the patched testbench ran on each, and at least one run failed on 29.
 The one left reads T from the parameter registers at the result instead of with the logits, which no input can show, because the copy writes word 179 about 150 cycles after the last pixel's result.
 The scratch copy with its mutant selector was a one-off and is not kept in the repository, so this figure cannot be rebuilt by make.
