@@ -637,5 +637,5 @@ New cells are placed in free sites next to the cells that they connect to, with 
 Each new register becomes a scan flop and is clocked from the leaf of its clock gate's tree whose buffer is nearest.
 It joins the chain link that costs the least wire among the core chains that are shortest at that moment, so that the chains stay balanced within one flop (from 4 chains of 393 flops and 11 of 392 to 8 of 394 and 7 of 393).
 Each new flop adds an inversion to its chain, and the scan shift check and the scan description take the chains from the ECO netlist.
-Repair of slew, capacitance, setup and hold acts only on the new cells and the nets whose pins changed, the scan links of the new flops included, and only those nets are routed again.
+Repair of slew, capacitance, setup and hold acts only on the new cells and the nets whose pins changed, the scan links of the new flops included, and only those nets lose their wires and are routed again, though the router also moves some wires of their neighbours.
 The cells of release 1.0 that drive changed nets (the ``depth_ready`` port buffer among them) are neither sized nor moved, so the new loads on the path from ``depth_ready`` to the output buffer, which set the setup slack of release 1.0, are repaired with buffers of their own.
