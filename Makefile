@@ -40,7 +40,7 @@ PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 # one of them changes, so a stage reruns on new content, not on a new date.
 content-force:
 
-$(STAMPS)/%.sum: content-force
+build/%.sum: content-force
 	@mkdir -p $(@D)
 	@sha256sum $(STAGE_INPUTS) >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -273,11 +273,6 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_WORK)/vt_check.log
 
 $(ECO_STAMPS)/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES)
 $(ECO_STAMPS)/src.sum: $(ECO_BASE) $(ECO_PATCHES)
-$(ECO_STAMPS)/%.sum: content-force
-	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS) >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
 $(ECO_SRC)/design.json $(ECO_RTL) &: $(ECO_STAMPS)/src.sum
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)

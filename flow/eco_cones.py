@@ -66,7 +66,6 @@ class Netlist:
             fail(f"{path}: assign statements are not read")
         self.cells = {}
         self.driver = {}
-        self.loads = {}
         pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
         for master, name, body in pattern.findall(text):
             if master in ("module", "input", "output", "wire"):
@@ -86,12 +85,10 @@ class Netlist:
                 fail(f"{path}: no LEF pins for {master} ({name})")
             self.cells[name] = (master, pins)
             for pin, net in pins.items():
-                if pin in outputs[master] or pin.split("[")[0] in outputs[master]:
+                if pin in outputs[master]:
                     if net in self.driver:
                         fail(f"{path}: net {net} has two drivers")
                     self.driver[net] = (name, pin)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
         self.memo = {}
 
     def is_leaf_cell(self, name):
@@ -227,7 +224,7 @@ lines.append("}")
 lines.append("set eco_cells {")
 for name in cone:
     master, pins = after.cells[name]
-    pairs = " ".join(f"{p} {{{reference(n) if p not in outputs[master] else reference(n)}}}" for p, n in sorted(pins.items()))
+    pairs = " ".join(f"{p} {{{reference(n)}}}" for p, n in sorted(pins.items()))
     lines.append(f"  {{{{{name}}} {master} {{{pairs}}}}}")
 lines.append("}")
 lines.append("set eco_endpoints {")

@@ -67,6 +67,13 @@ proc output_iterm {inst} {
   return NULL
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
 # net of a leaf of the patch
 # An input port's logic hangs behind its port buffer, so new loads go there.
 set new_nets {}
@@ -145,8 +152,7 @@ foreach endpoint $eco_endpoints {
   set net [leaf_net $reference]
   if {[string match o:* $target]} {
     set port [string range $target 2 end]
-    set driver [lindex [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
-    set buffer [$driver getInst]
+    set buffer [[net_driver [[$block findBTerm $port] getNet]] getInst]
     if {![is_buffer_master [$buffer getMaster]]} {
       error "output $port has no port buffer"
     }
@@ -198,16 +204,33 @@ foreach name $removed { puts $log "removed $name" }
 # them over a few rounds. A new register also counts the registers of its
 # clock gate, as much as all its data neighbours together, so that it lands
 # beside its siblings and near a leaf of their tree.
-proc gate_registers_centre {gate} {
-  global block
-  set nets [list [[output_iterm [$block findInst $gate]] getNet]]
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
+proc tree_leaves {net} {
+  set leaves {}
+  set nets [list $net]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
+    set drives_register 0
     foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![regexp $::clock_gate_pattern [$master getName]]} {
+        set drives_register 1
+      } elseif {![$master isBlock] && [is_buffer_master $master]} {
+        lappend nets [[output_iterm [$iterm getInst]] getNet]
+      }
+    }
+    if {$drives_register} { lappend leaves $net }
+  }
+  return $leaves
+}
+proc gate_registers_centre {gate} {
+  global block
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach leaf [tree_leaves [[output_iterm [$block findInst $gate]] getNet]] {
+    foreach iterm [$leaf getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [$inst getMaster]
@@ -216,8 +239,6 @@ proc gate_registers_centre {gate} {
         set sum_x [expr {$sum_x + $x}]
         set sum_y [expr {$sum_y + $y}]
         incr count
-      } elseif {![$master isBlock] && [is_buffer_master $master]} {
-        lappend nets [[output_iterm $inst] getNet]
       }
     }
   }
@@ -283,26 +304,6 @@ foreach inst $movable {
 }
 
 # clock of each new register: the nearest leaf of its clock gate's tree
-proc tree_leaves {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    set drives_register 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isSequential] && ![regexp $::clock_gate_pattern [$master getName]]} {
-        set drives_register 1
-      } elseif {![$master isBlock] && [is_buffer_master $master]} {
-        lappend nets [[output_iterm [$iterm getInst]] getNet]
-      }
-    }
-    if {$drives_register} { lappend leaves $net }
-  }
-  return $leaves
-}
 proc distance {inst other} {
   lassign [$inst getLocation] x y
   lassign [$other getLocation] ox oy
@@ -313,8 +314,7 @@ dict for {name gate} $new_registers {
   set gate_net [[output_iterm [$block findInst $gate]] getNet]
   set best ""
   foreach leaf [tree_leaves $gate_net] {
-    set driver [lindex [lmap iterm [$leaf getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
-    set far [distance $flop [$driver getInst]]
+    set far [distance $flop [[net_driver $leaf] getInst]]
     if {$best eq "" || $far < $best_far} {
       set best $leaf
       set best_far $far
@@ -352,8 +352,8 @@ set chains {}
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-    set driver [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set iterm } else { continue } }] 0]
-    if {$driver eq ""} { return "" }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return "" }
     set inst [$driver getInst]
     if {[regexp $::clock_gate_pattern [[$inst getMaster] getName]]} {
       set net [[$inst findITerm CLK] getNet]
@@ -425,18 +425,22 @@ while {[llength $waiting]} {
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/7_stitched.v
 
 # placement of the new cells only
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+proc place_new_cells {} {
+  global block cells_before
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells
 foreach inst $movable {
   lassign [dict get $place $inst] x y
   lassign [$inst getLocation] nx ny
@@ -506,18 +510,7 @@ puts "eco: hold buffers on input paths: $port_holds"
 foreach object [concat $held_cells $held_nets] { $object setDoNotTouch 0 }
 
 # repair buffers take free sites too
-set locked {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_new_cells
 
 # wires of the touched nets
 set after [connections]
