@@ -184,6 +184,9 @@ The scan description gives 6,090 flops: the nine chains that took one new flop c
 
 ``.ci/run`` with an empty ``HOME`` passed in a fresh clone of f43a45f in 6.6 minutes, with the design, bench, coverage and mutant checks of both configurations.
 
+After the release, 50a557c tidied the ECO stage and the cone script without changing what they do (shared procs for legalizing and for a net's driver, one walk of a clock gate's tree, dead code out of the cone script).
+Rerun on the same release 1.0 database, they gave the same patch, the same ECO netlist and the same DEF, and ``make eco-own-checks`` and the floorplan check passed; the sign-off run was not repeated at that commit.
+
 Not checked and open
 --------------------
 
@@ -191,3 +194,4 @@ Not checked and open
 * Sign-off's hold on the new scan links stays 18 ps under the stage's aim, for the reason above.
 * No mutant of sign-off's draw lies in the new logic; the hand mutants above stand in, and were run outside sign-off.
 * The SRAMs have no layout and typical timing only, so their paths are estimates, as in release 1.0.
+* ``flow/functional_eco.tcl`` repeats parts of the release 1.0 ECO round (``flow/eco.tcl``): the ``connections`` proc, the buffer test, and the tail of detailed route, antenna repair, fill, writing and extraction. They are not shared because the release 1.0 scripts stay unedited. The own-check targets of release 1.1 in the Makefile and ``tools/tools.mk`` likewise repeat release 1.0's with other paths.
