@@ -25,7 +25,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# the constraints of the grade being built (release 1.0's by default)
+set sdc constraints/func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set sdc $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc
 
 # clock gates
 set_dont_touch [get_cells *.icg]

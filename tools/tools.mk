@@ -7,11 +7,16 @@ DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT_STAMP := build/kit/inputs.sha256
-SYN_NETLIST := build/syn/$(DESIGN_TOP).v
+# synthesis of release 1.0 by default; the 900 MHz grade names its own
+SYN_DIR ?= build/syn
+SYN_RTL ?= $(DESIGN_RTL)
+SYN_SDC ?= constraints/func.sdc
+SYN_SDC_DEPS ?= $(SYN_SDC)
+SYN_NETLIST := $(SYN_DIR)/$(DESIGN_TOP).v
 PLACED_NETLIST ?= build/layout/2_place.v
 FINAL_NETLIST ?= build/layout/6_eco.v
 
-.PHONY: eco-syn kit syn eq-syn eq-placed eq-final tools-force
+.PHONY: g900-eq-placed g900-eq-final eco-syn kit syn eq-syn eq-placed eq-final tools-force
 
 tools-force:
 
@@ -23,11 +28,11 @@ $(KIT_STAMP): tools-force
 kit: $(KIT_STAMP)
 
 # synthesis
-$(SYN_NETLIST): $(DESIGN_RTL) constraints/func.sdc tools/synth.tcl $(KIT_STAMP)
-	mkdir -p build/syn
-	sha256sum $(DESIGN_RTL) >build/syn/rtl.sha256.new
-	set -o pipefail; $(SYNTH) tools/synth.tcl $(DESIGN_TOP) build/syn $(DESIGN_RTL) 2>&1 | tee build/syn/synth.log
-	mv build/syn/rtl.sha256.new build/syn/rtl.sha256
+$(SYN_NETLIST): $(SYN_RTL) $(SYN_SDC_DEPS) tools/synth.tcl $(KIT_STAMP)
+	mkdir -p $(SYN_DIR)
+	sha256sum $(SYN_RTL) >$(SYN_DIR)/rtl.sha256.new
+	set -o pipefail; SYNTH_SDC=$(SYN_SDC) $(SYNTH) tools/synth.tcl $(DESIGN_TOP) $(SYN_DIR) $(SYN_RTL) 2>&1 | tee $(SYN_DIR)/synth.log
+	mv $(SYN_DIR)/rtl.sha256.new $(SYN_DIR)/rtl.sha256
 
 syn: $(SYN_NETLIST)
 
@@ -59,6 +64,15 @@ ECO_FINAL_NETLIST ?= build/eco/layout/7_eco.v
 eco-eq-final: $(ECO_FINAL_NETLIST) $(ECO_SYN_NETLIST)
 	DESIGN_JSON=build/eco/src/design.json SYN_DIR=build/eco/syn tools/eq_run.sh eco_final $(ECO_FINAL_NETLIST) scan
 
+# the 900 MHz grade: its placed and final netlists against the patched RTL
+G900_EQ := DESIGN_JSON=build/eco/src/design.json SYN_DIR=build/g900/syn
+
+g900-eq-placed: build/g900/layout/2_place.v build/g900/syn/$(DESIGN_TOP).v
+	$(G900_EQ) tools/eq_run.sh g900_placed build/g900/layout/2_place.v scan
+
+g900-eq-final: build/g900/layout/6_eco.v build/g900/syn/$(DESIGN_TOP).v
+	$(G900_EQ) tools/eq_run.sh g900_final build/g900/layout/6_eco.v scan
+
 # simulation
 SIM_RUN ?= $(SIM) sim --threads 4
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -72,8 +86,8 @@ reset-xcheck:
 
 # the same check on the final netlist, with the cell models that the scan
 # check builds from Liberty
-reset-xcheck-final: build/scan/netlist.f
-	$(SIM_RUN) --timescale 1ns/1ps -f build/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+reset-xcheck-final: $(SCAN_DIR)/netlist.f
+	$(SIM_RUN) --timescale 1ns/1ps -f $(SCAN_DIR)/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
 
 # both on release 1.1: the patched RTL and the ECO netlist
 eco-reset-xcheck: $(ECO_RTL)
