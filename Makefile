@@ -13,26 +13,34 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_LAYOUT := $(ECO)/layout
 ECO_SIGNED := $(ECO_LAYOUT)/7_eco
 
+# release 1.0 by default; the 900 MHz grade runs these rules with its own
+# folders, constraints and settings (G900_VARS below)
+LAYOUT ?= build/layout
+FLOW_SDC ?= constraints/func.sdc
+FLOW_SDC_DEPS ?= $(FLOW_SDC)
+GRADE_SETTINGS ?=
+SCAN_DIR ?= build/scan
+
 include tools/tools.mk
 include flow/paths.mk
 
 THREADS := 8
-LAYOUT := build/layout
 STAMPS := $(LAYOUT)/stamps
 
 export FLOW_THREADS := $(THREADS)
 export KIT_PLATFORM := $(CURDIR)/build/kit/platform.tcl
 export NETLIST := $(CURDIR)/$(SYN_NETLIST)
-export FUNC_SDC := $(CURDIR)/constraints/func.sdc
+export FUNC_SDC := $(CURDIR)/$(FLOW_SDC)
+export GRADE_SETTINGS
 export LAYOUT_DIR := $(CURDIR)/$(LAYOUT)
 
-FLOORPLAN_INPUTS := $(SYN_NETLIST) constraints/func.sdc $(KIT_STAMP) \
+FLOORPLAN_INPUTS := $(SYN_NETLIST) $(FLOW_SDC_DEPS) $(GRADE_SETTINGS) $(KIT_STAMP) \
 	flow/settings.tcl flow/util.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
 
-.PHONY: views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
+.PHONY: views-900 g900-src g900-syn g900-own-checks views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
 .PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
@@ -76,15 +84,19 @@ picture: $(LAYOUT)/layout.png
 
 check-floorplan: $(LAYOUT)/2_place.odb
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT)/1_floorplan.def --placed $(LAYOUT)/2_place.def \
-		--settings flow/settings.tcl --kit build/kit/platform.tcl
+		--settings flow/settings.tcl $(GRADE_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
 
-ci: place check-floorplan eq-placed eco-src
+# the 900 MHz grade's sources are release 1.1's, whose coverage and mutants
+# the second run judges; the grade adds its bench at its own period
+ci: place check-floorplan eq-placed eco-src g900-place g900-check-floorplan g900-eq-placed
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
+	signoff run signoff/$(DESIGN_TOP)_900.toml --only lock,design,bench --out build/signoff_ci_900
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
+	signoff run signoff/$(DESIGN_TOP)_900.toml --early $(G900_LAYOUT)/2_place.def --out build/signoff_early_900
 
 # clock trees, repair, routing and the final layout
-HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl
+HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS)
 CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl $(HOOK_INPUTS)
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl flow/extract.tcl
@@ -148,15 +160,16 @@ hold-census: $(SIGNED).odb flow/hold_census.tcl
 	DATABASE=$(SIGNED).odb CENSUS_OUT=$(LAYOUT)/reports/hold_census.txt $(PNR) flow/hold_census.tcl
 
 # own checks on the final layout
-clock-skew: $(SIGNED).odb
-	CORNER=slow DATABASE=$(SIGNED).odb SPEF=$(SIGNED).spef $(PNR) checks/clock_skew.tcl
-	CORNER=fast DATABASE=$(SIGNED).odb SPEF=$(SIGNED).spef $(PNR) checks/clock_skew.tcl
+SKEW_SPEF ?= $(SIGNED).spef
+clock-skew: $(SIGNED).odb $(SKEW_SPEF)
+	CORNER=slow DATABASE=$(SIGNED).odb SPEF=$(SKEW_SPEF) $(PNR) checks/clock_skew.tcl
+	CORNER=fast DATABASE=$(SIGNED).odb SPEF=$(SKEW_SPEF) $(PNR) checks/clock_skew.tcl
 
-build/scan/files.f build/scan/netlist.f: $(SIGNED).v $(LAYOUT)/2_place.v checks/scan_chains.py
-	python3 checks/scan_chains.py $(SIGNED).v --reference $(LAYOUT)/2_place.v --out build/scan
+$(SCAN_DIR)/files.f $(SCAN_DIR)/netlist.f &: $(SIGNED).v $(LAYOUT)/2_place.v checks/scan_chains.py
+	python3 checks/scan_chains.py $(SIGNED).v --reference $(LAYOUT)/2_place.v --out $(SCAN_DIR)
 
-scan-shift: build/scan/files.f
-	$(SIM_RUN) -f build/scan/files.f --top scan_shift_tb
+scan-shift: $(SCAN_DIR)/files.f
+	$(SIM_RUN) -f $(SCAN_DIR)/files.f --top scan_shift_tb
 
 vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
@@ -168,11 +181,13 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS: release 1.0, then the
-# ECO of release 1.1 on it, each run whether or not the other passed
-signoff: gds own-checks eco-gds eco-own-checks
+# ECO of release 1.1 on it, then the 900 MHz grade, each run whether or not
+# another passed
+signoff: gds own-checks eco-gds eco-own-checks g900-gds g900-own-checks
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
 	exit $$status
 
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in
@@ -184,6 +199,10 @@ VIEW_LAYOUT ?= $(ECO_LAYOUT)
 VIEW_SIGNED ?= $(ECO_SIGNED)
 VIEW_SIGNOFF ?= build/signoff/$(DESIGN_TOP)_eco
 VIEW_WORK := $(VIEWS)/work
+VIEW_SDC_PREFIX ?=
+# the shift constraints whose clocks the scan description gives; a grade's
+# are read as the views wrote them, with the numbers resolved
+VIEW_SHIFT_SDC ?= constraints/shift.sdc
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_pg.v $(DESIGN_TOP).lef \
@@ -213,7 +232,7 @@ $(VIEWS)/$(DESIGN_TOP)_%.spef: $(VIEW_WORK)/signed.sha256
 	cp $(VIEW_SIGNOFF)/parasitics/$*.spef $@
 
 # timing models, one corner a session
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef flow/views.tcl constraints/func.sdc
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef flow/views.tcl $(FLOW_SDC_DEPS)
 	set -o pipefail; VIEW_CORNER=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(VIEW_SIGNED).def \
 		$(PNR) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 
@@ -241,9 +260,9 @@ $(VIEWS)/$(DESIGN_TOP).lef: $(VIEW_WORK)/$(DESIGN_TOP)_box.lef flow/lef_l_shape.
 # Each mode's constraints are written with the sign-off helpers resolved and
 # must read back in a plain timer, without those helpers, to the same
 # statements.
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN_TOP)_SS.spef $(VIEWS)/$(DESIGN_TOP).v \
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/$(VIEW_SDC_PREFIX)%.sdc $(FLOW_SDC_DEPS) $(VIEWS)/$(DESIGN_TOP)_SS.spef $(VIEWS)/$(DESIGN_TOP).v \
 		flow/views.tcl checks/sdc_readback.tcl
-	set -o pipefail; VIEW_MODE=$* VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(VIEW_SIGNED).def \
+	set -o pipefail; VIEW_MODE=$* VIEW_SDC_PREFIX=$(VIEW_SDC_PREFIX) VIEW_DIR=$(CURDIR)/$(VIEWS) VIEW_DEF=$(CURDIR)/$(VIEW_SIGNED).def \
 		$(PNR) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/$*.log
 	set -o pipefail; READBACK_SDC=$(VIEW_WORK)/$*.sdc READBACK_NETLIST=$(VIEWS)/$(DESIGN_TOP).v \
 		READBACK_SPEF=$(VIEWS)/$(DESIGN_TOP)_SS.spef READBACK_OUT=$(VIEW_WORK)/$*_readback.sdc \
@@ -251,8 +270,8 @@ $(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEWS)/$(DESIGN_TOP)_SS.spef $
 	cp $(VIEW_WORK)/$*.sdc $@
 
 $(VIEWS)/$(DESIGN_TOP)_scan.rst $(VIEWS)/$(DESIGN_TOP)_scan.json &: $(VIEWS)/$(DESIGN_TOP).v checks/scan_chains.py \
-		constraints/shift.sdc
-	python3 checks/scan_chains.py $< --describe $(VIEWS)/$(DESIGN_TOP)_scan
+		$(VIEW_SHIFT_SDC)
+	python3 checks/scan_chains.py $< --describe $(VIEWS)/$(DESIGN_TOP)_scan --shift-sdc $(VIEW_SHIFT_SDC)
 
 views-1.0:
 	$(MAKE) views VIEWS=build/views_1_0 VIEW_LAYOUT=$(LAYOUT) VIEW_SIGNED=$(SIGNED) VIEW_SIGNOFF=build/signoff/$(DESIGN_TOP)
@@ -353,3 +372,53 @@ eco-own-checks: eco-clock-skew eco-scan-shift eco-vt-check eco-reset-xcheck eco-
 
 clean-layout:
 	rm -rf $(LAYOUT)/[1-6]_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(LAYOUT)/*.gds $(STAMPS)
+
+# release 1.2: the 900 MHz grade of the release 1.1 function
+# A new layout of the patched copy, in the same outline, with its own
+# constraints (constraints/grade_func.sdc and grade_shift.sdc, numbers in
+# constraints/grade_900.sdc) and settings (flow/grade_900.tcl). It runs the
+# release 1.0 rules above in its own folders: make g900-STAGE runs STAGE there,
+# such as g900-place, g900-gds or g900-worst-paths.
+G900 := build/g900
+G900_LAYOUT := $(G900)/layout
+G900_SDC_DEPS := constraints/grade_func.sdc constraints/grade_900.sdc
+G900_VARS := LAYOUT=$(G900_LAYOUT) SYN_DIR=$(G900)/syn SYN_RTL='$(ECO_RTL)' SYN_SDC=constraints/grade_func.sdc \
+	SYN_SDC_DEPS='$(G900_SDC_DEPS)' FLOW_SDC=constraints/grade_func.sdc FLOW_SDC_DEPS='$(G900_SDC_DEPS)' \
+	GRADE_SETTINGS=flow/grade_900.tcl SCAN_DIR=$(G900)/scan SKEW_SPEF=$(G900_LAYOUT)/6_eco_rc.spef \
+	PLACED_NETLIST=$(G900_LAYOUT)/2_place.v FINAL_NETLIST=$(G900_LAYOUT)/6_eco.v \
+	DATABASE=$(G900_LAYOUT)/6_eco.odb OUT_DIR=$(G900)/paths SIGNOFF_REPORT=build/signoff/$(DESIGN_TOP)_900/report.json
+
+# the grade's design.json: the patched copy's, with core_clk at the grade's
+# period and the grade's constraints, so that the bench applies that period
+$(G900)/design.json: $(ECO_SRC)/design.json constraints/grade_900.sdc
+	mkdir -p $(G900)
+	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+		period = float(re.search(r"^set grade_core_period (\d+)", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
+		design["clocks"][0].update(period_ns=period, target_ns=period); \
+		design["flow"] = {"config": "flow/grade_900.tcl", "sdc": ["constraints/grade_func.sdc", "constraints/grade_shift.sdc"]}; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json constraints/grade_900.sdc $@
+
+g900-src: $(G900)/design.json
+
+# parasitics of the grade's final layout from the open extractor, which
+# sign-off runs; the clock skew check reads these
+$(G900_LAYOUT)/6_eco_rc.spef: $(G900_LAYOUT)/6_eco.def flow/extract.tcl
+	set -o pipefail; EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee $(G900_LAYOUT)/6_eco_rc.log
+
+g900-syn: g900-src
+	$(MAKE) syn $(G900_VARS)
+
+g900-%: g900-src
+	$(MAKE) $* $(G900_VARS)
+
+g900-own-checks: g900-src
+	$(MAKE) check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths $(G900_VARS) \
+		FLOORPLAN_FINAL='--final $(G900_LAYOUT)/6_eco.def'
+	$(MAKE) g900-eq-final
+
+views-900:
+	$(MAKE) views VIEWS=build/views_900 VIEW_LAYOUT=$(G900_LAYOUT) VIEW_SIGNED=$(G900_LAYOUT)/6_eco \
+		VIEW_SIGNOFF=build/signoff/$(DESIGN_TOP)_900 VIEW_SDC_PREFIX=grade_ FLOW_SDC=constraints/grade_func.sdc \
+		VIEW_SHIFT_SDC=build/views_900/$(DESIGN_TOP)_shift.sdc \
+		FLOW_SDC_DEPS='$(G900_SDC_DEPS)'

@@ -390,13 +390,17 @@ def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of a placed DEF")
     parser.add_argument("--floorplan", required=True, help="DEF of the first floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement and scan stitching")
-    parser.add_argument("--settings", required=True, help="the flow's settings.tcl")
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="the flow's settings.tcl, then any grade's settings that override it")
+    parser.add_argument("--final", help="DEF of the final layout, whose utilization is printed as a figure")
     parser.add_argument("--kit", required=True, help="the kit's platform.tcl, which names the LEFs")
     args = parser.parse_args()
 
     results = []
     try:
-        settings = tcl_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(tcl_settings(path))
         lefs = re.findall(r"\S+\.lef\b", Path(args.kit).read_text())
         if not lefs:
             raise CheckError(f"{args.kit} names no LEF")
@@ -415,6 +419,8 @@ def main():
         results.append(("pins", *check_pins(placed)))
         results.append(("layers", *check_layers(placed, settings)))
         results.append(("chains", *check_chains(placed, first_stage)))
+        if args.final:
+            final_utilization = check_utilization(read_def(args.final), sizes, target)[1].split(", target")[0]
     except (CheckError, KeyError, ValueError, OSError, IndexError) as error:
         results.append(("input", False, f"cannot check: {error!r}"))
 
@@ -425,6 +431,8 @@ def main():
         for line in details[1:]:
             print(f"     {line}")
         failed += not ok
+    if args.final and not failed:
+        print(f"figure final utilization: {final_utilization}")
     print(f"{len(results) - failed} passed, {failed} failed")
     return 1 if failed or len(results) < 6 else 0
 

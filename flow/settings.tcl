@@ -92,3 +92,8 @@ set read_region_registers {layer2_rows.rd_data*}
 set read_region_height 16.2
 set max_fanout 32
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+
+# a grade's own settings, read last so that they override the ones above
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $root_dir/$::env(GRADE_SETTINGS)
+}

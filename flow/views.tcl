@@ -43,7 +43,8 @@ set ::clock_tree_built 1
 # constraints of one mode, or the timing model with the physical views
 set mode [setting_from_env VIEW_MODE ""]
 if {$mode ne ""} {
-  read_sdc $root_dir/constraints/$mode.sdc
+  # a grade names its constraints with a prefix, such as grade_func.sdc
+  read_sdc $root_dir/constraints/[setting_from_env VIEW_SDC_PREFIX ""]$mode.sdc
   write_sdc $work_dir/$mode.sdc
   report_worst_slack -max -digits 2
   report_worst_slack -min -digits 2

@@ -10,7 +10,7 @@ foreach file [list $database $spef $signoff_report] {
   }
 }
 file mkdir $out_dir
-foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt summary.txt} {
+foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt classes_ss.txt summary.txt} {
   file delete $out_dir/$name
 }
 
@@ -168,6 +168,36 @@ foreach row $rows {
 }
 set table [join $lines \n]
 set channel [open $out_dir/stages_ss.txt w]
+puts $channel $table
+close $channel
+puts $table
+
+# path classes that the 900 MHz grade's plan names, at the slow corner; the
+# data column is the delay from the launching clock pin or input port
+set classes [list \
+  "clear to sum\[23\]" [list -from [cells_matching {mac_array.lanes*.mac.clear*}] -to [cells_matching {mac_array.lanes*.mac.sum[23]*}]] \
+  "depth_ready to the buffer gate" [list -from [get_ports depth_ready] -to [get_pins argmax_head.buffer_gate.icg/ENA]] \
+  "depth_ready in" [list -from [get_ports depth_ready]] \
+  "depth outputs" [list -to [get_ports {depth_valid depth_data*}]] \
+  "hist_ inputs" [list -from [get_ports {hist_valid hist_sof hist_data*}]] \
+  "hist_ready out" [list -to [get_ports hist_ready]]]
+set lines {}
+lappend lines "path classes at the slow corner (ps)"
+lappend lines [format "%-31s %7s %7s  %s" class data slack "startpoint -> endpoint"]
+foreach {class selection} $classes {
+  set end [worst -path_delay max -corner slow {*}$selection]
+  if {$end eq ""} {
+    error "worst paths: no setup path in class $class"
+  }
+  heading $setup_file "worst setup path of class $class, slow corner"
+  report_end $end max slow $setup_file
+  set points [$end points]
+  set data [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
+  lappend lines [format "%-31s %7s %7s  %s -> %s" $class [ps $data] [ps [$end slack]] \
+                   [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+}
+set table [join $lines \n]
+set channel [open $out_dir/classes_ss.txt w]
 puts $channel $table
 close $channel
 puts $table

@@ -1,0 +1,111 @@
+# Scan shift mode of the 900 MHz grade. The structure is that of release
+# 1.0's shift constraints; every number comes from the grade's numbers.
+source constraints/grade_900.sdc
+
+# clocks
+create_clock -name core_clk -period $grade_shift_period [get_ports core_clk]
+create_clock -name ring_clk -period $grade_shift_period [get_ports ring_clk]
+set_clock_uncertainty -setup $grade_setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $grade_hold_uncertainty [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM Liberty is typical only, so the macros get a 10% derate on their
+# delays in place of a slow and a fast view. Their setup and hold checks grow
+# by 10% at both ends.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# Scan shift holds scan_en high throughout, which selects the scan inputs of
+# every flop, opens every clock gate and disables the SRAMs.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set ring_edge [at_mean_arrival ring_clk]
+
+# core ports
+set core_inputs [get_ports {hist_valid hist_sof hist_data* depth_ready scan_en}]
+set core_outputs [get_ports {hist_ready depth_valid depth_data*}]
+set_input_delay {*}$core_edge -max $grade_shift_budget $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max $grade_shift_budget $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+
+# ring ports
+set ring_inputs [get_ports {ring_in_valid ring_in_data*}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay {*}$ring_edge -max $grade_shift_budget $ring_inputs
+set_input_delay {*}$ring_edge -min 0 $ring_inputs
+set_output_delay {*}$ring_edge -max $grade_shift_budget $ring_outputs
+set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# scan chains
+# The ring registers form a chain of their own, so each scan port is timed
+# against the clock of the register that it reaches once the chains are
+# stitched. Before that every scan port counts as core_clk.
+set ring_registers [lmap cell [all_registers -cells -clock ring_clk] {get_full_name $cell}]
+foreach port [get_ports {scan_in* scan_out*}] {
+    set edge $core_edge
+    if {[get_property $port direction] eq "input"} {
+        set chain_ends [get_fanout -from $port -flat -only_cells -endpoints_only]
+    } else {
+        set chain_ends [get_fanin -to $port -flat -only_cells -startpoints_only]
+    }
+    foreach cell $chain_ends {
+        if {[get_full_name $cell] in $ring_registers} {
+            set edge $ring_edge
+        }
+    }
+    if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$edge -max $grade_shift_budget $port
+        set_input_delay {*}$edge -min 0 $port
+    } else {
+        set_output_delay {*}$edge -max $grade_shift_budget $port
+        set_output_delay {*}$edge -min 0 $port
+    }
+}
+
+# resets
+# Each reset is asynchronous at its port and reaches only the first stage of
+# its own two-flop synchronizer, as in functional mode.
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins core_reset.first_stage*/D]
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins core_reset.first_stage*/D]
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_pins ring_reset.first_stage*/D]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins ring_reset.first_stage*/D]
+
+# ring to core crossing
+# The clocks stay asynchronous in shift. The request synchronizer and the held
+# request fields keep the bounds of functional mode.
+set req_sync [get_pins model_store.request_sync.first_stage*/D]
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $req_sync
+set_false_path -hold -from [get_clocks ring_clk] -to $req_sync
+set req_fields [get_cells {ring_node.req_kind* ring_node.req_addr* ring_node.req_data*}]
+set req_capture [get_cells {model_store.request_kind* model_store.request_address* model_store.request_data*}]
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from $req_fields -to $req_capture
+set_false_path -hold -from $req_fields -to $req_capture
+
+# core to ring crossing
+# The level synchronizers and the held answer fields keep the bounds of
+# functional mode.
+set level_sync [get_pins ring_node.core_levels.first_stage*/D]
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to $level_sync
+set_false_path -hold -from [get_clocks core_clk] -to $level_sync
+set ack_fields [get_cells {model_store.ack_status* model_store.ack_data*}]
+set_max_delay $grade_crossing_bound -ignore_clock_latency -from $ack_fields -to [get_clocks ring_clk]
+set_false_path -hold -from $ack_fields -to [get_clocks ring_clk]
