@@ -151,6 +151,10 @@ gds: $(LAYOUT)/$(DESIGN_TOP).gds
 doc/layout.png: $(ECO_SIGNED).def flow/picture.py
 	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $(ECO_SIGNED).def --out $@
 
+# picture of the 900 MHz grade's layout for the documents
+doc/layout_900.png: build/g900/layout/6_eco.def flow/picture.py
+	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@
+
 # where the ECO of release 1.1 added and removed cells
 doc/eco_cells.png: $(SIGNED).def $(ECO_SIGNED).def flow/eco_picture.py
 	python3 flow/eco_picture.py --before $(SIGNED).def --after $(ECO_SIGNED).def --out $@
@@ -386,7 +390,7 @@ G900_VARS := LAYOUT=$(G900_LAYOUT) SYN_DIR=$(G900)/syn SYN_RTL='$(ECO_RTL)' SYN_
 	SYN_SDC_DEPS='$(G900_SDC_DEPS)' FLOW_SDC=constraints/grade_func.sdc FLOW_SDC_DEPS='$(G900_SDC_DEPS)' \
 	GRADE_SETTINGS=flow/grade_900.tcl SCAN_DIR=$(G900)/scan SKEW_SPEF=$(G900_LAYOUT)/6_eco_rc.spef \
 	PLACED_NETLIST=$(G900_LAYOUT)/2_place.v FINAL_NETLIST=$(G900_LAYOUT)/6_eco.v \
-	DATABASE=$(G900_LAYOUT)/6_eco.odb OUT_DIR=$(G900)/paths SIGNOFF_REPORT=build/signoff/$(DESIGN_TOP)_900/report.json
+	DATABASE=$(G900_LAYOUT)/6_eco.odb SPEF=$(G900_LAYOUT)/6_eco_rc.spef OUT_DIR=$(G900)/paths
 
 # the grade's design.json: the patched copy's, with core_clk at the grade's
 # period and the grade's constraints, so that the bench applies that period
@@ -395,7 +399,7 @@ $(G900)/design.json: $(ECO_SRC)/design.json constraints/grade_900.sdc
 	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 		period = float(re.search(r"^set grade_core_period (\d+)", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
 		design["clocks"][0].update(period_ns=period, target_ns=period); \
-		design["flow"] = {"config": "flow/grade_900.tcl", "sdc": ["constraints/grade_func.sdc", "constraints/grade_shift.sdc"]}; \
+		design["flow"] = {"config": "flow/grade_900.tcl", "sdc": ["constraints/grade_func.sdc"]}; \
 		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json constraints/grade_900.sdc $@
 
 g900-src: $(G900)/design.json
@@ -414,7 +418,7 @@ g900-%: g900-src
 
 g900-own-checks: g900-src
 	$(MAKE) check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths $(G900_VARS) \
-		FLOORPLAN_FINAL='--final $(G900_LAYOUT)/6_eco.def'
+		FLOORPLAN_FINAL='--final $(G900_LAYOUT)/6_eco.def' SIGNOFF_REPORT=
 	$(MAKE) g900-eq-final
 
 views-900:

@@ -162,11 +162,13 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def check_utilization(design, sizes, target):
+def check_utilization(design, sizes, target, skip=None):
     x_notch, y_notch, width, height = notch_of(design["die"])
     area = width * height - (width - x_notch) * (height - y_notch)
     used = 0.0
     for component in design["components"].values():
+        if skip and skip.match(component["master"]):
+            continue
         if component["master"] not in sizes:
             raise CheckError(f"no LEF size for {component['master']}")
         cell_width, cell_height = sizes[component["master"]]
@@ -336,7 +338,7 @@ def check_chains(design, first_stage):
         found = []
         for inst, pin in loads_of.get(net, []):
             master = design["components"].get(inst, {}).get("master", "")
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master):
+            if pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", master):
                 found.extend(through_buffers(net_of.get((inst, "Y"))))
             elif inst != "PIN" or pin.startswith("scan_out"):
                 found.append((inst, pin))
@@ -420,7 +422,9 @@ def main():
         results.append(("layers", *check_layers(placed, settings)))
         results.append(("chains", *check_chains(placed, first_stage)))
         if args.final:
-            final_utilization = check_utilization(read_def(args.final), sizes, target)[1].split(", target")[0]
+            # filler cells take every free site of a final layout and count as free
+            final_utilization = check_utilization(read_def(args.final), sizes, target,
+                                                  re.compile(r"^FILLER"))[1].split(", target")[0]
     except (CheckError, KeyError, ValueError, OSError, IndexError) as error:
         results.append(("input", False, f"cannot check: {error!r}"))
 

@@ -57,6 +57,12 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source $flow_dir/scan_stitch.tcl
 
+# output port buffers, where the settings ask for them; repair buffered the
+# outputs of release 1.0 on its own
+if {$place_buffer_outputs} {
+  buffer_ports -outputs -buffer_cell $port_buffer_cell
+}
+
 # repair and legalization
 # The functional constraints hold scan_en low, and repair leaves a constant
 # net unbuffered. The case is lifted during repair so that scan_en gets its

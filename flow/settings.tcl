@@ -91,6 +91,8 @@ set read_region [setting_from_env PLACE_READ_REGION 1]
 set read_region_registers {layer2_rows.rd_data*}
 set read_region_height 16.2
 set max_fanout 32
+set place_buffer_outputs 0
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # a grade's own settings, read last so that they override the ones above
