@@ -204,6 +204,8 @@ VIEW_SIGNED ?= $(ECO_SIGNED)
 VIEW_SIGNOFF ?= build/signoff/$(DESIGN_TOP)_eco
 VIEW_WORK := $(VIEWS)/work
 VIEW_SDC_PREFIX ?=
+# another abstract whose size and pins this one must equal, for a grade
+LEF_SAME_AS ?=
 # the shift constraints whose clocks the scan description gives; a grade's
 # are read as the views wrote them, with the numbers resolved
 VIEW_SHIFT_SDC ?= constraints/shift.sdc
@@ -258,7 +260,7 @@ $(VIEW_WORK)/vt_check.log: $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).v $
 # the abstract's obstructions clipped to the L, so that the notch stays free
 $(VIEWS)/$(DESIGN_TOP).lef: $(VIEW_WORK)/$(DESIGN_TOP)_box.lef flow/lef_l_shape.py checks/lef_pins.py
 	python3 flow/lef_l_shape.py --def $(VIEW_SIGNED).def --lef $< --out $(VIEW_WORK)/$(DESIGN_TOP).lef
-	python3 checks/lef_pins.py --def $(VIEW_SIGNED).def $(VIEW_WORK)/$(DESIGN_TOP).lef
+	python3 checks/lef_pins.py --def $(VIEW_SIGNED).def $(VIEW_WORK)/$(DESIGN_TOP).lef $(LEF_SAME_AS)
 	cp $(VIEW_WORK)/$(DESIGN_TOP).lef $@
 
 # Each mode's constraints are written with the sign-off helpers resolved and
@@ -421,8 +423,9 @@ g900-own-checks: g900-src
 		FLOORPLAN_FINAL='--final $(G900_LAYOUT)/6_eco.def' SIGNOFF_REPORT=
 	$(MAKE) g900-eq-final
 
-views-900:
-	$(MAKE) views VIEWS=build/views_900 VIEW_LAYOUT=$(G900_LAYOUT) VIEW_SIGNED=$(G900_LAYOUT)/6_eco \
+# the grade's abstract must equal release 1.0's in size and pins
+views-900: views-1.0
+	$(MAKE) views VIEWS=build/views_900 LEF_SAME_AS='--same-as build/views_1_0/$(DESIGN_TOP).lef' VIEW_LAYOUT=$(G900_LAYOUT) VIEW_SIGNED=$(G900_LAYOUT)/6_eco \
 		VIEW_SIGNOFF=build/signoff/$(DESIGN_TOP)_900 VIEW_SDC_PREFIX=grade_ FLOW_SDC=constraints/grade_func.sdc \
 		VIEW_SHIFT_SDC=build/views_900/$(DESIGN_TOP)_shift.sdc \
 		FLOW_SDC_DEPS='$(G900_SDC_DEPS)'

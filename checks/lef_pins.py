@@ -169,13 +169,37 @@ def check(lef_path, def_path):
     return faults, summary
 
 
+def compare(lef_path, other_path):
+    """Faults where the abstract's size and pins differ from another abstract's."""
+    macro, size, pins, _ = read_lef(lef_path)
+    other_macro, other_size, other_pins, _ = read_lef(other_path)
+    faults = []
+    if macro != other_macro:
+        faults.append(f"MACRO {macro} is not {other_macro} of {other_path}")
+    if not (near(size[0], other_size[0]) and near(size[1], other_size[1])):
+        faults.append(f"SIZE {size[0]:g} BY {size[1]:g} is not {other_size[0]:g} BY {other_size[1]:g} of {other_path}")
+    for name in sorted(set(pins) ^ set(other_pins)):
+        faults.append(f"pin {name} is in only one of the abstracts")
+    for name in sorted(set(pins) & set(other_pins)):
+        shapes = sorted(pins[name]["rects"])
+        other_shapes = sorted(other_pins[name]["rects"])
+        if pins[name]["use"] != other_pins[name]["use"] or len(shapes) != len(other_shapes) or any(
+                a[0] != b[0] or not all(near(x, y) for x, y in zip(a[1:], b[1:])) for a, b in zip(shapes, other_shapes)):
+            faults.append(f"pin {name} differs from {other_path}")
+    return faults
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the abstract LEF to the L outline, pin edges and pin order of the DEF.")
     parser.add_argument("lef")
     parser.add_argument("--def", dest="def_path", required=True, help="signed DEF whose outline and pins the abstract must show")
+    parser.add_argument("--same-as", help="another abstract whose size and pins this one must equal")
     args = parser.parse_args()
     try:
         faults, summary = check(args.lef, args.def_path)
+        if args.same_as:
+            faults += compare(args.lef, args.same_as)
+            summary += f"; size and {len(read_lef(args.lef)[2])} pins equal to {args.same_as}"
     except (OSError, CheckError) as error:
         print(f"lef pins: FAIL cannot check {error}")
         return 1

@@ -639,3 +639,82 @@ It joins the chain link that costs the least wire among the core chains that are
 Each new flop adds an inversion to its chain, and the scan shift check and the scan description take the chains from the ECO netlist.
 Repair of slew, capacitance, setup and hold acts only on the new cells and the nets whose pins changed, the scan links of the new flops included, and only those nets lose their wires and are routed again, though the router also moves some wires of their neighbours.
 The cells of release 1.0 that drive changed nets (the ``depth_ready`` port buffer among them) are neither sized nor moved, so the new loads on the path from ``depth_ready`` to the output buffer, which set the setup slack of release 1.0, are repaired with buffers of their own.
+
+Release 1.2: 900 MHz grade
+--------------------------
+
+Release 1.2 adds a second speed grade: the release 1.1 function (the patched copy of section *Release 1.1*, unchanged) hardened afresh at 900 MHz in the outline, notch, pins, pin order and macro places of release 1.0, so that the chip top takes either grade through the same abstract.
+The release 1.0 rebuild and the release 1.1 ECO stay as they are, and ``make signoff`` builds and signs off all three.
+The grade has its own configuration (``signoff/songlark_hdn_900.toml``, with the grade's limits), constraints (``constraints/grade_func.sdc`` and ``constraints/grade_shift.sdc``, whose numbers all stand in ``constraints/grade_900.sdc``), layout settings (``flow/grade_900.tcl``, read after the release 1.0 settings) and build folders (``build/g900``).
+Its ``design.json`` is built by make from the patched copy's, with ``core_clk`` at the grade's period, so the bench runs at that period.
+
+Numbers
+~~~~~~~
+
+Each number of the grade's constraints is set once, in ``constraints/grade_900.sdc``, and derives as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - Value
+     - Derivation
+   * - ``core_clk`` period
+     - 1,111 ps
+     - 1 / 900 MHz = 1,111.1 ps, rounded down, so that the constraint is the tighter one
+   * - ``ring_clk`` period, and both clocks in shift mode
+     - 10,000 ps
+     - The ring and scan shift run at 100 MHz, as in release 1.0
+   * - Setup and hold uncertainty
+     - 38 and 8 ps
+     - The requirements' figures, unchanged
+   * - Derates
+     - 5% on cells and nets, 10% on the SRAMs
+     - As in section *Timing*; the SRAMs have a typical view only
+   * - ``hist_`` ports, outside the block
+     - 500 ps
+     - The requirements' budget in picoseconds, unchanged by the period
+   * - ``depth_`` ports, outside the block
+     - 625 ps
+     - As above
+   * - ``ring_`` ports, outside the block
+     - 4,500 ps
+     - As above, against ``ring_clk``
+   * - ``scan_en``, scan ports and resets in functional mode
+     - 500 ps
+     - As in release 1.0, within the limits' bound for all other ports
+   * - All ports in shift mode
+     - 4,500 ps
+     - As in release 1.0, against 10 ns
+   * - ``set_max_delay`` on the crossings and the reset inputs, both modes
+     - 1,111 ps
+     - One core period, as the limits' ``max_delay_ns`` of 1.111 asks; no hold check on these paths
+
+The port budgets count from the mean clock arrival at the registers, and a port register may stand 30 ps from it (section *Clocks and resets*), so the delay left inside the block also loses that offset, the setup uncertainty, a capture setup of about 40 ps on inputs, and the 5% late derate on the path.
+In nominal delay the grade's port paths then have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port path
+     - Budget inside the block (ps, nominal)
+   * - ``depth_data`` and ``depth_valid`` out: clock to output, port buffer and wire
+     - (1,111 - 625 - 38 - 30) / 1.05 = 398
+   * - ``depth_ready`` in, to a register or clock gate
+     - (1,111 - 625 - 38 - 30 - 40) / 1.05 = 360
+   * - ``hist_`` in, to a register or clock gate
+     - (1,111 - 500 - 38 - 30 - 40) / 1.05 = 479
+   * - ``hist_ready`` out
+     - (1,111 - 500 - 38 - 30) / 1.05 = 517
+
+The bench's cycle counts do not depend on the period, so the grade keeps 326 cycles per pixel.
+A 240 x 160 frame then takes 326 x 240 x 160 = 12,518,400 cycles, 13.9 ms at 900 MHz: 71.9 frames/s, against 63.9 at 800 MHz.
+50 frames/s uses 70% of the grade.
+
+Flow
+~~~~
+
+The grade runs the release 1.0 layout scripts with its own constraints and settings (``make g900-STAGE``, such as ``make g900-gds``).
+Synthesis reads the grade's constraints, so it builds the multipliers and the 24-bit accumulate for 1,111 ps.
+``flow/grade_900.tcl`` holds only what differs from release 1.0, each with the trial that called for it (run record "Release 1.2, 900 MHz grade"): every output port gets a buffer at placement, and the constraints are read again once the chains are stitched.
+The grade's own checks are those of release 1.0 on its layout (``make g900-own-checks``), except that the clock skew check and the worst paths read the parasitics of the open extractor that sign-off runs (``build/g900/layout/6_eco_rc.spef``), and equivalence proves the final netlist against the patched RTL.

@@ -92,6 +92,7 @@ set read_region_registers {layer2_rows.rd_data*}
 set read_region_height 16.2
 set max_fanout 32
 set place_buffer_outputs 0
+set place_reread_sdc 0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 

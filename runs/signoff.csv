@@ -16,6 +16,23 @@ songlark_hdn,setup_slack_ns,0.032728
 songlark_hdn,synth_cells,26488
 songlark_hdn,timed_endpoints,31786
 songlark_hdn,wire_length_um,654814
+songlark_hdn_900,bench_latency_excess_cycles,1673
+songlark_hdn_900,bench_pause_latency_excess_cycles,1622
+songlark_hdn_900,bench_pause_wait_cycles,1352
+songlark_hdn_900,bench_pixel_cycles,326
+songlark_hdn_900,cell_area_um2,4932.38
+songlark_hdn_900,core_area_um2,95670.9
+songlark_hdn_900,die_area_um2,95670.9
+songlark_hdn_900,excepted_endpoints,336
+songlark_hdn_900,exceptions,26
+songlark_hdn_900,hold_slack_ns,0.01008
+songlark_hdn_900,max_delays_ns,1.111
+songlark_hdn_900,period_ns,1.111
+songlark_hdn_900,power_mw,96.6295
+songlark_hdn_900,setup_slack_ns,0.050818
+songlark_hdn_900,synth_cells,26694
+songlark_hdn_900,timed_endpoints,31864
+songlark_hdn_900,wire_length_um,653912
 songlark_hdn_eco,bench_latency_excess_cycles,1673
 songlark_hdn_eco,bench_pause_latency_excess_cycles,1622
 songlark_hdn_eco,bench_pause_wait_cycles,1352
