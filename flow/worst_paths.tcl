@@ -4,7 +4,9 @@ set database [setting_from_env DATABASE $layout_dir/6_eco.odb]
 set spef [setting_from_env SPEF [file rootname $database].spef]
 set out_dir [setting_from_env OUT_DIR $root_dir/build/paths]
 set signoff_report [setting_from_env SIGNOFF_REPORT ""]
-foreach file [list $database $spef $signoff_report] {
+# SPEF=placement times a database before routing on placement estimates
+set estimated [expr {$spef eq "placement"}]
+foreach file [list $database [expr {$estimated ? "" : $spef}] $signoff_report] {
   if {$file ne "" && ![file exists $file]} {
     error "worst paths: $file not found"
   }
@@ -19,11 +21,20 @@ define_corners slow fast
 foreach lib $kit_libs_slow { read_liberty -corner slow $lib }
 foreach lib $kit_libs_fast { read_liberty -corner fast $lib }
 read_db $database
-set ::clock_tree_built 1
+# IDEAL_CLOCKS=1 times a database that has no clock tree yet
+set ideal_clocks [setting_from_env IDEAL_CLOCKS 0]
+set ::clock_tree_built [expr {!$ideal_clocks}]
 read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+if {!$ideal_clocks} {
+  set_propagated_clock [all_clocks]
+}
+if {$estimated} {
+  source $kit_rc_script
+  estimate_parasitics -placement
+} else {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
 
 proc ps {seconds} {
   format %.1f [expr {$seconds * 1e12}]
