@@ -4,7 +4,7 @@ Songlark-HDN integration notes
 Songlark-HDN is delivered as a hard block, built by ``make views`` from the layout that sign-off passed.
 Release 1.1 is the release 1.0 layout with the low-confidence flag added by a functional ECO, and section *Release 1.1* below says what that changes for the chip.
 The ports and their behaviour are in *Songlark-HDN interface*.
-Figures below come from the clean rebuild of release 1.1 (commit f43a45f, run "Release 1.1 ECO" in ``runs/``), and are equal to those of release 1.0 where both are given.
+Figures below come from the clean rebuild of release 1.1 (commit f43a45f, run "Release 1.1 ECO" in ``runs/``), and are equal to those of release 1.0 where both are given; section *Release 1.2: the 900 MHz grade* gives what differs for the 900 MHz grade (commit 889ae5c, run "Release 1.2, 900 MHz grade").
 
 Placement in the chip
 ---------------------
@@ -247,6 +247,36 @@ The chip sees these changes:
      - 91.2 mW at the workload and 5.86 mV (VDD) and 6.02 mV (VSS) of static drop, as in release 1.0
 
 The views of release 1.0 stay buildable with ``make views-1.0`` after ``make signoff``.
+
+Release 1.2: the 900 MHz grade
+------------------------------
+
+Release 1.2 adds a second grade of the release 1.1 function, hardened afresh for 900 MHz (1,111 ps at SS).
+Its views come from ``make views-900`` into ``build/views_900``, with the same file names as above.
+Its abstract equals release 1.0's in size, pins and pin order (``checks/lef_pins.py --same-as`` on the views), and neither grade draws anything in the notch, so the chip top takes either grade in the same place; only the abstract's obstructions over the core differ, since the cells stand elsewhere.
+The chip sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 900 MHz grade, against release 1.1
+   * - ``core_clk``
+     - Up to 900 MHz in functional mode (the ring clock and scan shift stay at 100 MHz); insertion delay 394 ps at SS and 221 ps at FF, against 402 and 231 ps
+   * - Port budgets
+     - Unchanged in picoseconds: 500 ps on ``hist_``, 625 ps on ``depth_``, 4.5 ns on ``ring_``; inside the block the worst paths take 258 ps (``hist_`` in), 224 ps (``hist_ready``), 184 ps (``depth_ready``) and 191 ps (depth outputs) at SS with the derate, with at least 57 ps of slack each
+   * - Crossings and reset inputs
+     - Bounded by ``set_max_delay`` of one core period, 1.111 ns, in both modes; the lines that the top must add (section *Crossings the top must constrain*) take 1111 in place of 1250 for this grade
+   * - Timing models
+     - ``songlark_hdn_SS.lib``, ``_TT.lib`` and ``_FF.lib`` of the grade's layout, each written with its own corner alone, from the grade's constraints
+   * - Power and drop
+     - 96.6 mW at the workload (91.2 mW at 800 MHz), of which 87.4 mW are the SRAMs' stated powers; static drop 6.31 mV (0.90%) on VDD and 6.48 mV (0.93%) on VSS, both at ``model_store.bank_a.ram``, which leaves 2.07% of the supply for the chip's grid
+   * - Frame rate
+     - 71.9 frames/s at 240 x 160 (12,518,400 cycles a frame at 326 cycles per pixel), against 63.9 at 800 MHz; 50 frames/s uses 70% of it
+   * - Scan
+     - 16 chains as in release 1.1 (ring 187 flops, core 393 or 394), in a new order by place; the grade's scan description gives each chain
+   * - Netlist, GDS, SPEF
+     - A new layout: 31,423 cells, taps and fill aside, setup +50.8 ps and hold +10.1 ps at sign-off
 
 Open items
 ----------
