@@ -1,5 +1,4 @@
-# Scan shift mode of the 900 MHz grade. The structure is that of release
-# 1.0's shift constraints; every number comes from the grade's numbers.
+# numbers of the 900 MHz grade
 source constraints/grade_900.sdc
 
 # clocks

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""LVT cells of a flat netlist by unit.
-
-A register, clock gate or macro keeps its RTL name, whose first part is its
-unit. Any other cell counts to the unit of the first named cell that its
-output reaches, through the other unnamed cells; one that reaches only ports
-counts to "ports".
-"""
 import argparse
 import collections
 import re
@@ -43,7 +36,7 @@ def unit_of_name(name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="LVT cells of a flat netlist by unit")
     parser.add_argument("netlist")
     args = parser.parse_args()
     cells = read_netlist(args.netlist)
@@ -57,6 +50,9 @@ def main():
                 for net in nets:
                     loads[net].append(name)
 
+    # Registers, clock gates and macros keep their RTL names, whose first part
+    # is the unit. Another cell counts to the first of these that its output
+    # reaches.
     units = {}
 
     def unit(start):
@@ -67,7 +63,7 @@ def main():
         while queue:
             name = queue.popleft()
             named = unit_of_name(name)
-            if named and name != start or (name == start and named):
+            if named:
                 units[start] = named
                 return named
             for net in outputs[name]:

@@ -57,14 +57,13 @@ global_placement -timing_driven -density $place_density
 # scan chains
 source $flow_dir/scan_stitch.tcl
 
-# The constraints time each scan port against the clock of the chain that it
-# reaches, which is known only now, so a grade may read them again here.
+# Each scan port takes the clock of its chain only once the chains are
+# stitched, so the constraints may be read again here.
 if {$place_reread_sdc} {
   read_checked_sdc $func_sdc
 }
 
-# output port buffers, where the settings ask for them; repair buffered the
-# outputs of release 1.0 on its own
+# output port buffers
 if {$place_buffer_outputs} {
   buffer_ports -outputs -buffer_cell $port_buffer_cell
 }

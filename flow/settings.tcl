@@ -96,7 +96,7 @@ set place_reread_sdc 0
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
-# a grade's own settings, read last so that they override the ones above
+# a grade's own settings
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $root_dir/$::env(GRADE_SETTINGS)
 }

@@ -33,7 +33,7 @@ set eco_port_hold_margin 35
 set eco_hold_cell BUFx2_ASAP7_75t_R
 set eco_port_buffer BUFx2_ASAP7_75t_R
 
-# a grade's own settings, read again so that they also override the ones above
+# a grade's own settings, again over the ones above
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $root_dir/$::env(GRADE_SETTINGS)
 }
