@@ -373,7 +373,7 @@ Sixth review
 
 This review covers the 900 MHz grade of release 1.2 (specification, section *Release 1.2: 900 MHz grade*).
 R1 and R2 are the faults that the review of the grade's plan found, fixed in the plan before any layout of the grade existed.
-G3 to G9 are cases that the grade's trials showed (run record "Release 1.2, 900 MHz grade", trials A to C), each run on the grade's layouts.
+G1 to G7 are cases that the grade's trials showed (run record "Release 1.2, 900 MHz grade", trials A to C), each run on the grade's layouts.
 
 .. list-table::
    :header-rows: 1
@@ -387,44 +387,44 @@ G3 to G9 are cases that the grade's trials showed (run record "Release 1.2, 900 
    * - R1
      - The port budgets left out the port register's 30 ps offset from the mean, the 5% derate and the capture setup, so a 440 ps output path fails by 44 ps and a 540 ps input path by 64 ps against budgets that it fits.
      - serious
-     - Every port budget is derived in the specification with these terms: 398 ps out on ``depth_``, 360 ps in on ``depth_ready``, 479 ps in on ``hist_``, 517 ps out on ``hist_ready``, nominal. In trial C the worst paths take 191, 184, 258 and 224 ps with the derate (slack +129.0, +57.0, +89.6 and +219.6 ps on sign-off's SS extraction).
+     - Every port budget is derived in the specification with these terms: 398 ps out on ``depth_``, 360 ps in on ``depth_ready``, 479 ps in on ``hist_``, 517 ps out on ``hist_ready``, nominal. In trial C the worst paths take 282, 184, 258 and 322 ps with the derate (outputs from the register's clock pin) (slack +129.0, +57.0, +89.6 and +219.6 ps on sign-off's SS extraction).
      - Placed, tree and final timing of each port class in the run record and ``runs/worst_paths_900/``, with the worst path of each; sign-off ``slack``
    * - R2
      - Clocking the output buffer's gate late to help the ``depth_ready`` enable (-111 ps at 1,111 ps with release 1.0's delays) delays its registers, which are port registers held within 30 ps of the mean, and eats the output budget.
      - serious
      - The plan moves the gate down to its registers, so that only its own clock pin arrives later, keeps gate, port buffer and pop logic beside the pin, sizes and uses LVT, and names a registered ``depth_ready`` with one more buffer entry as later RTL work if that is not enough. In the grade the path met without any of these: 184 ps from the pin through one LVT buffer and three LVT gates, +57.0 ps at SS in functional mode (+53.8 ps in sign-off's own session) and +5,071 ps in shift mode; the port registers stay within 9.8 ps of the mean at SS and 9.6 ps at FF.
      - ``checks/clock_skew.tcl`` on the grade (open extractor's parasitics, SS and FF), sign-off ``clocks``, the class ``depth_ready`` to the buffer gate in both modes in ``runs/worst_paths_900/``
-   * - G3
+   * - G1
      - Trial A, with release 1.0's layout settings: repair left ``depth_valid`` driven straight by the NAND gate that computes it (release 1.0 had a repair buffer there by chance), and sign-off failed ``electrical``: one port meets logic with no buffer between.
      - serious
      - Every output port gets a buffer at placement (``flow/grade_900.tcl``, ``place_buffer_outputs``; 54 buffers, constant outputs aside), so the rule no longer rests on what repair does.
      - Sign-off ``electrical`` (``port_buffers``) on trials B and C
-   * - G4
+   * - G2
      - A path that appears only at 1,111 ps: the placement stage reads the constraints before the chains are stitched, so ``scan_in[0]``, which leads the ring chain, is timed as a ``core_clk`` input into ``ring_reset.first_stage``. The launch edge nearest the ring edge at 10,000 ps is the ninth, at 9,999 ps, and placement reported -578.5 ps and spent repair on it (at 1,250 ps the edge at 8,750 ps hid it).
      - minor
      - The grade reads the constraints again after stitching (``place_reread_sdc``), and placed slack became that of the real worst path, +62.7 ps.
      - Placed timing of trial C (``reports/2_place_summary.rpt``, ``runs/worst_paths_900/``)
-   * - G5
+   * - G3
      - With the output buffers, repair put a chain of inverters (one of them a ``CKINVDCx16``) between the last flop of two scan chains and the buffer of ``scan_out``, and the floorplan check, which follows only cells named BUF, INV or HB, reported that chain 11 no longer reaches ``scan_out[11]``.
      - minor
      - The check also follows clock inverters. The chains were whole, as the scan shift check on the final netlist showed.
      - ``checks/floorplan_check.py`` on trials B and C; scan shift through all 16 chains
-   * - G6
+   * - G4
      - Hold with more LVT: the grade's final netlist holds 5,668 LVT cells (18.0%, against 12.5% in release 1.1), mostly in the MAC array, requantize and the layer 2 read path, which shortens the fast paths at FF.
      - note
      - None needed: hold at FF is +10.1 ps in sign-off with 682 hold cells, against 1,422 in release 1.1, and the RVT share stays at 81.9% against the 30% floor.
      - Sign-off ``slack`` (hold at FF, both modes), hold census, ``checks/vt_check.py``
-   * - G7
-     - The SRAM clock pins land 0 to 81 ps at SS (0 to 55 ps at FF) later than their aim of 50 ps ahead of their registers at FF; ten of the 17 are more than 20 ps off, against one in release 1.0.
+   * - G5
+     - At the tree stage the SRAM clock pins land up to 81 ps at SS (55 ps at FF) later than their aim of 50 ps ahead of their registers at FF. Ten of the 17 are more than 20 ps off at one corner or both (eight at FF), against one in release 1.0.
      - note
      - None: hold into the SRAM inputs keeps 19.8 ps at FF with five hold cells, and the read stage keeps 437 ps of setup slack. The cause in the tree stage's choice of feed nets is listed as open.
      - Hold census, sign-off ``slack``, the read stage in ``runs/worst_paths_900/``
-   * - G8
+   * - G6
      - The plan foresaw misses on the multiply (-70 ps), accumulate (-59 ps) and ``clear`` to ``sum[23]`` (-103 ps) paths at 1,111 ps with release 1.0's delays.
      - note
      - Synthesis at 1,111 ps builds those cones 100 to 125 ps faster (830 and 841 ps of cells against 934 and 965), so they meet at every stage: +50.2, +66.8 and +57.1 ps in the final layout.
      - The stage table in ``runs/worst_paths_900/``, sign-off ``slack``
-   * - G9
+   * - G7
      - The plan expected 55 to 58% of the L to be filled and about 103 mW at the workload.
      - note
      - None: the grade fills 52.63% of the L (fill aside), since synthesis added 1.9% of cells and hold repair needed half the cells, and sign-off reports 96.6 mW, 87.4 mW of which are the macros' stated powers.

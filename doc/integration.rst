@@ -4,7 +4,7 @@ Songlark-HDN integration notes
 Songlark-HDN is delivered as a hard block, built by ``make views`` from the layout that sign-off passed.
 Release 1.1 is the release 1.0 layout with the low-confidence flag added by a functional ECO, and section *Release 1.1* below says what that changes for the chip.
 The ports and their behaviour are in *Songlark-HDN interface*.
-Figures below come from the clean rebuild of release 1.1 (commit f43a45f, run "Release 1.1 ECO" in ``runs/``), and are equal to those of release 1.0 where both are given; section *Release 1.2: the 900 MHz grade* gives what differs for the 900 MHz grade (commit 889ae5c, run "Release 1.2, 900 MHz grade").
+Figures below come from the clean rebuild of release 1.1 (commit f43a45f, run "Release 1.1 ECO" in ``runs/``), and are equal to those of release 1.0 where both are given; section *Release 1.2: the 900 MHz grade* gives what differs for the 900 MHz grade (commit 735c263, run "Release 1.2, 900 MHz grade").
 
 Placement in the chip
 ---------------------
@@ -262,9 +262,9 @@ The chip sees these differences:
    * - Item
      - 900 MHz grade, against release 1.1
    * - ``core_clk``
-     - Up to 900 MHz in functional mode (the ring clock and scan shift stay at 100 MHz); insertion delay 394 ps at SS and 221 ps at FF, against 402 and 231 ps
+     - Up to 900 MHz in functional mode (the ring clock and scan shift stay at 100 MHz); insertion delay 394 ps at SS and 221 ps at FF, against 402 and 230 ps
    * - Port budgets
-     - Unchanged in picoseconds: 500 ps on ``hist_``, 625 ps on ``depth_``, 4.5 ns on ``ring_``; inside the block the worst paths take 258 ps (``hist_`` in), 224 ps (``hist_ready``), 184 ps (``depth_ready``) and 191 ps (depth outputs) at SS with the derate, with at least 57 ps of slack each
+     - Unchanged in picoseconds: 500 ps on ``hist_``, 625 ps on ``depth_``, 4.5 ns on ``ring_``; inside the block the worst paths take 258 ps (``hist_`` in), 322 ps (``hist_ready``, from the register's clock pin), 184 ps (``depth_ready``) and 282 ps (depth outputs, from the clock pin) at SS with the derate, with at least 57 ps of slack each
    * - Crossings and reset inputs
      - Bounded by ``set_max_delay`` of one core period, 1.111 ns, in both modes; the lines that the top must add (section *Crossings the top must constrain*) take 1111 in place of 1250 for this grade
    * - Timing models

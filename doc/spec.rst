@@ -651,7 +651,7 @@ Its ``design.json`` is built by make from the patched copy's, with ``core_clk`` 
 Numbers
 ~~~~~~~
 
-Each number of the grade's constraints is set once, in ``constraints/grade_900.sdc``, and derives as follows.
+The grade's periods, uncertainties, port budgets and crossing bound are set once, in ``constraints/grade_900.sdc``, and derive as follows. The derates and the port loads are the requirements' fixed figures and stand in the constraints as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -716,5 +716,5 @@ Flow
 
 The grade runs the release 1.0 layout scripts with its own constraints and settings (``make g900-STAGE``, such as ``make g900-gds``).
 Synthesis reads the grade's constraints, so it builds the multipliers and the 24-bit accumulate for 1,111 ps.
-``flow/grade_900.tcl`` holds only what differs from release 1.0, each with the trial that called for it (run record "Release 1.2, 900 MHz grade"): every output port gets a buffer at placement, and the constraints are read again once the chains are stitched.
+``flow/grade_900.tcl`` holds only what differs from release 1.0. Every output port gets a buffer at placement, and the constraints are read again once the chains are stitched. Run record "Release 1.2, 900 MHz grade" gives the trial that called for each.
 The grade's own checks are those of release 1.0 on its layout (``make g900-own-checks``), except that the clock skew check and the worst paths read the parasitics of the open extractor that sign-off runs (``build/g900/layout/6_eco_rc.spef``), and equivalence proves the final netlist against the patched RTL.

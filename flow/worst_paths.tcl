@@ -184,7 +184,7 @@ close $channel
 puts $table
 
 # path classes that the 900 MHz grade's plan names, at the slow corner; the
-# data column is the delay from the launching clock pin or input port
+# data column is the delay from the launching register's output or input port
 set classes [list \
   "clear to sum\[23\]" [list -from [cells_matching {mac_array.lanes*.mac.clear*}] -to [cells_matching {mac_array.lanes*.mac.sum[23]*}]] \
   "depth_ready to the buffer gate" [list -from [get_ports depth_ready] -to [get_pins argmax_head.buffer_gate.icg/ENA]] \

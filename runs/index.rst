@@ -98,11 +98,11 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 43,650 with taps and macros
    * - Release 1.2, 900 MHz grade (release_1_2_grade.rst)
-     - 7ace329 (trial A), ae8545d (trial B), 889ae5c (trial C and the clean rebuild)
+     - 7ace329 (trial A), ae8545d (trial B), 889ae5c (trial C), 735c263 (the clean rebuild)
      - new layout at 1,111 ps to GDS, SIGNOFF PASS of the grade (trials B and C), views
      - +30.8 to +59.5 at the end of the ECO round (sign-off +38.2 to +64.9)
      - 0
      - +9.7 to +10.6 (sign-off +10.0 to +10.1)
-     - 69 to 70 edges, free tracks
+     - 59 to 69 edges, free tracks
      - 0
      - 43,600 with taps and macros (trial C, design area of the final stage)

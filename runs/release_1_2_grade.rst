@@ -1,8 +1,8 @@
 Release 1.2, 900 MHz grade
 ==========================
 
-:Commits: 7ace329 (trial A), ae8545d (trial B), 889ae5c (trial C, as committed, and the clean rebuild of release 1.2)
-:Command: ``make g900-gds g900-own-checks``, then ``signoff run signoff/songlark_hdn_900.toml`` (``--record`` for trials B and C); at 889ae5c ``make signoff`` from an empty ``build/`` in a fresh checkout, then ``make views-900``; layout stages at 8 threads (``laypnr -threads 4`` with ``set_thread_count 8``), sign-off at its own default
+:Commits: 7ace329 (trial A), ae8545d (trial B), 889ae5c (trial C), 735c263 (trial C's settings with their comments tidied, and the clean rebuild of release 1.2)
+:Command: ``make g900-gds g900-own-checks``, then ``signoff run signoff/songlark_hdn_900.toml`` (``--record`` for trials B and C); at 735c263 ``make signoff`` from an empty ``build/`` in a fresh checkout, then ``make views-900``; layout stages at the Makefile's 8 threads (``FLOW_THREADS``), sign-off at its default
 :Stage reached: synthesis of the patched copy at 1,111 ps, floorplan to GDS, the own checks, the full sign-off run with ``--record``, the hand-off views
 :Decided: the 900 MHz grade of release 1.2, signed off (SIGNOFF PASS) with the settings of trial C
 
@@ -16,7 +16,7 @@ The multiply and accumulate cones came out about 100 and 125 ps faster than rele
 Trials
 ------
 
-Each trial is a whole layout from the floorplan to GDS, about 3.5 minutes, and a sign-off run of about 16 minutes.
+Each trial is a whole layout from the floorplan to GDS, 3.5 to 4.5 minutes, and a sign-off run of 16 to 18.5 minutes.
 Slacks in ps at SS for setup and at FF for hold; "placed" is the placement database on its estimates with ideal clocks, "tree" the database after the clock tree and its repair, "global route" the first timing on global routes before repair, "ECO" the end of the ECO round on the router's parasitics.
 
 .. list-table::
@@ -47,13 +47,13 @@ The -578.5 ps of trials A and B was one path, from ``scan_in[0]`` to the scan in
 The placement stage reads the constraints before the chains are stitched, when every scan port counts as a ``core_clk`` port, and ``scan_in[0]`` then leads the ring chain: at 1,111 ps the nearest launch edge before the ring clock's edge at 10,000 ps is the ninth, at 9,999 ps, which leaves 1 ps (at 1,250 ps release 1.0 took the edge at 8,750 ps and never showed it).
 The tree stage reads the constraints again, so neither the routed layouts nor sign-off saw the path, but placement's repair and its report did.
 Trial C reads them again after stitching, and the placed slack became that of the real worst path, ``clear`` to ``sum[23]`` at +62.7 ps.
-Global route left 69 to 70 gcell edges over their adjusted capacity in each trial, all with free tracks (release 1.0: 216), and detailed routing ended with no marker.
+After its repair, global route left 59 to 69 gcell edges over their adjusted capacity (70 to 77 before it), all with free tracks (release 1.0: 211), and detailed routing ended with no marker.
 
 Path classes
 ------------
 
 ``runs/worst_paths_900/stages_and_classes.txt`` holds the pipeline stages and the plan's path classes of trial C at placement, after the tree and in the final layout on sign-off's SS extraction in both modes, and ``setup_ss.rpt`` there the full worst path of each (``flow/worst_paths.tcl``; the final rows equal those on the open extractor's parasitics that ``make g900-own-checks`` reads).
-The data column is the delay from the launching clock pin or input port, with the 5% late derate; the port budgets of the specification are nominal, so they are given here with the derate too.
+The data column of those files starts at the launching register's output or at the input port, with the 5% late derate. For the two output classes the table below gives the delay from the register's clock pin instead (``setup_ss.rpt``), since their budgets hold the clock to output. The port budgets of the specification are nominal, so they are given here with the derate too.
 
 .. list-table:: Setup slack by path class, trial C (ps, SS)
    :header-rows: 1
@@ -113,7 +113,7 @@ The data column is the delay from the launching clock pin or input port, with th
      - +115.5
      - +129.0
      - +5,125
-     - 191.2 / 418
+     - 281.7 / 418
    * - ``hist_`` in
      - budget 479 nominal
      - +152.0
@@ -127,7 +127,7 @@ The data column is the delay from the launching clock pin or input port, with th
      - +177.4
      - +219.6
      - +5,095
-     - 223.6 / 543
+     - 321.5 / 543
 
 The worst ``depth_ready`` path runs from the pin through one LVT port buffer (``BUFx12f``), an OA21, an AO21 and an OR3 into the gate's enable, 184 ps in all.
 The gate was not moved: the tree builder hangs ``argmax_head.buffer_gate.icg`` on a short branch, whose clock pin arrives at 275.5 ps at SS, 119 ps before the register mean of 394 ps, and the enable still meets it with 57 ps to spare.
@@ -137,7 +137,7 @@ Since no class missed, no fix of the plan's list was applied and none is called 
 Figures against release 1.1
 ---------------------------
 
-Release 1.1 figures are those of its clean rebuild (run record "Release 1.1 ECO"); the grade's are trial C's, which the clean rebuild of 889ae5c repeated.
+Release 1.1 figures are those of its clean rebuild (run record "Release 1.1 ECO"); the grade's are trial C's, which the clean rebuild of 735c263 repeated.
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +233,7 @@ Release 1.1 figures are those of its clean rebuild (run record "Release 1.1 ECO"
      - 85 of 151
    * - ``layer1_rows``, ``stream_in``, ``sequencer``, ``tap_select``, ``input_rows``, ``ring_node``, resets
      - 104 of 7,548
-     - 208 of 7,462
+     - 208 of 7,470
    * - all
      - 4,004 of 32,076 (12.5%)
      - 5,668 of 31,423 (18.0%)
@@ -246,7 +246,7 @@ What the plan expected and what came
 
 * The plan expected the utilization to rise to 55 to 58%; it stayed at 52.6%, because synthesis added only 1.9% of cells and hold repair needed half the cells.
 * The plan expected about 103 mW; sign-off reports 96.6 mW, since 87.4 mW of it is the macros' stated power, which does not scale with the clock in sign-off's estimate.
-* The SRAM clock pins came out 0 to 81 ps later at SS (0 to 55 ps at FF) than their aim of 50 ps ahead of their registers at FF, ten of the 17 more than 20 ps off (release 1.0: one). Hold into the SRAM inputs still has 19.8 ps at FF with five hold cells, and the read stage 437 ps of setup slack; the cause in the tree stage's choice of feed nets was not looked into.
+* At the tree stage the SRAM clock pins came out up to 81 ps later at SS (55 ps at FF) than their aim of 50 ps ahead of their registers at FF, ten of the 17 more than 20 ps off at one corner or both, eight at FF (release 1.0: one). Hold into the SRAM inputs still has 19.8 ps at FF with five hold cells, and the read stage 437 ps of setup slack; the cause in the tree stage's choice of feed nets was not looked into.
 
 Own checks of trial C
 ---------------------
@@ -258,7 +258,7 @@ Sign-off of trial C
 
 SIGNOFF PASS for ``songlark_hdn_900``: 29 checks passed, with antenna, rebuilt, levels and faults not applicable and the record written by ``--record`` (``runs/signoff_900_excerpt.txt`` holds the verdict lines).
 ``frozen`` held ports, pins, pin order and outline to the release 1.0 DEF.
-The ``rtl`` check rests on random cycles for 501 of 22,020 compare points (MAC products), as for release 1.0; the project's own equivalence job proves the final netlist in full.
+The ``rtl`` check rests on random cycles for 500 of 22,020 compare points (MAC products), as for release 1.0; the project's own equivalence job proves the final netlist in full.
 
 Not done
 --------
