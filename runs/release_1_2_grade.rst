@@ -260,6 +260,15 @@ SIGNOFF PASS for ``songlark_hdn_900``: 29 checks passed, with antenna, rebuilt, 
 ``frozen`` held ports, pins, pin order and outline to the release 1.0 DEF.
 The ``rtl`` check rests on random cycles for 500 of 22,020 compare points (MAC products), as for release 1.0; the project's own equivalence job proves the final netlist in full.
 
+Clean rebuild
+-------------
+
+``make signoff`` from an empty ``build/`` in a fresh checkout of 735c263 took 59 minutes and ended with SIGNOFF PASS for all three configurations, each with its record equal (19 of 19 figures): release 1.0 (29 checks passed), release 1.1 (30) and the grade (30; ``runs/signoff_900_excerpt.txt``).
+The release 1.0 and 1.1 DEFs and final netlists came out byte for byte as before the grade was added, so the parameters that the grade added to the Makefile and the settings leave them as they were, and the tidied ECO stage of 50a557c is now signed off too.
+The grade's DEF and final netlist equal trial C's.
+Every own check of the three layouts passed, the bad inputs of release 1.0's checks were all caught, and the grade's final netlist was proved equal to the patched RTL.
+``make views-900`` then built the grade's views in 2.5 minutes (release 1.0's first): ``checks/lef_pins.py`` found the abstract's size and its 158 pins equal to release 1.0's and its 36 obstructions clear of the notch, both modes' constraints read back in a plain timer (500 and 496 statements), and the Vt check passed on the GDS and both netlists.
+
 Not done
 --------
 
