@@ -162,7 +162,7 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def check_utilization(design, sizes, target, skip=None):
+def utilization_of(design, sizes, skip=None):
     x_notch, y_notch, width, height = notch_of(design["die"])
     area = width * height - (width - x_notch) * (height - y_notch)
     used = 0.0
@@ -173,7 +173,11 @@ def check_utilization(design, sizes, target, skip=None):
             raise CheckError(f"no LEF size for {component['master']}")
         cell_width, cell_height = sizes[component["master"]]
         used += cell_width * cell_height
-    utilization = 100.0 * used / area
+    return 100.0 * used / area, area
+
+
+def check_utilization(design, sizes, target):
+    utilization, area = utilization_of(design, sizes)
     ok = abs(utilization - target) <= UTILIZATION_TOLERANCE
     return ok, f"{utilization:.2f} % of the L ({area:.0f} um2), target {target:.0f} +- {UTILIZATION_TOLERANCE:.0f}"
 
@@ -423,8 +427,8 @@ def main():
         results.append(("chains", *check_chains(placed, first_stage)))
         if args.final:
             # filler cells take every free site of a final layout and count as free
-            final_utilization = check_utilization(read_def(args.final), sizes, target,
-                                                  re.compile(r"^FILLER"))[1].split(", target")[0]
+            utilization, area = utilization_of(read_def(args.final), sizes, re.compile(r"^FILLER"))
+            final_utilization = f"{utilization:.2f} % of the L ({area:.0f} um2)"
     except (CheckError, KeyError, ValueError, OSError, IndexError) as error:
         results.append(("input", False, f"cannot check: {error!r}"))
 

@@ -170,7 +170,7 @@ def check(lef_path, def_path):
 
 
 def compare(lef_path, other_path):
-    """Faults where the abstract's size and pins differ from another abstract's."""
+    """Faults where the abstract's size and pins differ from another abstract's, and its pin count."""
     macro, size, pins, _ = read_lef(lef_path)
     other_macro, other_size, other_pins, _ = read_lef(other_path)
     faults = []
@@ -186,7 +186,7 @@ def compare(lef_path, other_path):
         if pins[name]["use"] != other_pins[name]["use"] or len(shapes) != len(other_shapes) or any(
                 a[0] != b[0] or not all(near(x, y) for x, y in zip(a[1:], b[1:])) for a, b in zip(shapes, other_shapes)):
             faults.append(f"pin {name} differs from {other_path}")
-    return faults
+    return faults, len(pins)
 
 
 def main():
@@ -198,8 +198,9 @@ def main():
     try:
         faults, summary = check(args.lef, args.def_path)
         if args.same_as:
-            faults += compare(args.lef, args.same_as)
-            summary += f"; size and {len(read_lef(args.lef)[2])} pins equal to {args.same_as}"
+            differences, pin_count = compare(args.lef, args.same_as)
+            faults += differences
+            summary += f"; size and {pin_count} pins equal to {args.same_as}"
     except (OSError, CheckError) as error:
         print(f"lef pins: FAIL cannot check {error}")
         return 1
