@@ -7,7 +7,7 @@ DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 KIT_STAMP := build/kit/inputs.sha256
-# synthesis of release 1.0 by default; the 900 MHz grade names its own
+# synthesis of release 1.0 by default; each base names its own
 SYN_DIR ?= build/syn
 SYN_RTL ?= $(DESIGN_RTL)
 SYN_SDC ?= constraints/func.sdc
@@ -16,7 +16,7 @@ SYN_NETLIST := $(SYN_DIR)/$(DESIGN_TOP).v
 PLACED_NETLIST ?= build/layout/2_place.v
 FINAL_NETLIST ?= build/layout/6_eco.v
 
-.PHONY: g900-eq-placed g900-eq-final eco-syn kit syn eq-syn eq-placed eq-final tools-force
+.PHONY: eco-syn kit syn eq-syn eq-placed eq-final tools-force
 
 tools-force:
 
@@ -48,30 +48,26 @@ $(ECO_SYN_NETLIST): $(ECO_RTL) constraints/func.sdc tools/synth.tcl $(KIT_STAMP)
 eco-syn: $(ECO_SYN_NETLIST)
 
 # equivalence
+# release 1.0 by default; a base proves its netlists against the patched copy
+EQ_DESIGN_JSON ?= design.json
+EQ_PREFIX ?=
+EQ_ENV = DESIGN_JSON=$(EQ_DESIGN_JSON) SYN_DIR=$(SYN_DIR)
+
 eq-syn: $(SYN_NETLIST)
-	tools/eq_run.sh syn $(SYN_NETLIST)
+	$(EQ_ENV) tools/eq_run.sh $(EQ_PREFIX)syn $(SYN_NETLIST)
 
 eq-placed: $(PLACED_NETLIST) $(SYN_NETLIST)
-	tools/eq_run.sh placed $(PLACED_NETLIST) scan
+	$(EQ_ENV) tools/eq_run.sh $(EQ_PREFIX)placed $(PLACED_NETLIST) scan
 
 # the final netlist after the ECO round, proved against the RTL in full
 eq-final: $(FINAL_NETLIST) $(SYN_NETLIST)
-	tools/eq_run.sh final $(FINAL_NETLIST) scan
+	$(EQ_ENV) tools/eq_run.sh $(EQ_PREFIX)final $(FINAL_NETLIST) scan
 
 # release 1.1: the ECO netlist against the patched RTL, in full
 ECO_FINAL_NETLIST ?= build/eco/layout/7_eco.v
 
 eco-eq-final: $(ECO_FINAL_NETLIST) $(ECO_SYN_NETLIST)
 	DESIGN_JSON=build/eco/src/design.json SYN_DIR=build/eco/syn tools/eq_run.sh eco_final $(ECO_FINAL_NETLIST) scan
-
-# the 900 MHz grade: its placed and final netlists against the patched RTL
-G900_EQ := DESIGN_JSON=build/eco/src/design.json SYN_DIR=build/g900/syn
-
-g900-eq-placed: build/g900/layout/2_place.v build/g900/syn/$(DESIGN_TOP).v
-	$(G900_EQ) tools/eq_run.sh g900_placed build/g900/layout/2_place.v scan
-
-g900-eq-final: build/g900/layout/6_eco.v build/g900/syn/$(DESIGN_TOP).v
-	$(G900_EQ) tools/eq_run.sh g900_final build/g900/layout/6_eco.v scan
 
 # simulation
 SIM_RUN ?= $(SIM) sim --threads 4
