@@ -13,8 +13,8 @@ ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_LAYOUT := $(ECO)/layout
 ECO_SIGNED := $(ECO_LAYOUT)/7_eco
 
-# release 1.0 by default; the 900 MHz grade runs these rules with its own
-# folders, constraints and settings (G900_VARS below)
+# release 1.0 by default; the bases of both grades run these rules with their
+# own folders, constraints and settings (G800_VARS and G900_VARS below)
 LAYOUT ?= build/layout
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SDC_DEPS ?= $(FLOW_SDC)
@@ -40,8 +40,8 @@ PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
 
-.PHONY: views-900 g900-src g900-syn g900-own-checks views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
-.PHONY: all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
+.PHONY: views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
+.PHONY: spare-check spare-check-placed bad-spares all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -86,14 +86,14 @@ check-floorplan: $(LAYOUT)/2_place.odb
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT)/1_floorplan.def --placed $(LAYOUT)/2_place.def \
 		--settings flow/settings.tcl $(GRADE_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
 
-# the 900 MHz grade's sources are release 1.1's, whose coverage and mutants
-# the second run judges; the grade adds its bench at its own period
-ci: place check-floorplan eq-placed eco-src g900-place g900-check-floorplan g900-eq-placed
+# the bases' sources are release 1.1's, whose coverage and mutants the
+# second run judges; the 800 MHz base adds its bench at its own period
+ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
-	signoff run signoff/$(DESIGN_TOP)_900.toml --only lock,design,bench --out build/signoff_ci_900
+	signoff run signoff/$(DESIGN_TOP)_800.toml --only lock,design,bench --out build/signoff_ci_800
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
-	signoff run signoff/$(DESIGN_TOP)_900.toml --early $(G900_LAYOUT)/2_place.def --out build/signoff_early_900
+	signoff run signoff/$(DESIGN_TOP)_800.toml --early $(G800_LAYOUT)/2_place.def --out build/signoff_early_800
 
 # clock trees, repair, routing and the final layout
 HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS)
@@ -151,10 +151,6 @@ gds: $(LAYOUT)/$(DESIGN_TOP).gds
 doc/layout.png: $(ECO_SIGNED).def flow/picture.py
 	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $(ECO_SIGNED).def --out $@
 
-# picture of the 900 MHz grade's layout for the documents
-doc/layout_900.png: build/g900/layout/6_eco.def flow/picture.py
-	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@
-
 # where the ECO of release 1.1 added and removed cells
 doc/eco_cells.png: $(SIGNED).def $(ECO_SIGNED).def flow/eco_picture.py
 	python3 flow/eco_picture.py --before $(SIGNED).def --after $(ECO_SIGNED).def --out $@
@@ -178,6 +174,20 @@ scan-shift: $(SCAN_DIR)/files.f
 vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 	python3 checks/vt_check.py $(SYN_NETLIST) $(LAYOUT)/2_place.v $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 
+# spare islands of a base: complete, tied, open, on their chains and clocks,
+# where placement left them, and covering every cell and signal port
+spare-check: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/spare_check.py
+	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
+		--def $(SIGNED).def --netlist $(SIGNED).v --report $(LAYOUT)/reports/spare_check.txt
+
+# the spare check fed bad copies of a base's layout must fail
+bad-spares: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/bad_spares.sh checks/spare_check.py
+	checks/bad_spares.sh $(LAYOUT)
+
+spare-check-placed: $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/spare_check.py
+	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
+		--def $(LAYOUT)/2_place.def --netlist $(LAYOUT)/2_place.v --report $(LAYOUT)/reports/spare_check_placed.txt
+
 # each own check fed a bad copy of its input must fail
 bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 	PNR="$(PNR)" checks/bad_inputs.sh $(LAYOUT) $(SIM_RUN)
@@ -185,12 +195,13 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS: release 1.0, then the
-# ECO of release 1.1 on it, then the 900 MHz grade, each run whether or not
-# another passed
-signoff: gds own-checks eco-gds eco-own-checks g900-gds g900-own-checks
+# ECO of release 1.1 on it, then the bases of both grades, each run whether
+# or not another passed
+signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_800.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
 	exit $$status
 
@@ -214,6 +225,15 @@ VIEW_MODES := func shift
 VIEW_FILES := $(DESIGN_TOP).gds $(DESIGN_TOP).v $(DESIGN_TOP)_pg.v $(DESIGN_TOP).lef \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(corner).lib $(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(DESIGN_TOP)_$(mode).sdc) $(DESIGN_TOP)_scan.rst $(DESIGN_TOP)_scan.json
+
+# a base's views add the list of its spare cells
+SPARE_LIST ?=
+ifneq ($(SPARE_LIST),)
+VIEW_FILES += $(DESIGN_TOP)_spares.csv
+endif
+
+$(VIEWS)/$(DESIGN_TOP)_spares.csv: $(VIEW_WORK)/signed.sha256 flow/spare_list.py
+	python3 flow/spare_list.py --def $(VIEW_SIGNED).def --netlist $(VIEW_SIGNED).v --out $@
 
 # The views are taken from the layout files as they stand and never rebuild
 # them. They need a sign-off run (make signoff) whose report names the same
@@ -379,53 +399,64 @@ eco-own-checks: eco-clock-skew eco-scan-shift eco-vt-check eco-reset-xcheck eco-
 clean-layout:
 	rm -rf $(LAYOUT)/[1-6]_* $(LAYOUT)/reports $(LAYOUT)/layout.png $(LAYOUT)/*.gds $(STAMPS)
 
-# release 1.2: the 900 MHz grade of the release 1.1 function
-# A new layout of the patched copy, in the same outline, with its own
-# constraints (constraints/grade_func.sdc and grade_shift.sdc, numbers in
-# constraints/grade_900.sdc) and settings (flow/grade_900.tcl). It runs the
-# release 1.0 rules above in its own folders: make g900-STAGE runs STAGE there,
-# such as g900-place, g900-gds or g900-worst-paths.
-G900 := build/g900
-G900_LAYOUT := $(G900)/layout
-G900_SDC_DEPS := constraints/grade_func.sdc constraints/grade_900.sdc
-G900_VARS := LAYOUT=$(G900_LAYOUT) SYN_DIR=$(G900)/syn SYN_RTL='$(ECO_RTL)' SYN_SDC=constraints/grade_func.sdc \
-	SYN_SDC_DEPS='$(G900_SDC_DEPS)' FLOW_SDC=constraints/grade_func.sdc FLOW_SDC_DEPS='$(G900_SDC_DEPS)' \
-	GRADE_SETTINGS=flow/grade_900.tcl SCAN_DIR=$(G900)/scan SKEW_SPEF=$(G900_LAYOUT)/6_eco_rc.spef \
-	PLACED_NETLIST=$(G900_LAYOUT)/2_place.v FINAL_NETLIST=$(G900_LAYOUT)/6_eco.v \
-	DATABASE=$(G900_LAYOUT)/6_eco.odb SPEF=$(G900_LAYOUT)/6_eco_rc.spef OUT_DIR=$(G900)/paths
+# release 1.3: tape-out bases of both grades
+# New layouts of the patched copy with spare islands, in release 1.0's
+# outline. Both read one constraint body (constraints/grade_func.sdc and
+# grade_shift.sdc) with the numbers of constraints/grade_GRADE.sdc, and the
+# settings of flow/base.tcl. They run the release 1.0 rules above in their own
+# folders: make gGRADE-STAGE runs STAGE there, such as g800-place or g900-gds.
+GRADES := 800 900
+GRADE_SDC := constraints/grade_func.sdc
+export GRADE
+
+define grade_rules
+G$(1) := build/g$(1)
+G$(1)_LAYOUT := build/g$(1)/layout
+G$(1)_SDC_DEPS := constraints/grade_func.sdc constraints/grade_shift.sdc constraints/grade_$(1).sdc
+G$(1)_VARS := GRADE=$(1) LAYOUT=build/g$(1)/layout SYN_DIR=build/g$(1)/syn SYN_RTL='$$(ECO_RTL)' SYN_SDC=$$(GRADE_SDC) \
+	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)' FLOW_SDC=$$(GRADE_SDC) FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' \
+	GRADE_SETTINGS=flow/base.tcl SCAN_DIR=build/g$(1)/scan SKEW_SPEF=build/g$(1)/layout/6_eco_rc.spef \
+	PLACED_NETLIST=build/g$(1)/layout/2_place.v FINAL_NETLIST=build/g$(1)/layout/6_eco.v \
+	EQ_DESIGN_JSON=build/eco/src/design.json EQ_PREFIX=g$(1)_ \
+	DATABASE=build/g$(1)/layout/6_eco.odb SPEF=build/g$(1)/layout/6_eco_rc.spef OUT_DIR=build/g$(1)/paths
 
 # the grade's design.json: the patched copy's, with core_clk at the grade's
 # period and the grade's constraints, so that the bench applies that period
-$(G900)/design.json: $(ECO_SRC)/design.json constraints/grade_900.sdc
-	mkdir -p $(G900)
+build/g$(1)/design.json: $$(ECO_SRC)/design.json constraints/grade_$(1).sdc
+	mkdir -p build/g$(1)
 	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
 		period = float(re.search(r"^set grade_core_period (\d+)", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
 		design["clocks"][0].update(period_ns=period, target_ns=period); \
-		design["flow"] = {"config": "flow/grade_900.tcl", "sdc": ["constraints/grade_func.sdc"]}; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json constraints/grade_900.sdc $@
+		design["flow"] = {"config": "flow/base.tcl", "sdc": ["$$(GRADE_SDC)"]}; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' $$(ECO_SRC)/design.json constraints/grade_$(1).sdc $$@
 
-g900-src: $(G900)/design.json
+# parasitics of the final layout from the open extractor, which sign-off
+# runs; the clock skew check reads these
+build/g$(1)/layout/6_eco_rc.spef: build/g$(1)/layout/6_eco.def flow/extract.tcl
+	set -o pipefail; EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee build/g$(1)/layout/6_eco_rc.log
 
-# parasitics of the grade's final layout from the open extractor, which
-# sign-off runs; the clock skew check reads these
-$(G900_LAYOUT)/6_eco_rc.spef: $(G900_LAYOUT)/6_eco.def flow/extract.tcl
-	set -o pipefail; EXTRACT_DEF=$(CURDIR)/$< EXTRACT_SPEF=$(CURDIR)/$@ \
-		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee $(G900_LAYOUT)/6_eco_rc.log
+g$(1)-src: build/g$(1)/design.json
 
-g900-syn: g900-src
-	$(MAKE) syn $(G900_VARS)
+g$(1)-%: g$(1)-src
+	$$(MAKE) $$* $$(G$(1)_VARS)
 
-g900-%: g900-src
-	$(MAKE) $* $(G900_VARS)
+g$(1)-own-checks: g$(1)-src
+	$$(MAKE) check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths \
+		spare-check bad-spares eq-placed eq-final $$(G$(1)_VARS) FLOORPLAN_FINAL='--final build/g$(1)/layout/6_eco.def' SIGNOFF_REPORT=
 
-g900-own-checks: g900-src
-	$(MAKE) check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths $(G900_VARS) \
-		FLOORPLAN_FINAL='--final $(G900_LAYOUT)/6_eco.def' SIGNOFF_REPORT=
-	$(MAKE) g900-eq-final
+# the abstract must equal release 1.0's in size and pins
+views-$(1): views-1.0
+	$$(MAKE) views VIEWS=build/views_$(1) LEF_SAME_AS='--same-as build/views_1_0/$$(DESIGN_TOP).lef' \
+		VIEW_LAYOUT=build/g$(1)/layout VIEW_SIGNED=build/g$(1)/layout/6_eco VIEW_SIGNOFF=build/signoff/$$(DESIGN_TOP)_$(1) \
+		VIEW_SDC_PREFIX=grade_ FLOW_SDC=$$(GRADE_SDC) VIEW_SHIFT_SDC=build/views_$(1)/$$(DESIGN_TOP)_shift.sdc \
+		FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' GRADE=$(1) SPARE_LIST=1
 
-# the grade's abstract must equal release 1.0's in size and pins
-views-900: views-1.0
-	$(MAKE) views VIEWS=build/views_900 LEF_SAME_AS='--same-as build/views_1_0/$(DESIGN_TOP).lef' VIEW_LAYOUT=$(G900_LAYOUT) VIEW_SIGNED=$(G900_LAYOUT)/6_eco \
-		VIEW_SIGNOFF=build/signoff/$(DESIGN_TOP)_900 VIEW_SDC_PREFIX=grade_ FLOW_SDC=constraints/grade_func.sdc \
-		VIEW_SHIFT_SDC=build/views_900/$(DESIGN_TOP)_shift.sdc \
-		FLOW_SDC_DEPS='$(G900_SDC_DEPS)'
+.PHONY: g$(1)-src g$(1)-own-checks views-$(1)
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
+
+# pictures of the bases for the documents, islands marked
+doc/layout_%.png: build/g%/layout/6_eco.def flow/picture.py
+	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@ --spares

@@ -162,12 +162,14 @@ def macro_boxes(design, sizes):
     return boxes
 
 
-def utilization_of(design, sizes, skip=None):
+def utilization_of(design, sizes, skip=None, skip_names=None):
     x_notch, y_notch, width, height = notch_of(design["die"])
     area = width * height - (width - x_notch) * (height - y_notch)
     used = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         if skip and skip.match(component["master"]):
+            continue
+        if skip_names and skip_names.match(name):
             continue
         if component["master"] not in sizes:
             raise CheckError(f"no LEF size for {component['master']}")
@@ -427,8 +429,13 @@ def main():
         results.append(("chains", *check_chains(placed, first_stage)))
         if args.final:
             # filler cells take every free site of a final layout and count as free
-            utilization, area = utilization_of(read_def(args.final), sizes, re.compile(r"^FILLER"))
+            final = read_def(args.final)
+            utilization, area = utilization_of(final, sizes, re.compile(r"^FILLER"))
             final_utilization = f"{utilization:.2f} % of the L ({area:.0f} um2)"
+            spares = sum(name.startswith("spare_") for name in final["components"])
+            if spares:
+                without, _ = utilization_of(final, sizes, re.compile(r"^FILLER"), re.compile(r"^spare_"))
+                final_utilization += f", {without:.2f} % without its {spares} spare cells"
     except (CheckError, KeyError, ValueError, OSError, IndexError) as error:
         results.append(("input", False, f"cannot check: {error!r}"))
 

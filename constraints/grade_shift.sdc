@@ -1,5 +1,5 @@
-# numbers of the 900 MHz grade
-source constraints/grade_900.sdc
+# numbers of the grade being built, constraints/grade_800.sdc or grade_900.sdc
+source constraints/grade_$::env(GRADE).sdc
 
 # clocks
 create_clock -name core_clk -period $grade_shift_period [get_ports core_clk]

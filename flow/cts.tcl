@@ -68,6 +68,19 @@ proc mean_arrival {pins corner} {
   expr {$sum / [llength $pins]}
 }
 
+# The clock pin is scheduled ahead of its registers by the hold that the
+# inputs need at FF, scaled to each corner's latency. The write paths can
+# spare it at SS, and the read paths gain it.
+proc sram_target {pins advance} {
+  set fast_mean [mean_arrival $pins fast]
+  set targets {}
+  foreach corner {slow fast} {
+    set mean [mean_arrival $pins $corner]
+    dict set targets $corner [expr {$mean - $advance * $mean / $fast_mean}]
+  }
+  return $targets
+}
+
 proc gap_to {pin targets} {
   set gap 0.0
   dict for {corner target} $targets {
@@ -106,6 +119,7 @@ foreach net $tree_nets {
 # Each macro gets a buffer beside its clock pin, fed from a tree net that
 # arrives early enough to pay for the buffer and the wire to it.
 set sram_targets {}
+set sram_registers {}
 set sram_buffers {}
 set index 0
 foreach entry $sram_pins {
@@ -124,24 +138,25 @@ foreach entry $sram_pins {
     lappend clock_pins {*}[get_pins -of_objects $register -filter is_register_clock]
   }
   set clock_pins [lsort -unique $clock_pins]
-  # The clock pin is scheduled ahead of these registers by the hold that the
-  # inputs need at FF, scaled to each corner's latency. The write paths can
-  # spare it at SS, and the read paths gain it.
-  set targets {}
-  set fast_mean [mean_arrival $clock_pins fast]
-  foreach corner {slow fast} {
-    set mean [mean_arrival $clock_pins $corner]
-    dict set targets $corner [expr {$mean - $sram_clock_advance * $mean / $fast_mean}]
-  }
+  set targets [sram_target $clock_pins $sram_clock_advance]
+  dict set sram_registers $pin_name $clock_pins
 
+  # With sram_clock_rank_by_arrival, every tree net is ranked by how far
+  # from the target its arrival plus the estimated delay of both buffers and
+  # the wire would land, and not by its distance alone.
   set ranked {}
   set latest [expr {[dict get $targets slow] - $sram_clock_lead}]
   dict for {net arrival} $net_arrivals {
-    if {$arrival > $latest} continue
     lassign [[[driver $net] getInst] getLocation] dx dy
-    lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$sram_clock_rank_by_arrival} {
+      set estimate [expr {$arrival + $sram_clock_lead + $sram_clock_lead_per_um * [ord::dbu_to_microns $distance]}]
+      lappend ranked [list [expr {abs($estimate - [dict get $targets slow])}] $net]
+    } elseif {$arrival <= $latest} {
+      lappend ranked [list $distance $net]
+    }
   }
-  set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]] { lindex $item 1 }]
+  set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_clock_candidates - 1}]] { lindex $item 1 }]
 
   $iterm connect [lindex $candidates 0]
   set buffer [insert_buffer -buffer_cell [lindex $sram_clock_buffers 0] -load_pins [get_pins $pin_name] \
@@ -168,6 +183,14 @@ proc move_beside {buffer net} {
 # Every macro is tuned twice over net and buffer size, because a macro hung
 # later can load the net of an earlier one.
 foreach round {1 2} {
+  # The feed buffers load the tree nets that they hang on, and a trunk net
+  # moves every register behind it, so the targets are taken again before
+  # the second round and on the finished tree.
+  if {$round == 2 && $sram_clock_rank_by_arrival} {
+    dict for {pin_name pins} $sram_registers {
+      dict set sram_targets $pin_name [sram_target $pins $sram_clock_advance]
+    }
+  }
   dict for {pin_name entry} $sram_buffers {
     lassign $entry buffer candidates count feed
     set targets [dict get $sram_targets $pin_name]
@@ -205,6 +228,11 @@ foreach round {1 2} {
 
 # The first macros moved a little when the later ones were hung, so every
 # gap is measured again on the finished tree.
+if {$sram_clock_rank_by_arrival} {
+  dict for {pin_name pins} $sram_registers {
+    dict set sram_targets $pin_name [sram_target $pins $sram_clock_advance]
+  }
+}
 set sram_misses 0
 dict for {pin_name targets} $sram_targets {
   set gaps [lmap {corner target} $targets { format "%s %+.1f" $corner [expr {[clock_arrival [get_pins $pin_name] $corner] - $target}] }]
@@ -345,7 +373,7 @@ estimate_parasitics -placement
 
 # setup and hold repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 # The SRAM inputs get a larger hold uncertainty during repair, because their
 # Liberty is typical only and their 50 ps hold stands at every corner.

@@ -78,6 +78,44 @@ foreach port [all_inputs] {
 }
 puts "ports buffered by the round: $port_buffers"
 
+# Vt given back
+# An LVT cell whose worst path keeps the recovery slack with the RVT cell of
+# the same size takes that cell, which saves leakage. Each swap is timed on
+# its own and undone if the slack falls short. Clock cells keep their Vt.
+proc worst_output_slack {outputs} {
+  set worst {}
+  foreach output $outputs {
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && ($worst eq "" || $slack < $worst)} { set worst $slack }
+  }
+  return $worst
+}
+
+if {$vt_recovery_slack > 0} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [string match spare_* [$inst getName]]} continue
+    set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    if {![llength $outputs] || [get_property [lindex $outputs 0] is_clock]} continue
+    set slack [worst_output_slack $outputs]
+    if {$slack eq "" || $slack < $vt_recovery_slack} continue
+    lappend candidates [list $slack $inst [string range $master 0 end-1]R $outputs]
+  }
+  set swapped 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst rvt outputs
+    set lvt [[$inst getMaster] getName]
+    replace_cell [get_cells [$inst getName]] $rvt
+    if {[worst_output_slack $outputs] < $vt_recovery_slack} {
+      replace_cell [get_cells [$inst getName]] $lvt
+    } else {
+      incr swapped
+    }
+  }
+  puts "lvt cells given back: $swapped of [llength $candidates] with $vt_recovery_slack ps of slack"
+}
+
 # timing repair
 set sram_clock_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -86,7 +124,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 if {![hook repair_hold $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }

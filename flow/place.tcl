@@ -54,6 +54,11 @@ if {$read_region} {
 # global placement
 global_placement -timing_driven -density $place_density
 
+# spare islands, stitched with the other flops below
+if {$spare_islands} {
+  source $flow_dir/spares.tcl
+}
+
 # scan chains
 source $flow_dir/scan_stitch.tcl
 

@@ -37,7 +37,7 @@ if {[llength $sram_clock_pins]} {
 
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 if {![hook repair_hold $hold_margin]} {
   repair_timing -hold -hold_margin $hold_margin
 }

@@ -94,6 +94,7 @@ set max_fanout 32
 set place_buffer_outputs 0
 set place_reread_sdc 0
 set port_buffer_cell BUFx2_ASAP7_75t_R
+set spare_islands 0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # a grade's own settings

@@ -11,19 +11,22 @@ def = "$layout/6_eco.def"
 gds = "$layout/songlark_hdn.gds"
 
 # a new layout of the release 1.1 function in release 1.0's outline, so that
-# the chip top takes either grade through the same abstract
+# the chip top takes either base through the same abstract
 [frozen]
 start = "build/layout/6_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 900 MHz grade keeps release 1.0's outline, notch, pins and pin order"
+reason = "the base keeps release 1.0's outline, notch, pins and pin order"
 
+# one constraint body for both bases, with the numbers of constraints/grade_900.sdc
 [[mode]]
 name = "func"
 sdc = ["constraints/grade_func.sdc"]
+vars = { GRADE = "900" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/grade_shift.sdc"]
+vars = { GRADE = "900" }
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -79,3 +82,13 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 
 [power]
 workload = "test=workload"
+
+# A metal-only ECO can add no hold cell and resize no driver, and its
+# rerouting moves neighbouring wires, so the base keeps margin for one.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
