@@ -31,6 +31,9 @@ UNIT_COLOURS = {
 NEUTRAL = "#909090"
 NOTCH = "#ececec"
 PIN_COLOUR = "#d00000"
+SPARE_COLOUR = "#000000"
+SPARE_NAME = re.compile(r"^spare_(r\d+c\d+)_[a-z0-9]+_\d+$")
+RING_CLOCK = "ring_clk"
 NUMBER_WORDS = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten", "eleven", "twelve"]
 
 # row fill, and the pins and nets that join every unit
@@ -45,6 +48,7 @@ parser.add_argument("--platform", default="build/kit/platform.tcl")
 parser.add_argument("--def", dest="def_file", default="build/layout/6_eco.def")
 parser.add_argument("--scale", type=float, default=1.8, help="pixels per micron")
 parser.add_argument("--out", default="doc/layout.png")
+parser.add_argument("--spares", action="store_true", help="mark the spare islands")
 args = parser.parse_args()
 
 
@@ -68,6 +72,21 @@ def lef_sizes(paths):
             elif words[:1] == ["SIZE"] and macro:
                 sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def lef_directions(paths):
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro, pin = words[1], None
+            elif words[:1] == ["PIN"] and macro:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and pin:
+                directions[macro][pin] = words[1]
+    return directions
 
 
 def unit_of(name):
@@ -153,9 +172,12 @@ die_top = max(y for _, y in outline)
 # units of the logic cells
 macros = []
 cells = []
+spare_cells = []
 for name, cell, x, y, orient in components:
     if cell in macro_cells:
         macros.append((name, cell, x, y, orient))
+    elif args.spares and SPARE_NAME.match(name):
+        spare_cells.append((name, cell, x, y, orient))
     elif not PHYSICAL_CELL.match(cell) and not PHYSICAL_INSTANCE.match(name):
         cells.append((name, cell, x, y, orient))
 index = {name: i for i, (name, *_) in enumerate(cells)}
@@ -198,6 +220,54 @@ cell_label = []
 for (name, *_), unit in zip(cells, units):
     own = unit_of(name) in UNIT_COLOURS or SYNTHESIZED_NAME.match(name)
     cell_label.append(labels.index(unit if own else None))
+
+# spare islands at the centre of their cells
+islands = {}
+ring_islands = set()
+if args.spares:
+    for name, cell, x, y, orient in spare_cells:
+        island = SPARE_NAME.match(name).group(1)
+        cell_width, cell_height = footprint(cell, orient)
+        left, bottom, right, top = islands.get(island, (x, y, x, y))
+        islands[island] = (min(left, x), min(bottom, y), max(right, x + cell_width), max(top, y + cell_height))
+    if not islands:
+        raise SystemExit(f"picture: --spares given, but {args.def_file} holds no spare_rRcC cells")
+
+    # The clock of each spare flop is traced up through the tree buffers and
+    # clock gates to its port, because after tree building the leaf net no
+    # longer carries the clock's name.
+    directions = lef_directions(kit.splitlist(kit.getvar("kit_cell_lefs")))
+    cell_of = {name: cell for name, cell, *_ in components}
+    net_of = {}
+    members_of = {}
+    for head, _ in nets:
+        net = head.split()[1].replace("\\", "")
+        members_of[net] = [(instance.replace("\\", ""), pin) for instance, pin in connection.findall(head)]
+        for member in members_of[net]:
+            net_of[member] = net
+
+    def clock_root(net):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = []
+            for instance, pin in members_of.get(net, []):
+                if instance == "PIN":
+                    return pin
+                if directions.get(cell_of.get(instance), {}).get(pin) == "OUTPUT":
+                    drivers.append(instance)
+            if len(drivers) != 1:
+                break
+            inputs = [pin for pin, direction in directions[cell_of[drivers[0]]].items() if direction == "INPUT"]
+            follow = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
+            if (drivers[0], follow) not in net_of:
+                break
+            net = net_of[(drivers[0], follow)]
+        raise SystemExit(f"picture: clock net {net} of a spare flop does not lead to a port")
+
+    for name, *_ in spare_cells:
+        if "_flop_" in name and clock_root(net_of[(name, "CLK")]) == RING_CLOCK:
+            ring_islands.add(SPARE_NAME.match(name).group(1))
 
 # picture frame
 scale = args.scale
@@ -298,6 +368,24 @@ for group, members in groups.items():
 corners = " ".join("%.1f,%.1f" % px(x, y) for x, y in outline)
 draw.append(f"fill 'none' stroke '#202020' stroke-width 1.5 polygon {corners}")
 
+
+def island_marker(x, y, ring):
+    if ring:
+        draw.append(f"fill 'white' stroke '{SPARE_COLOUR}' stroke-width 1.5 "
+                    f"circle {x:.1f},{y:.1f} {x + 4.5:.1f},{y:.1f}")
+        draw.append(f"fill '{SPARE_COLOUR}' stroke 'none' circle {x:.1f},{y:.1f} {x + 1.5:.1f},{y:.1f}")
+    else:
+        draw.append(f"fill 'white' stroke '{SPARE_COLOUR}' stroke-width 1.5 "
+                    f"rectangle {x - 3.5:.1f},{y - 3.5:.1f} {x + 3.5:.1f},{y + 3.5:.1f}")
+
+
+# spare islands
+for island, (left, bottom, right, top) in sorted(islands.items()):
+    centre_x, centre_y = px((left + right) / 2, (bottom + top) / 2)
+    island_marker(centre_x, centre_y, island in ring_islands)
+    if island in ring_islands:
+        text(centre_x + 7, centre_y - 5, island, size=9, colour=SPARE_COLOUR, weight="bold")
+
 # pins as ticks across the nearest edge, labelled by group
 pin_groups = defaultdict(list)
 for name, x, y in pins:
@@ -375,6 +463,17 @@ for unit, colour in UNIT_COLOURS.items():
 entry(NEUTRAL, "clock tree, hold and repair buffers")
 legend_y += 8
 
+if islands:
+    heading("Spare cells")
+    island_marker(legend_x + 11, legend_y - 4, False)
+    text(legend_x + 30, legend_y, f"spare islands, {len(islands)}")
+    legend_y += 16
+    if ring_islands:
+        island_marker(legend_x + 11, legend_y - 4, True)
+        text(legend_x + 30, legend_y, f"ring-domain island, on {RING_CLOCK}")
+        legend_y += 16
+    legend_y += 8
+
 heading("Pins")
 rectangle_top = legend_y - 7
 draw.append(f"fill '{PIN_COLOUR}' stroke 'none' rectangle {legend_x:.1f},{rectangle_top:.1f} "
@@ -394,4 +493,7 @@ with tempfile.TemporaryDirectory() as folder:
                     "+dither", "-colors", "128", "-set", "comment",
                     f"Generated by flow/picture.py from {Path(args.def_file).name}",
                     "-define", "png:exclude-chunks=date,time", f"PNG8:{args.out}"], check=True)
-print(f"{args.out}: {width} x {height} px, {len(cells)} cells, {len(macros)} macros, {len(pins)} pins")
+summary = f"{args.out}: {width} x {height} px, {len(cells)} cells, {len(macros)} macros, {len(pins)} pins"
+if args.spares:
+    summary += f", {len(islands)} spare islands (ring domain: {', '.join(sorted(ring_islands)) or 'none'})"
+print(summary)
