@@ -36,7 +36,7 @@ export LAYOUT_DIR := $(CURDIR)/$(LAYOUT)
 
 FLOORPLAN_INPUTS := $(SYN_NETLIST) $(FLOW_SDC_DEPS) $(GRADE_SETTINGS) $(KIT_STAMP) \
 	flow/settings.tcl flow/util.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
 
@@ -176,15 +176,15 @@ vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 
 # spare islands of a base: complete, tied, open, on their chains and clocks,
 # where placement left them, and covering every cell and signal port
-spare-check: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/spare_check.py
+spare-check: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/spare_check.py checks/floorplan_check.py $(GRADE_SETTINGS)
 	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
 		--def $(SIGNED).def --netlist $(SIGNED).v --report $(LAYOUT)/reports/spare_check.txt
 
 # the spare check fed bad copies of a base's layout must fail
-bad-spares: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/bad_spares.sh checks/spare_check.py
+bad-spares: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/bad_spares.sh checks/spare_check.py
 	checks/bad_spares.sh $(LAYOUT)
 
-spare-check-placed: $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/spare_check.py
+spare-check-placed: $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/spare_check.py checks/floorplan_check.py $(GRADE_SETTINGS)
 	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
 		--def $(LAYOUT)/2_place.def --netlist $(LAYOUT)/2_place.v --report $(LAYOUT)/reports/spare_check_placed.txt
 
@@ -232,7 +232,7 @@ ifneq ($(SPARE_LIST),)
 VIEW_FILES += $(DESIGN_TOP)_spares.csv
 endif
 
-$(VIEWS)/$(DESIGN_TOP)_spares.csv: $(VIEW_WORK)/signed.sha256 flow/spare_list.py
+$(VIEWS)/$(DESIGN_TOP)_spares.csv: $(VIEW_WORK)/signed.sha256 flow/spare_list.py checks/spare_check.py
 	python3 flow/spare_list.py --def $(VIEW_SIGNED).def --netlist $(VIEW_SIGNED).v --out $@
 
 # The views are taken from the layout files as they stand and never rebuild

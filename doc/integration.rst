@@ -223,6 +223,8 @@ Hand-off views
      - Each mode's constraints with the sign-off helpers resolved, read back in a plain timer to the same statements
    * - ``songlark_hdn_scan.rst``, ``.json``
      - The scan chains, as above
+   * - ``songlark_hdn_spares.csv``
+     - The spare cells of a tape-out base, one row each, written by ``flow/spare_list.py`` from the final DEF and netlist; only in the views of the bases (section *Metal-only ECO on a tape-out base*)
 
 Release 1.1
 -----------
@@ -277,6 +279,81 @@ The chip sees these differences:
      - 16 chains as in release 1.1 (ring 187 flops, core 393 or 394), in a new order by place; the grade's scan description gives each chain
    * - Netlist, GDS, SPEF
      - A new layout: 31,423 cells, taps and fill aside, setup +50.8 ps and hold +10.1 ps at sign-off
+
+Metal-only ECO on a tape-out base
+---------------------------------
+
+Release 1.3 hands over a tape-out base of each grade, ``songlark_hdn_800`` and ``songlark_hdn_900``, from ``make views-800`` and ``make views-900`` into ``build/views_800`` and ``build/views_900``.
+Each is a fresh layout of the release 1.1 function with spare islands, in release 1.0's outline and pins, and its views have the file names above.
+The specification's section *Release 1.3: tape-out bases* describes the islands.
+A later fix can be made on a base by changing only connections and signal wires, as follows.
+
+Spare cells
+~~~~~~~~~~~
+
+The fix takes its cells from the island nearest to the logic that it changes, and from the next islands if that one runs short.
+``songlark_hdn_spares.csv`` lists every spare cell of the base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``instance``
+     - Instance name, ``spare_rRcC_KIND_N``
+   * - ``master``
+     - Kit cell
+   * - ``vt``
+     - RVT or LVT
+   * - ``island``
+     - Grid square of the island, ``rRcC``
+   * - ``x_um``, ``y_um``
+     - Cell origin as in the DEF
+   * - ``clock_net``, ``clock_buffer``
+     - For a flop, the clock leaf net on its clock pin and the cell that drives it
+   * - ``clock_root``
+     - For a flop, the clock port behind that leaf, ``core_clk`` or ``ring_clk``
+   * - ``chain``, ``chain_position``
+     - For a flop, its scan chain (the index of ``scan_in``) and its place on it, 1 being the first flop after ``scan_in``
+
+Wiring a change
+~~~~~~~~~~~~~~~
+
+Every input of a spare gate is on its island's tie net, ``spare_rRcC_tie``, and every output is open.
+A spare is put to use by cutting the inputs that it needs from the tie net and connecting them to the logic, then connecting its output to its loads.
+Inputs that the function leaves unused stay on the tie net, and the island's TIEHI gives a constant 1.
+Only the changed nets are rerouted, on M1 to M7, and every other wire is kept.
+The clock nets keep their wiring as it is.
+
+A spare flop keeps its place in the scan chain.
+Its SI and SE connections and the chain load on QN stay, only D moves from the tie net to the new logic, and the new functional loads are added to QN.
+Its clock pin stays on its leaf.
+The chains thus keep their members and order, and the scan description of the views stays valid.
+The flop has only the inverted output and no reset.
+The flops of every island are on ``core_clk`` and the core chains, except those of the ring island, whose flops are on a ``ring_clk`` leaf and in the ring chain (``clock_root`` in the list).
+A fix in the ring domain that needs a register takes it from the ring island.
+
+What must not change
+~~~~~~~~~~~~~~~~~~~~
+
+No cell may be added, removed, moved, resized or swapped, and this includes a swap of Vt.
+The fill stays as it is, and so do the ports, the pins and their order, and the outline.
+The change therefore cannot add a hold cell or resize a driver, and it must fit within the margins that each base keeps at sign-off, at least +30 ps of setup at SS and +15 ps of hold at FF in every mode.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed layout is signed off with a copy of the base's configuration whose ``[frozen]`` section starts from the base's signed-off DEF and keeps the base layers with the ports, pins, pin order and outline:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/g800/layout/6_eco.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   reason = "metal-only ECO on the 800 MHz base"
+
+For the 900 MHz base the start is ``build/g900/layout/6_eco.def``.
+The start must be the DEF of the base as released.
 
 Open items
 ----------

@@ -647,6 +647,7 @@ Release 1.2 adds a second speed grade: the release 1.1 function (the patched cop
 The release 1.0 rebuild and the release 1.1 ECO stay as they are, and ``make signoff`` builds and signs off all three.
 The grade has its own configuration (``signoff/songlark_hdn_900.toml``, with the grade's limits), constraints (``constraints/grade_func.sdc`` and ``constraints/grade_shift.sdc``, whose numbers all stand in ``constraints/grade_900.sdc``), layout settings (``flow/grade_900.tcl``, read after the release 1.0 settings) and build folders (``build/g900``).
 Its ``design.json`` is built by make from the patched copy's, with ``core_clk`` at the grade's period, so the bench runs at that period.
+Release 1.3 replaced ``flow/grade_900.tcl`` with ``flow/base.tcl``, and the two constraint files became the body that both bases share, which reads ``constraints/grade_900.sdc`` for this grade (section *Release 1.3: tape-out bases*).
 
 Numbers
 ~~~~~~~
@@ -718,3 +719,215 @@ The grade runs the release 1.0 layout scripts with its own constraints and setti
 Synthesis reads the grade's constraints, so it builds the multipliers and the 24-bit accumulate for 1,111 ps.
 ``flow/grade_900.tcl`` holds only what differs from release 1.0. Every output port gets a buffer at placement, and the constraints are read again once the chains are stitched. Run record "Release 1.2, 900 MHz grade" gives the trial that called for each.
 The grade's own checks are those of release 1.0 on its layout (``make g900-own-checks``), except that the clock skew check and the worst paths read the parasitics of the open extractor that sign-off runs (``build/g900/layout/6_eco_rc.spef``), and equivalence proves the final netlist against the patched RTL.
+
+Release 1.3: tape-out bases
+---------------------------
+
+Release 1.3 makes the block ready for metal-only ECOs.
+Each grade gets a tape-out base, a fresh layout of the release 1.1 function (the patched copy of section *Release 1.1*, unchanged) that carries spare cells from global placement on, so that a later fix can be wired from spares without a change to any base layer.
+Both bases keep the outline, notch, pins, pin order and macro places of release 1.0, and sign-off holds them to it with a ``[frozen]`` section that starts from the release 1.0 DEF (``build/layout/6_eco.def``) and keeps ``ports``, ``pins``, ``pin_order`` and ``outline``.
+The 900 MHz base replaces the layout of release 1.2, which stays buildable at its release commit.
+The release 1.0 rebuild and the release 1.1 ECO stay as they are, and ``make signoff`` builds and signs off all four layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base
+     - Configuration
+     - Limits
+     - Build folder
+     - Views
+   * - ``songlark_hdn_800``
+     - ``signoff/songlark_hdn_800.toml``
+     - ``signoff/songlark_hdn.limits.toml``, as release 1.0
+     - ``build/g800``
+     - ``build/views_800``
+   * - ``songlark_hdn_900``
+     - ``signoff/songlark_hdn_900.toml``
+     - ``signoff/songlark_hdn_900.limits.toml``, as release 1.2
+     - ``build/g900``
+     - ``build/views_900``
+
+Both bases run the release 1.0 layout scripts with the settings of ``flow/base.tcl``, which are read over those of release 1.0.
+``make gGRADE-STAGE`` runs a stage in the base's folder (``make g800-place``, ``make g900-gds``), ``make gGRADE-own-checks`` runs the base's own checks, and ``make views-GRADE`` writes its views.
+The own checks are those of the release 1.2 grade, with the spare check (``checks/spare_check.py``), its bad inputs and the equivalence of the placed netlist added.
+Each base's ``design.json`` is built by make from the patched copy's, with ``core_clk`` at the grade's period.
+``flow/base.tcl`` also keeps the two placement settings of release 1.2 (section *Flow* above) for both grades.
+The results of both bases are in run record "Release 1.3, tape-out bases".
+
+Constraints
+~~~~~~~~~~~
+
+Both bases read one constraint body for each mode, ``constraints/grade_func.sdc`` and ``constraints/grade_shift.sdc``.
+The body takes the grade's numbers from ``constraints/grade_800.sdc`` or ``constraints/grade_900.sdc``, as the variable ``GRADE`` of each mode in the sign-off configuration selects.
+A constraint fix is therefore made once for both bases, while release 1.0's ``func.sdc`` and ``shift.sdc`` stay as released for the release 1.0 and 1.1 layouts.
+With ``grade_800.sdc`` the body writes out the same constraints as ``func.sdc`` and ``shift.sdc`` on the release 1.0 netlist.
+
+Only these numbers differ between the grades.
+All others are those of section *Numbers* under release 1.2, which equal release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Number
+     - 800 MHz base
+     - 900 MHz base
+   * - ``core_clk`` period in functional mode
+     - 1,250 ps
+     - 1,111 ps
+   * - ``set_max_delay`` on the crossings and the reset inputs, both modes
+     - 1,250 ps
+     - 1,111 ps
+
+The crossing bound is one core period in either grade.
+
+Spare islands
+~~~~~~~~~~~~~
+
+A spare island is one fixed set of 26 cells, listed in ``spare_island_cells`` of ``flow/base.tcl``.
+Each cell is named ``spare_rRcC_KIND_N`` after the island's grid square (row R and column C, counted from 0 at the lower-left corner of the core), its kind and its number within the kind, counted from 0 (``spare_r3c5_nand2_1``).
+The island's TIELO drives its tie net, ``spare_rRcC_tie``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind, numbers
+     - Count
+     - Vt
+     - Connection
+   * - TIELOx1
+     - ``tielo``, 0
+     - 1
+     - RVT
+     - Drives the tie net
+   * - TIEHIx1
+     - ``tiehi``, 0
+     - 1
+     - RVT
+     - Output open, kept for an ECO's constant 1
+   * - INVx2
+     - ``inv``, 0 and 1
+     - 2
+     - RVT
+     - Inputs on the tie net, output open
+   * - INVx4
+     - ``inv``, 2
+     - 1
+     - LVT
+     - As above
+   * - BUFx2
+     - ``buf``, 0 and 1
+     - 2
+     - RVT
+     - As above
+   * - BUFx4f
+     - ``buf``, 2
+     - 1
+     - LVT
+     - As above
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - ``nand2``, ``nor2``, ``and2``, ``or2``, 0 and 1
+     - 2 each
+     - RVT
+     - As above
+   * - XOR2x1, XNOR2x1
+     - ``xor2``, ``xnor2``, 0
+     - 1 each
+     - RVT
+     - As above
+   * - AOI22xp5, OAI22xp5
+     - ``aoi22``, ``oai22``, 0 and 1
+     - 2 each
+     - RVT
+     - As above
+   * - AO21x1, OA21x2
+     - ``ao21``, ``oa21``, 0
+     - 1 each
+     - RVT
+     - As above
+   * - SDFHx1, the design's scan flop
+     - ``flop``, 0 and 1
+     - 2
+     - RVT
+     - D on the tie net, SE on ``scan_en``, clock from an ungated leaf, SI and QN on a scan chain
+
+The two LVT drivers of each island are meant for timing fixes.
+The gates and the ties are dont_touch, and so are the tie nets, so repair leaves them alone.
+The flops are left to the flow.
+Their clock pins are put on the root clock net, so that the tree builder gives them an ungated leaf, and they are stitched by location with the other registers, so that the chains stay balanced within one flop and the spares themselves are tested in shift mode.
+The flops of every island hang on ``core_clk`` and join the core chains, except those of the ring island, the island whose centre lies nearest the mean place of the ``ring_clk`` registers.
+Its two flops hang on ``ring_clk`` and join the ring chain, so that a fix in either domain has a register without mixing two clocks on one chain.
+The spare flops have no reset.
+
+The cells of an island take 10.638 um of row in the kit's LEF, 2.87 um2 at the row height of 0.27 um.
+They are packed on the site grid from two rows below the island's centre upward, in rows of at most 3.4 um and past the tap cells, so an island fills four rows and at most five.
+
+Grid and coverage
+~~~~~~~~~~~~~~~~~
+
+Every standard cell of the design must lie within 25 um of an island's centre, and every signal port within 40 um.
+At 25 um a spare gate adds at most about 50 um of wire to a path, about 10 ps at SS with the LVT drivers.
+
+``flow/spares.tcl`` cuts the core into squares of 32 um from its lower-left corner, right after global placement.
+A square gets an island only if it holds a standard cell (taps aside) or a signal port at that point.
+The 32 um pitch puts every point of a square within 22.6 um of its centre, which leaves room for an island that cannot stand at the centre.
+The island stands at the place of its square nearest the centre, searched in steps of 1.08 um, where the rows run unbroken by a macro or the core edge across its width, from two rows below that place to two above.
+A square largely under a macro thus gets its island in a channel beside the macro, and a square with no such place gets none and is named in the log.
+The islands are fixed where they are packed, before the scan stitching and the detailed placement, so legalization moves the other cells around them.
+Islands are not kept out of the MAC array and requantize, so the global-route overflow at the inner corner is compared with release 1.2's in the run record.
+
+Because an island can move off its centre, both radii are measured on the final layout by the spare check, which also checks that every island is complete, tied, open, on its chains and clocks, and where placement left it.
+The floorplan check gives the final utilization with and without the spare cells.
+The number of islands and cells, the worst distances and the utilization of each base are in the run record.
+
+ECO margins
+~~~~~~~~~~~
+
+A metal-only ECO can add no hold cell and resize no driver, and its rerouting moves neighbouring wires.
+The release 1.1 ECO lost 11.3 ps of setup and 2.7 ps of hold against release 1.0 (section *Release 1.1* of the integration notes), and a spare adds the wire of the 25 um rule above.
+Each base therefore keeps at least +30 ps of setup at SS and +15 ps of hold at FF in every mode at sign-off, as goals of its configuration (``setup_slack_ns`` and ``hold_slack_ns``).
+The flow's repair margins for the bases are set in ``flow/base.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Releases 1.0 and 1.2
+     - Bases
+   * - Setup, after the tree, after routing and in the ECO round
+     - 0 ps
+     - 10 ps
+   * - Hold, after the tree and after routing
+     - 3 ps
+     - 10 ps
+   * - Hold in the ECO round
+     - 10 ps
+     - 20 ps
+   * - Hold on paths from inputs, ECO round
+     - 35 ps
+     - 35 ps
+
+The ECO round is the last repair before sign-off, and its hold margin is set a little above the goal, because sign-off's hold comes out about where that margin lies.
+Setup repair stops at 10 ps, and the rest of the setup goal rests on the slack that the layout has at the grade's period.
+
+Vt give-back
+~~~~~~~~~~~~
+
+The ECO round of a base gives LVT cells back to RVT before its timing repair, which saves leakage.
+Every LVT cell whose worst output keeps 45 ps of setup slack in the round's timing takes the RVT cell of the same size, taken in order of slack from the largest.
+Each swap is timed on its own and undone if the slack falls short of 45 ps, which keeps a swapped cell 15 ps above the setup goal.
+Clock cells and spare cells keep their Vt, so the islands' INVx4 and BUFx4f stay LVT.
+The 800 MHz base runs at release 1.1's period and is therefore expected to hold about as many LVT cells as release 1.1 (4,004, run record "Release 1.2, 900 MHz grade") plus the islands' two each.
+The Vt check's bar of at least 30% RVT and no SLVT cell is unchanged.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM clock pin is fed as in section *Timing*, by a buffer beside the pin and a feed buffer beside the driver of a clock tree net.
+Release 1.0 took as candidates the tree nets that arrive at least 20 ps before the pin's target at SS and ranked them by distance.
+On the finished tree both buffers and the wire between them take 76 to 148 ps at SS, about 69 ps plus 0.44 ps per um of distance, far more than the 20 ps lead.
+The bases rank every tree net instead by how far its arrival at SS plus that estimate lands from the target, and try the six best.
+The feed buffer is a BUFx16f (a BUFx10 in release 1.0), which drives the long wire to the macros farthest from an early net faster, and the pin buffer can also be sized up to a BUFx16f.
+The feed buffers load the tree nets that they hang on, and a trunk net moves every register behind it, so the targets are taken again before the second round of tuning and on the finished tree.
+These settings stand in ``flow/base.tcl`` and apply to the bases only.

@@ -51,8 +51,13 @@ set sram_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R 
 
 # margins for a metal-only ECO
 # Sign-off must leave 30 ps of setup and 15 ps of hold, and the ECO round
-# ends about where its margin lies.
-set setup_margin 10
+# ends about where its margin lies. At 900 MHz the input paths to the clock
+# gates came out 5 ps below the router's figure, so repair aims higher there.
+set setup_margin [dict get {800 10 900 40} $::env(GRADE)]
 set hold_margin 10
 set eco_hold_margin 20
-set vt_recovery_slack 45
+
+# Vt give-back
+# Timed before the round's rerouting, a swap kept at 45 ps ended 12 ps lower
+# at sign-off at 800 MHz. At 900 MHz the slack stays with the LVT cells.
+set vt_recovery_slack [dict get {800 55 900 0} $::env(GRADE)]

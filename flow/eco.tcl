@@ -81,7 +81,9 @@ puts "ports buffered by the round: $port_buffers"
 # Vt given back
 # An LVT cell whose worst path keeps the recovery slack with the RVT cell of
 # the same size takes that cell, which saves leakage. Each swap is timed on
-# its own and undone if the slack falls short. Clock cells keep their Vt.
+# its own and undone if the slack falls short. Clock cells keep their Vt, and
+# so do cells that this mode leaves untimed, such as the scan enable tree,
+# whose slews only the shift mode sees.
 proc worst_output_slack {outputs} {
   set worst {}
   foreach output $outputs {
@@ -99,7 +101,7 @@ if {$vt_recovery_slack > 0} {
     set outputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
     if {![llength $outputs] || [get_property [lindex $outputs 0] is_clock]} continue
     set slack [worst_output_slack $outputs]
-    if {$slack eq "" || $slack < $vt_recovery_slack} continue
+    if {![string is double -strict $slack] || $slack > 1e6 || $slack < $vt_recovery_slack} continue
     lappend candidates [list $slack $inst [string range $master 0 end-1]R $outputs]
   }
   set swapped 0
@@ -210,6 +212,23 @@ global_connect
 check_placement -verbose
 drt::check_drc -output_file $report_dir/6_eco_final_drc.rpt
 set markers [[$block findMarkerCategory DRC] getMarkerCount]
+
+# A marker that the mending left is cleared by routing its nets again.
+for {set pass 0} {$pass < 3 && $markers > 0} {incr pass} {
+  set handle [open $report_dir/6_eco_final_drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  close $handle
+  foreach source $nets {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "routing again: [llength $nets] nets of $markers markers"
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  drt::check_drc -output_file $report_dir/6_eco_final_drc.rpt
+  set markers [[$block findMarkerCategory DRC] getMarkerCount]
+}
 puts "router drc markers: $markers, antenna violations: $antenna_nets"
 
 write_db $layout_dir/6_eco.odb

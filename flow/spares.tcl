@@ -40,46 +40,33 @@ proc island_fits {x y} {
   return 1
 }
 
-# demand
-# A grid square gets an island when a cell or a signal port lies in it.
-set demand {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] eq $kit_tap_cell} continue
-  lassign [$inst getLocation] x y
-  dict set demand [list [expr {($y - $origin_y) / $pitch}] [expr {($x - $origin_x) / $pitch}]] 1
-}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict set demand [list [expr {($y - $origin_y) / $pitch}] [expr {($x - $origin_x) / $pitch}]] 1
-}
-
 # island centres
-# Each island stands at the free place of its square nearest the square's
-# centre, so that one inside a macro's shadow moves into the channel beside it.
+# Every square with room gets an island, whether or not cells lie in it at
+# this point, because the tree builder and hold repair later put buffers in
+# channels that placement left empty. Each island stands at the free place of
+# its square nearest the square's centre, so that one inside a macro's shadow
+# moves into the channel beside it.
 set centres {}
-foreach square [lsort -index 0 -integer [lsort -index 1 -integer [dict keys $demand]]] {
-  lassign $square row column
-  set low_x [expr {$origin_x + $column * $pitch}]
-  set low_y [expr {$origin_y + $row * $pitch}]
-  set centre_x [expr {$low_x + $pitch / 2}]
-  set centre_y [expr {$low_y + $pitch / 2}]
-  set best {}
-  for {set y [expr {$low_y + $step}]} {$y < $low_y + $pitch} {incr y $step} {
-    for {set x [expr {$low_x + $step}]} {$x < $low_x + $pitch} {incr x $step} {
-      set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
-      if {$best ne "" && $distance >= [lindex $best 0]} continue
-      if {[island_fits $x $y]} { set best [list $distance $x $y] }
+set rows [expr {([[$block getCoreArea] yMax] - $origin_y + $pitch - 1) / $pitch}]
+set columns [expr {([[$block getCoreArea] xMax] - $origin_x + $pitch - 1) / $pitch}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set low_x [expr {$origin_x + $column * $pitch}]
+    set low_y [expr {$origin_y + $row * $pitch}]
+    set centre_x [expr {$low_x + $pitch / 2}]
+    set centre_y [expr {$low_y + $pitch / 2}]
+    set best {}
+    for {set y [expr {$low_y + $step}]} {$y < $low_y + $pitch} {incr y $step} {
+      for {set x [expr {$low_x + $step}]} {$x < $low_x + $pitch} {incr x $step} {
+        set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} continue
+        if {[island_fits $x $y]} { set best [list $distance $x $y] }
+      }
+    }
+    if {$best ne ""} {
+      dict set centres r${row}c$column [lrange $best 1 2]
     }
   }
-  if {$best eq ""} {
-    puts "spares: square r${row}c$column holds cells but no room for an island"
-    continue
-  }
-  dict set centres r${row}c$column [lrange $best 1 2]
 }
 
 # the island beside the ring node
