@@ -49,11 +49,21 @@ set sram_clock_lead_per_um 0.44
 set sram_clock_feed_buffer BUFx16f_ASAP7_75t_R
 set sram_clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
+# port registers
+# Routed, the clock of layer1_rows.rd_data[96] at 900 MHz stood 30.9 ps from
+# the mean against 7 ps at the tree stage, so the ECO round moves a port
+# register that lies over 25 ps from it to a nearby tree net. A limit of
+# 20 ps moved 60 input registers at 800 MHz and cost 130 ps of setup.
+set eco_port_clock_limit 25.0
+
 # margins for a metal-only ECO
 # Sign-off must leave 30 ps of setup and 15 ps of hold, and the ECO round
 # ends about where its margin lies. At 900 MHz the input paths to the clock
-# gates came out 5 ps below the router's figure, so repair aims higher there.
-set setup_margin [dict get {800 10 900 40} $::env(GRADE)]
+# gates came out 5 ps below the router's figure, so the ECO round aims higher
+# there. The same aim at global route overflowed the routes over the layer 2
+# macros.
+set setup_margin 10
+set eco_setup_margin [dict get {800 10 900 40} $::env(GRADE)]
 set hold_margin 10
 set eco_hold_margin 20
 

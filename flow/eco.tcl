@@ -78,6 +78,79 @@ foreach port [all_inputs] {
 }
 puts "ports buffered by the round: $port_buffers"
 
+# port register clocks
+# The tree stage sets the port registers near the mean arrival on placement
+# estimates, and a routed leaf can end up later. A port register whose
+# clock lies more than the limit from the mean at SS moves to the net, within
+# reach, that brings it nearest the mean: a sibling leaf of its buffer, or the
+# net one level up, which that buffer's driver drives.
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in the slow corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+if {$eco_port_clock_limit > 0} {
+  set port_clock_pins {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+    if {[get_property [$end pin] is_port]} continue
+    foreach pin [get_pins -of_objects [get_cells -of_objects [$end pin]] -filter is_register_clock] {
+      dict set port_clock_pins [get_full_name $pin] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 \
+                 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if {![get_property [$end startpoint] is_port]} { dict set port_clock_pins [get_full_name [$end startpoint]] 1 }
+  }
+  set arrivals {}
+  set core_clock_pins {}
+  foreach pin [all_registers -clock [get_clocks $core_clock] -edge_triggered -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend arrivals [slow_arrival $pin]
+    dict set core_clock_pins [get_full_name $pin] 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set port_clock_moves 0
+  foreach name [dict keys $port_clock_pins] {
+    if {![dict exists $core_clock_pins $name]} continue
+    set pin [get_pins $name]
+    set gap [expr {abs([slow_arrival $pin] - $mean)}]
+    if {$gap <= $eco_port_clock_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set leaf [$iterm getNet]
+    set parent {}
+    foreach driver [$leaf getITerms] {
+      if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} { set parent [$input getNet] }
+      }
+    }
+    if {$parent eq "" || $parent eq "NULL"} continue
+    set best [list $gap $leaf]
+    foreach candidate [$parent getITerms] {
+      set buffer [$candidate getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} continue
+      lassign [$buffer getLocation] bx by
+      if {abs($bx - $x) + abs($by - $y) > [ord::microns_to_dbu $eco_port_clock_reach]} continue
+      foreach output [$buffer getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        $iterm disconnect
+        $iterm connect [$output getNet]
+        set trial [expr {abs([slow_arrival $pin] - $mean)}]
+        if {$trial < [lindex $best 0]} { set best [list $trial [$output getNet]] }
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 1]
+    if {[lindex $best 1] ne $leaf} { incr port_clock_moves }
+    puts [format "port register %s: %.1f ps from the mean, %.1f ps on %s" $name $gap [lindex $best 0] [[lindex $best 1] getName]]
+  }
+  puts "port registers moved to another leaf: $port_clock_moves"
+}
+
 # Vt given back
 # An LVT cell whose worst path keeps the recovery slack with the RVT cell of
 # the same size takes that cell, which saves leakage. Each swap is timed on
@@ -126,7 +199,7 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 if {![hook repair_hold $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }

@@ -32,6 +32,9 @@ set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
 # eco
 set vt_recovery_slack 0
+set eco_setup_margin 0
+set eco_port_clock_limit 0
+set eco_port_clock_reach 80.0
 set eco_hold_margin 10
 set eco_port_hold_margin 35
 set eco_hold_cell BUFx2_ASAP7_75t_R
