@@ -6,6 +6,7 @@ The second set of cases came after the design was built, and each case was run a
 The third and fourth sets came after the RTL freeze and cover a change of the clock plan and of hold repair in the layout flow, each reviewed by a reviewer with no part in it against trial layouts of that change.
 The fifth set covers the low-confidence flag of release 1.1 and its ECO, reviewed by a reviewer with no part in it against the plan of the change (the specification's section *Release 1.1*, the interface and the RTL patch), with the cases run in simulation on the patched RTL before any ECO layout existed.
 The sixth set covers the 900 MHz grade of release 1.2: the two faults that the review of its plan found (R1, R2, fixed in the plan before the grade was built) and the cases that the grade's own trials showed, each run on the grade's layouts (run record "Release 1.2, 900 MHz grade").
+The seventh set covers the spare cells and tape-out bases of release 1.3: the five rows of the review of their plan (S1 to S5) and the cases that the bases' trials showed (run record "Release 1.3, tape-out bases").
 Each row below is a fault that the review showed with a concrete case, the change that the specification made, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -429,3 +430,86 @@ G1 to G7 are cases that the grade's trials showed (run record "Release 1.2, 900 
      - note
      - None: the grade fills 52.63% of the L (fill aside), since synthesis added 1.9% of cells and hold repair needed half the cells, and sign-off reports 96.6 mW, 87.4 mW of which are the macros' stated powers.
      - ``checks/floorplan_check.py --final``, sign-off ``power``
+
+Seventh review
+--------------
+
+This review covers the spare cells and the tape-out bases of release 1.3 (specification, section *Release 1.3: tape-out bases*).
+S1 to S5 are the rows of the review of their plan, fixed in the plan before any base was built.
+B1 to B7 are cases that the bases' trials showed (run record "Release 1.3, tape-out bases", trials 1 to 6), each run on the bases' layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With islands kept out of the dense region at the inner corner, cells near the centre of the MAC array (about 90 x 83 um) lie 31 to 52 um from an island, and a spare there adds 60 to 100 um of wire.
+     - serious
+     - Islands stand in the MAC array and requantize as in every other square. No island added overflow at the inner corner (0 edges there in both bases), and the worst cell lies 22.68 um (800 MHz) and 23.06 um (900 MHz) from an island centre.
+     - ``checks/spare_check.py`` (worst distance), global-route overflow by region in the run record
+   * - S2
+     - Bases held only to zero slack could not take a metal-only ECO, which adds no hold cell and resizes nothing, while rerouting moves neighbours (the release 1.1 ECO lost 11.3 ps of setup and 2.7 ps of hold).
+     - serious
+     - Goals of +30 ps setup and +15 ps hold in both configurations, repair margins in ``flow/base.tcl``, and the clock wiring kept by the procedure. Sign-off: +51.4 / +19.7 ps at 800 MHz, +37.1 / +20.0 ps at 900 MHz.
+     - Sign-off ``goals`` of both bases
+   * - S3
+     - With every spare flop on ``core_clk``, a ring-domain fix that needs a register would clock a core-chain flop from ``ring_clk`` and mix two clocks on one chain in shift mode.
+     - serious
+     - The island nearest the centre of the ring registers (``r5c2``, 9.2 and 11.1 um from it) has its two flops on a ``ring_clk`` leaf, in the ring chain (positions 15 and 16 at 800 MHz).
+     - ``checks/spare_check.py`` (clock and chain of every spare flop, ring island), scan shift through the ring chain, its bad inputs ``gated_clock`` and ``ring_moved``
+   * - S4
+     - The plan asked the 800 MHz base for no more LVT than release 1.1, although the period is the same and the islands add LVT cells.
+     - minor
+     - The expectation became release 1.1's count plus the islands'. The base holds 1,612 LVT cells (95.2% RVT) after the Vt give-back, against 4,004 in release 1.1.
+     - ``checks/vt_check.py``, the table of the run record
+   * - S5
+     - The plan overstated island area and utilization about fifteen times.
+     - minor
+     - An island takes 2.87 um2. The 73 islands take 209.7 um2 and 0.25 points of the L (52.88% against 52.63% without them at 800 MHz).
+     - Floorplan check's final utilization with and without spares
+   * - B1
+     - Trial 1 put islands only in grid squares that held cells at global placement (52 islands). The tree stage then put five clock buffers in squares without one, 25.3 to 34.6 um from the nearest island.
+     - serious
+     - Every square with room gets an island (73), so that buffers added later in empty channels are covered too.
+     - ``checks/spare_check.py`` on both bases (0 cells beyond 25 um), bad input ``no_island``
+   * - B2
+     - The Vt give-back judged each swap on the cell's first output, and gave back a FAx1 whose SN output lost 31 ps, which left +26.8 ps at sign-off against the +30 ps goal.
+     - serious
+     - Each swap is judged on the worst of all outputs.
+     - Sign-off ``goals`` of the 800 MHz base
+   * - B3
+     - The give-back swapped a cell of the scan enable tree, which the functional mode leaves untimed, and its RVT twin reached 0.3219 ns of slew in shift mode against the 0.32 ns limit.
+     - serious
+     - Cells without a timed path in the functional mode keep their Vt.
+     - Sign-off ``electrical`` of the 800 MHz base
+   * - B4
+     - Swaps timed before the ECO round's rerouting ended up to 12 ps worse at sign-off, since every swapped cell's nets are rerouted.
+     - minor
+     - The limit is 55 ps at 800 MHz, 25 ps above the goal, and the 900 MHz base gives nothing back.
+     - Sign-off setup of both bases
+   * - B5
+     - At 900 MHz the SRAM clock fix moved the mean clock arrival about 11 ps later, and the input path from ``hist_valid`` to the clock gate of ``stream_in`` ended at +31.7 ps. Repair aimed at 40 ps at every stage (trial 6a) passed at +53.1 ps but overflowed 847 gcell edges over the layer 2 macros.
+     - minor
+     - The 40 ps aim applies in the 900 MHz ECO round only.
+     - Sign-off ``goals``, global-route overflow in the run record
+   * - B6
+     - The ECO round of one trial left a V6 cut spacing marker that the router's own mending did not clear.
+     - minor
+     - A marker left at the end of the round has its nets routed again, up to three times.
+     - ``flow/eco.tcl`` (the round stops with an error on any marker), sign-off ``drc``
+   * - B7
+     - The 900 MHz base's global route ends with 109 edges over capacity, against 59 to 69 in release 1.2, most of them in the channel between the layer 1 columns where islands ``r3c1`` and ``r4c1`` stand.
+     - note
+     - None: detailed routing ends with no marker, and moving those islands out of the channel would break the 25 um rule there. Listed as open.
+     - Global-route overflow by region in the run record, sign-off ``routing``
+
+   * - B8
+     - The cause of the sixth review's G5: the tree stage took as SRAM clock candidates only tree nets arriving 20 ps before the aim at SS, but the two buffers and the wire to the macro take 76 to 148 ps, so every candidate landed late.
+     - note
+     - In the bases, tree nets are ranked by the arrival that an estimate of 69 ps plus 0.44 ps per um gives, the feed buffer is a BUFx16f, and the targets are taken again on the finished tree. One pin of 17 lands more than 20 ps from its aim at 800 MHz (+20.2 ps at FF) and none at 900 MHz.
+     - The tree stage's SRAM lines in ``3_cts.log`` of each base, hold into SRAM inputs in ``runs/worst_paths_bases/``

@@ -870,10 +870,10 @@ Every standard cell of the design must lie within 25 um of an island's centre, a
 At 25 um a spare gate adds at most about 50 um of wire to a path, about 10 ps at SS with the LVT drivers.
 
 ``flow/spares.tcl`` cuts the core into squares of 32 um from its lower-left corner, right after global placement.
-A square gets an island only if it holds a standard cell (taps aside) or a signal port at that point.
+Every square with room gets an island, whether or not placement has put cells in it, because the tree builder and hold repair later place buffers in channels that placement left empty.
 The 32 um pitch puts every point of a square within 22.6 um of its centre, which leaves room for an island that cannot stand at the centre.
 The island stands at the place of its square nearest the centre, searched in steps of 1.08 um, where the rows run unbroken by a macro or the core edge across its width, from two rows below that place to two above.
-A square largely under a macro thus gets its island in a channel beside the macro, and a square with no such place gets none and is named in the log.
+A square largely under a macro thus gets its island in a channel beside the macro, and a square with no such place gets none.
 The islands are fixed where they are packed, before the scan stitching and the detailed placement, so legalization moves the other cells around them.
 Islands are not kept out of the MAC array and requantize, so the global-route overflow at the inner corner is compared with release 1.2's in the run record.
 
@@ -885,7 +885,7 @@ ECO margins
 ~~~~~~~~~~~
 
 A metal-only ECO can add no hold cell and resize no driver, and its rerouting moves neighbouring wires.
-The release 1.1 ECO lost 11.3 ps of setup and 2.7 ps of hold against release 1.0 (section *Release 1.1* of the integration notes), and a spare adds the wire of the 25 um rule above.
+The release 1.1 ECO lost 11.3 ps of setup and 2.7 ps of hold against release 1.0 (``runs/signoff.csv``, setup +32.7 to +21.4 ps and hold +10.1 to +7.4 ps), and a spare adds the wire of the 25 um rule above.
 Each base therefore keeps at least +30 ps of setup at SS and +15 ps of hold at FF in every mode at sign-off, as goals of its configuration (``setup_slack_ns`` and ``hold_slack_ns``).
 The flow's repair margins for the bases are set in ``flow/base.tcl``.
 
@@ -895,9 +895,12 @@ The flow's repair margins for the bases are set in ``flow/base.tcl``.
    * - Repair
      - Releases 1.0 and 1.2
      - Bases
-   * - Setup, after the tree, after routing and in the ECO round
+   * - Setup, after the tree and after routing
      - 0 ps
      - 10 ps
+   * - Setup in the ECO round
+     - 0 ps
+     - 10 ps at 800 MHz, 40 ps at 900 MHz
    * - Hold, after the tree and after routing
      - 3 ps
      - 10 ps
@@ -909,15 +912,23 @@ The flow's repair margins for the bases are set in ``flow/base.tcl``.
      - 35 ps
 
 The ECO round is the last repair before sign-off, and its hold margin is set a little above the goal, because sign-off's hold comes out about where that margin lies.
-Setup repair stops at 10 ps, and the rest of the setup goal rests on the slack that the layout has at the grade's period.
+At 800 MHz setup repair stops at 10 ps, and the rest of the setup goal rests on the slack that the layout has at release 1.1's period, with the Vt give-back below keeping 55 ps.
+At 900 MHz the ECO round aims at 40 ps, because the input paths to the clock gates ended 5 ps below the router's figure at sign-off and at +31.7 ps with a 10 ps aim.
+The same aim at every stage overflowed global routing over the layer 2 macros, so the earlier stages keep 10 ps.
+
+The tree stage sets the port registers near the mean clock arrival on placement estimates, and a routed leaf can end up later (one port register of the 900 MHz base moved from 7 ps to 30.9 ps).
+The ECO round of a base therefore measures every port register on the extracted parasitics at SS, and one that lies more than 25 ps from the mean moves to the tree net within 80 um that brings it nearest the mean: a sibling leaf of its buffer, or the net that drives that buffer.
+Each move changes the load of the net that it joins, so the limit stays above the port registers of a normal layout (22 ps at 800 MHz), where a 20 ps limit moved 60 registers one after another onto one net.
 
 Vt give-back
 ~~~~~~~~~~~~
 
-The ECO round of a base gives LVT cells back to RVT before its timing repair, which saves leakage.
-Every LVT cell whose worst output keeps 45 ps of setup slack in the round's timing takes the RVT cell of the same size, taken in order of slack from the largest.
-Each swap is timed on its own and undone if the slack falls short of 45 ps, which keeps a swapped cell 15 ps above the setup goal.
-Clock cells and spare cells keep their Vt, so the islands' INVx4 and BUFx4f stay LVT.
+The ECO round of the 800 MHz base gives LVT cells back to RVT before its timing repair, which saves leakage.
+Every LVT cell whose worst output keeps 55 ps of setup slack in the round's timing takes the RVT cell of the same size, taken in order of slack from the largest.
+Each swap is timed on its own and undone if the slack falls short.
+The limit is 25 ps above the setup goal, because the round's rerouting of the swapped cells' nets took up to 12 ps of it at sign-off.
+Clock cells, spare cells and cells that the functional mode leaves untimed (the scan enable tree, whose slews only the shift mode sees) keep their Vt, so the islands' INVx4 and BUFx4f stay LVT.
+The 900 MHz base gives back nothing.
 The 800 MHz base runs at release 1.1's period and is therefore expected to hold about as many LVT cells as release 1.1 (4,004, run record "Release 1.2, 900 MHz grade") plus the islands' two each.
 The Vt check's bar of at least 30% RVT and no SLVT cell is unchanged.
 

@@ -106,3 +106,12 @@ Figures are from the run's own reports, at SS unless marked.
      - 59 to 69 edges, free tracks
      - 0
      - 43,600 with taps and macros (trial C, design area of the final stage)
+   * - Release 1.3, tape-out bases (release_1_3_bases.rst)
+     - 9e7d0fa, 3745ed4 (trials 1 to 6b), d5087bd (trial 7, kept)
+     - new layouts of both grades with spare islands to GDS, SIGNOFF PASS of both bases (trial 7), views
+     - 800: +31.5, 900: +41.9 at the end of the ECO round (sign-off +51.4 and +37.1)
+     - 0
+     - 800: +19.6, 900: +19.2 (sign-off +19.7 and +20.0)
+     - 800: 59, 900: 109 edges, free tracks
+     - 0
+     - 800: 5,140, 900: 5,222 (sign-off cell area)

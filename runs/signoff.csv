@@ -16,23 +16,40 @@ songlark_hdn,setup_slack_ns,0.032728
 songlark_hdn,synth_cells,26488
 songlark_hdn,timed_endpoints,31786
 songlark_hdn,wire_length_um,654814
+songlark_hdn_800,bench_latency_excess_cycles,1673
+songlark_hdn_800,bench_pause_latency_excess_cycles,1622
+songlark_hdn_800,bench_pause_wait_cycles,1352
+songlark_hdn_800,bench_pixel_cycles,326
+songlark_hdn_800,cell_area_um2,5139.64
+songlark_hdn_800,core_area_um2,95670.9
+songlark_hdn_800,die_area_um2,95670.9
+songlark_hdn_800,excepted_endpoints,336
+songlark_hdn_800,exceptions,26
+songlark_hdn_800,hold_slack_ns,0.019748
+songlark_hdn_800,max_delays_ns,1.25
+songlark_hdn_800,period_ns,1.25
+songlark_hdn_800,power_mw,91.5121
+songlark_hdn_800,setup_slack_ns,0.051373
+songlark_hdn_800,synth_cells,26199
+songlark_hdn_800,timed_endpoints,32156
+songlark_hdn_800,wire_length_um,652351
 songlark_hdn_900,bench_latency_excess_cycles,1673
 songlark_hdn_900,bench_pause_latency_excess_cycles,1622
 songlark_hdn_900,bench_pause_wait_cycles,1352
 songlark_hdn_900,bench_pixel_cycles,326
-songlark_hdn_900,cell_area_um2,4932.38
+songlark_hdn_900,cell_area_um2,5221.58
 songlark_hdn_900,core_area_um2,95670.9
 songlark_hdn_900,die_area_um2,95670.9
 songlark_hdn_900,excepted_endpoints,336
 songlark_hdn_900,exceptions,26
-songlark_hdn_900,hold_slack_ns,0.01008
+songlark_hdn_900,hold_slack_ns,0.019989
 songlark_hdn_900,max_delays_ns,1.111
 songlark_hdn_900,period_ns,1.111
-songlark_hdn_900,power_mw,96.6295
-songlark_hdn_900,setup_slack_ns,0.050818
+songlark_hdn_900,power_mw,97.2816
+songlark_hdn_900,setup_slack_ns,0.037119
 songlark_hdn_900,synth_cells,26694
-songlark_hdn_900,timed_endpoints,31864
-songlark_hdn_900,wire_length_um,653912
+songlark_hdn_900,timed_endpoints,32156
+songlark_hdn_900,wire_length_um,663308
 songlark_hdn_eco,bench_latency_excess_cycles,1673
 songlark_hdn_eco,bench_pause_latency_excess_cycles,1622
 songlark_hdn_eco,bench_pause_wait_cycles,1352
