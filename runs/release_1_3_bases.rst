@@ -1,8 +1,8 @@
 Release 1.3, tape-out bases
 ===========================
 
-:Commits: 9e7d0fa (set-up, trials 1 to 3), 3745ed4 (trials 4 to 6b), d5087bd (trial 7), RELEASE_COMMIT (the bases as released, and the clean rebuild)
-:Command: ``make g800-gds g900-gds``, ``make g800-own-checks g900-own-checks``, ``signoff run signoff/songlark_hdn_800.toml`` and ``_900.toml`` (``--only slack,electrical`` for the trials, ``--record`` for the release); at RELEASE_COMMIT ``make signoff`` from an empty ``build/`` in a fresh checkout, then ``make views-800 views-900``; layout stages at the Makefile's 8 threads, sign-off at its default
+:Commits: 9e7d0fa (set-up, trials 1 to 3), 3745ed4 (trials 4 to 6b), d5087bd (trial 7), b363586 (the bases as released, and the clean rebuild)
+:Command: ``make g800-gds g900-gds``, ``make g800-own-checks g900-own-checks``, ``signoff run signoff/songlark_hdn_800.toml`` and ``_900.toml`` (``--only slack,electrical`` for the trials, ``--record`` for the release); at b363586 ``make signoff`` from an empty ``build/`` in a fresh checkout, then ``make views-800 views-900``; layout stages at the Makefile's 8 threads, sign-off at its default
 :Stage reached: synthesis of the patched copy at both periods, floorplan to GDS with spare islands, the own checks, the full sign-off runs with ``--record``, the hand-off views
 :Decided: the tape-out bases of both grades, signed off (SIGNOFF PASS) with the settings of trial 7
 
@@ -39,7 +39,7 @@ Setup at SS and hold at FF, in ps.
      - Met the goals, but the round's rerouting of the 3,569 swapped cells' nets took 12 ps below the 45 ps limit
    * - 4, 3745ed4
      - Islands in every square with room (73 islands)
-     - 800 ECO round: one V6 cut spacing marker left by the router (a script error); 900 ECO round: router setup +2.3 ps
+     - 800 ECO round: one V6 cut spacing marker left by the router, on which the round stopped; 900 ECO round: router setup +2.3 ps
      - The marker is now cleared by routing its net again. At 900 MHz the give-back at 45 ps left no margin, so it was turned off there and set to 55 ps at 800 MHz
    * - 5
      - Give-back 55 ps at 800 MHz, none at 900 MHz
@@ -59,7 +59,7 @@ Setup at SS and hold at FF, in ps.
      - SIGNOFF PASS for both, recorded. The 800 MHz base moved no register and rebuilt with the DEF and netlist of trial 5 with untimed cells fixed. A 20 ps limit had moved 60 input registers there, one after another onto one net, and opened -130 ps of setup. Kept
 
 At 900 MHz the binding path of trial 5 is an input path to a clock gate: 500 ps of input delay against the mean clock arrival, then 310 ps in the block with a 36 ps hold buffer, against the gate's clock, which arrives 160 ps before the register that sign-off takes as the mean.
-The SRAM clock fix below added about 11 ps to the mean arrival on release 1.2's placement, and that came off this path.
+The SRAM clock fix below added about 11 ps to the mean arrival on release 1.2's placement, which a path timed against the mean and ending on an early gate loses.
 
 The 800 MHz base of trial 7 is the layout that trial 5 gave once untimed cells kept their Vt: the later changes touch only the 900 MHz settings or act over limits that it does not reach, and it rebuilt with the same DEF and netlist byte for byte each time.
 
@@ -90,22 +90,22 @@ The files are in ``runs/worst_paths_bases/``.
    * - Accumulate stage
      - +82.8 / +70.6 / +54.0
      - +58.9 / +41.8 / +65.9
-   * - clear to sum[23]
+   * - ``clear`` to ``sum[23]``
      - +68.1 / +59.5 / +54.3
      - +63.6 / +50.8 / +72.4
-   * - depth_ready to the buffer gate
+   * - ``depth_ready`` to the buffer gate
      - +248.4 / +133.9 / +77.2
      - +218.6 / +80.8 / +61.4
-   * - depth_ready in
+   * - ``depth_ready`` in
      - +152.4 / +118.2 / +47.4
      - +103.0 / +80.8 / +61.4
-   * - depth outputs
+   * - ``depth_`` outputs
      - +197.6 / +171.6 / +97.6
      - +146.4 / +135.6 / +125.6
-   * - hist_ inputs
+   * - ``hist_`` inputs
      - +238.0 / +108.2 / +71.2
      - +166.3 / +69.1 / +43.1
-   * - hist_ready out
+   * - ``hist_ready`` out
      - +283.8 / +266.6 / +321.6
      - +184.4 / +167.1 / +196.4
 
