@@ -263,6 +263,14 @@ Own checks
 ``checks/bad_spares.sh`` fed the spare check twelve bad copies of each base (an island short of one cell, a spare moved 30 um, a spare set to PLACED, a tie cut to ``core_rst_n``, a loaded output, a spare flop on a gated clock, its enable tied, a flop off its chain, an island removed, the ring island's flops moved, a truncated netlist, a missing DEF), and each failed with its own fault line, 0 missed on both bases.
 Earlier, on trial 1's layout, the check failed for real on the five clock tree cells named above.
 
+Clean rebuild
+-------------
+
+``make signoff`` from an empty ``build/`` in a fresh clone of b363586 took 106 minutes and ended with SIGNOFF PASS for all four configurations, each with its record equal: release 1.0 (29 checks passed, 19 of 19 figures), release 1.1 (30), the 800 MHz base (30) and the 900 MHz base (30).
+The DEFs and netlists of release 1.0 and 1.1 equal those built before release 1.3, and those of both bases equal the recorded runs of trial 7. Every own check of the four layouts passed, and ``checks/bad_spares.sh`` missed none of its twelve cases on either base.
+``make views-800`` (with release 1.0's views first) took 4.2 minutes and ``make views-900`` 1.6, and both abstracts equal release 1.0's in size and all 158 pins.
+CI (``.ci/run``, empty ``HOME``, fresh clone of b363586) passed in 9.3 minutes.
+
 Not run or open
 ---------------
 
