@@ -52,6 +52,31 @@ else
     cp "$netlist" "$folder/in/net.v"
 fi
 
+# A metal-only change holds new registers in spare flops. EQ_REGISTER_MAP
+# lists each as "spare register", and the copy of the netlist gives the flop
+# the name that synthesis gave the register, so that the proof pairs them.
+if [[ -n ${EQ_REGISTER_MAP:-} ]]; then
+    python3 - "$EQ_REGISTER_MAP" "$syn/$top.v" "$folder/in/net.v" <<'PY'
+import re, sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip()]
+reference = open(sys.argv[2]).read()
+path = sys.argv[3]
+text = open(path).read()
+if not pairs:
+    sys.exit(f"eq_run: {sys.argv[1]} maps no register")
+for spare, register in pairs:
+    names = re.findall(r"\\" + re.escape(register) + r"\$\S*", reference)
+    if len(names) != 1:
+        sys.exit(f"eq_run: {register} is {len(names)} registers in {sys.argv[2]}")
+    text, count = re.subn(r"^(\s*\w+\s+)" + re.escape(spare) + r"(?=\s*\()",
+                          lambda match: match.group(1) + names[0] + " ", text, flags=re.M)
+    if count != 1:
+        sys.exit(f"eq_run: spare flop {spare} is {count} instances in the netlist")
+    print(f"eq_run: {spare} renamed {names[0]} for the proof")
+open(path, "w").write(text)
+PY
+fi
+
 cp -rL "$syn/stages" "$folder/in/stages"
 
 gatesyn ref --top "$top" "${lib_args[@]}" "${ref_args[@]}" \
