@@ -1,19 +1,36 @@
 #!/usr/bin/env bash
 set -uo pipefail
-layout=${1:?usage: checks/bad_spares.sh LAYOUT_DIR}
-out=build/bad_spares
-rm -rf "$out"
-mkdir -p "$out"
+layout=${1:?usage: checks/bad_spares.sh LAYOUT_DIR [EDIT_LIST]}
+edits=${2:-}
+check=(python3 checks/spare_check.py --settings flow/base.tcl)
 missed=0
 
 # The cases edit the final layout, or the placed one while no final layout exists.
-placed=$layout/2_place
-final=$layout/6_eco
-if [[ ! -f $final.def || ! -f $final.v ]]; then
-  final=$placed
-  echo "bad spares: no final layout in $layout, the cases edit $placed"
+# A metal-only change is judged against its edit list, and its placed DEF and
+# final netlist are the base's, in the base's own layout folder.
+if [[ -z $edits ]]; then
+  out=build/bad_spares
+  placed=$layout/2_place
+  final=$layout/6_eco
+  if [[ ! -f $final.def || ! -f $final.v ]]; then
+    final=$placed
+    echo "bad spares: no final layout in $layout, the cases edit $placed"
+  fi
+else
+  out=$(dirname "$layout")/bad_spares
+  base=$(dirname "$(dirname "$layout")")/layout
+  placed=$base/2_place
+  final=$layout/7_metal
+  check+=(--edits "$edits" --base-netlist "$base/6_eco.v")
+  for file in "$edits" "$final.def" "$final.v" "$placed.def" "$base/6_eco.v"; do
+    if [[ ! -f $file ]]; then
+      echo "bad spares: no $file"
+      exit 2
+    fi
+  done
 fi
-check=(python3 checks/spare_check.py --settings flow/base.tcl)
+rm -rf "$out"
+mkdir -p "$out"
 
 # The unchanged layout names the ring island. A case is caught only by a
 # fault that the unchanged layout does not show, so that it can be judged
@@ -25,15 +42,19 @@ if [[ $status -gt 1 || -z $ring ]]; then
   echo "bad spares: the spare check can't run on the unchanged layout (exit $status, $out/good.log)"
   exit 2
 fi
+if [[ -n $edits && $status -ne 0 ]]; then
+  echo "bad spares: the unchanged layout fails against $edits (exit $status, $out/good.log)"
+  exit 1
+fi
 grep "spare check: FAIL" "$out/good.log" >"$out/good_faults.txt"
 echo "unchanged: exit $status with $(wc -l <"$out/good_faults.txt") fault lines, ring island $ring"
 
 # Each case writes its own copies of the DEFs and netlist, which default to
 # the unchanged files.
 mutate() {
-  python3 - "$1" "$placed.def" "$final.def" "$final.v" "$ring" "$out/$1" <<'PY'
+  python3 - "$1" "$placed.def" "$final.def" "$final.v" "$ring" "$out/$1" "$edits" <<'PY'
 import re, sys
-case, placed_path, final_path, netlist_path, ring, stem = sys.argv[1:]
+case, placed_path, final_path, netlist_path, ring, stem, edits_path = sys.argv[1:]
 placed, final, netlist = (open(path).read() for path in (placed_path, final_path, netlist_path))
 scale = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", final, re.M).group(1))
 islands = sorted({match for match in re.findall(r"^\s*- spare_(r\d+c\d+)_", final, re.M)},
@@ -64,6 +85,29 @@ def instance(text, name, edit):
 
 def repin(text, name, pin, net):
     return instance(text, name, lambda body: re.sub(rf"\.{pin}\((.*?)\)", f".{pin}({net})", body, count=1))
+
+
+def tie_of(name):
+    return re.sub(r"_[a-z0-9]+_\d+$", "_tie", name)
+
+
+def tied_pins(text, name):
+    """Pins of a spare that sit on its island's tie."""
+    tie = tie_of(name)
+    body = re.search(rf"^\s*\S+\s+{re.escape(name)}\s*\((.*?)\);", text, re.M | re.S).group(1)
+    return [pin for pin, net in re.findall(r"\.(\w+)\(\s*([^()\s]*)\s*\)", body) if net == tie]
+
+
+# rows of the edit list
+rows = []
+if edits_path:
+    for line in open(edits_path):
+        words = line.split()
+        if len(words) == 3 and not line.startswith("#") and words[0] != "map":
+            rows.append(words)
+listed = {(name, pin) for name, pin, _ in rows}
+used = sorted({name for name, _ in listed if name.startswith("spare_")})
+gates = [name for name in used if not re.search(r"_(flop|tielo|tiehi)_\d+$", name)]
 
 
 if case == "missing_cell":
@@ -101,6 +145,19 @@ elif case == "truncated_netlist":
     netlist = netlist[:len(netlist) // 2] + "\nendmodule\n"
 elif case == "missing_def":
     final = None
+elif case == "used_on_tie":
+    name, pin, _ = next(row for row in rows if row[0] in gates and row[1] != "Y")
+    netlist = repin(netlist, name, pin, tie_of(name))
+elif case == "unused_tie_cut":
+    island = re.match(r"spare_(r\d+c\d+)_", gates[0]).group(1)
+    name = next(name for name in sorted(set(re.findall(rf"\b(spare_{island}_[a-z0-9]+_\d+) \(", netlist)))
+                if name not in used and not re.search(r"_(flop|tielo|tiehi)_\d+$", name) and tied_pins(netlist, name))
+    netlist = repin(netlist, name, tied_pins(netlist, name)[0], rows[0][2])
+elif case == "unnamed_net":
+    name, pin = next((name, pin) for name in gates for pin in tied_pins(netlist, name) if (name, pin) not in listed)
+    if "core_rst_n" in {net for _, _, net in rows}:
+        sys.exit("the edit list names core_rst_n")
+    netlist = repin(netlist, name, pin, "core_rst_n")
 else:
     sys.exit(f"no case {case}")
 
@@ -130,6 +187,17 @@ expect_fail() {
   fi
   rm -f "$out/$name.placed.def" "$out/$name.final.def" "$out/$name.v"
 }
+
+# a metal-only change: a listed connection not made, a tie cut on an unused
+# spare, and a used spare on a net that the list does not name
+if [[ -n $edits ]]; then
+  expect_fail used_on_tie "FAIL edit: spare_.* is on the tie of r[0-9]*c[0-9]*, not on .* as listed"
+  expect_fail unused_tie_cut "FAIL tie: spare_.* is on .*, not on the tie of r[0-9]*c[0-9]*$"
+  expect_fail unnamed_net "FAIL tie: spare_.* is on core_rst_n, not on the tie of .*, a net that the edit list does not name"
+  echo "bad spares: $missed missed"
+  [[ $missed -eq 0 ]]
+  exit
+fi
 
 expect_fail missing_cell "FAIL island: .* lacks 1 cells: spare_.*_nand2_1"
 expect_fail moved_cell "FAIL placement: spare_.*_xor2_0 is .*, placed as"

@@ -145,6 +145,8 @@ class Netlist:
         if not match:
             raise CheckError(f"{self.path}: unread statement {statement[:80]}")
         cell, name, body = match.groups()
+        if cell not in self.library and PHYSICAL.match(cell) and not body.strip():
+            return
         if cell not in self.library:
             raise CheckError(f"{self.path}: no Liberty for {cell} ({name})")
         pins = {}
@@ -174,6 +176,13 @@ class Netlist:
 
     def join(self, left, right):
         self.parent[self.find(left)] = self.find(right)
+
+    def resolve(self, name):
+        """A net named as in the netlist, escaped or not, or None."""
+        for candidate in (name, f"\\{name}"):
+            if candidate in self.parent:
+                return self.find(candidate)
+        return None
 
     def net(self, name, pin):
         value = self.instances[name][1].get(pin)
@@ -326,6 +335,56 @@ def nearest(point, centres):
     return min((math.hypot(point[0] - x, point[1] - y), island) for island, (x, y) in centres.items())
 
 
+# edit list
+class Edits:
+    def __init__(self, path):
+        if not Path(path).is_file():
+            raise CheckError(f"{path}: no such file")
+        self.path = path
+        self.pins = {}
+        self.maps = {}
+        self.groups = {}
+        heading, fresh = "", True
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            line = line.strip()
+            if not line:
+                fresh = True
+                continue
+            if line.startswith("#"):
+                if fresh:
+                    heading = line.lstrip("#").strip()
+                fresh = False
+                continue
+            fresh = False
+            words = line.split()
+            if len(words) != 3:
+                raise CheckError(f"{path} line {number}: unread row {line}")
+            if words[0] == "map":
+                if words[1] in self.maps:
+                    raise CheckError(f"{path} line {number}: {words[1]} is mapped twice")
+                self.maps[words[1]] = words[2]
+                if heading not in self.groups.setdefault(words[1], []):
+                    self.groups[words[1]].append(heading)
+                continue
+            instance, pin, net = words
+            if (instance, pin) in self.pins:
+                raise CheckError(f"{path} line {number}: {instance} {pin} is listed twice")
+            self.pins[instance, pin] = net
+            if heading not in self.groups.setdefault(instance, []):
+                self.groups[instance].append(heading)
+        if not self.pins:
+            raise CheckError(f"{path}: no connections")
+        self.nets = set(self.pins.values())
+
+    def spares(self):
+        return sorted({name for name in self.groups if name.startswith("spare_")})
+
+    def function(self, name):
+        """What a listed cell does: the headings of its groups, and a mapped flop's register."""
+        text = "; ".join(heading for heading in self.groups.get(name, []) if heading)
+        return f"{text} (holds {self.maps[name]})" if name in self.maps else text
+
+
 class Report:
     def __init__(self):
         self.lines = []
@@ -379,10 +438,25 @@ def check_placement(spares, final, placed, labels, report):
     report.fail("placement", faults)
 
 
-def check_wiring(islands, netlist, report):
+def check_wiring(islands, netlist, report, edits=None):
     """Ties, open outputs, and the flops' D and SE; returns the flops of each island."""
-    tie_faults, output_faults, flop_faults = [], [], []
+    tie_faults, output_faults, flop_faults, edit_faults = [], [], [], []
+    listed = edits.pins if edits else {}
+    named = {netlist.resolve(net) for net in edits.nets} if edits else set()
     flops = {}
+
+    def unnamed(net):
+        return ", a net that the edit list does not name" if edits and net and net not in named else ""
+
+    def wired(name, pin, net, tie, island):
+        wanted = listed[name, pin]
+        if netlist.resolve(wanted) is None:
+            return [f"{name} {pin}: the listed net {wanted} is not in {netlist.path}"]
+        if net == netlist.resolve(wanted):
+            return []
+        where = f"the tie of {island}" if net is not None and net == tie else net or "no net"
+        return [f"{name} {pin} is on {where}, not on {wanted} as listed{unnamed(net) if net != tie else ''}"]
+
     for island in sorted(islands):
         tielo = f"spare_{island}_tielo_0"
         tie = netlist.net(tielo, "L") if tielo in netlist.instances else None
@@ -401,17 +475,26 @@ def check_wiring(islands, netlist, report):
             cell, _ = netlist.instances[name]
             for pin, (direction, _) in netlist.library[cell]["pins"].items():
                 net = netlist.net(name, pin)
+                if (name, pin) in listed:
+                    edit_faults += wired(name, pin, net, tie, island)
+                    continue
                 if direction == "input" and (tie is None or net != tie):
-                    tie_faults.append(f"{name} {pin} is on {net or 'no net'}, not on the tie of {island}")
+                    tie_faults.append(f"{name} {pin} is on {net or 'no net'}, not on the tie of {island}{unnamed(net)}")
                 if direction == "output" and net is not None:
                     others = [f"{other or 'port'} {other_pin}" for other, other_pin in netlist.connections(net)
                               if (other, other_pin) != (name, pin)]
                     if others:
-                        output_faults.append(f"{name} {pin} drives {len(others)} pins on {net}: {', '.join(others[:3])}")
+                        output_faults.append(f"{name} {pin} drives {len(others)} pins on {net}: "
+                                             f"{', '.join(others[:3])}{unnamed(net)}")
 
         for name in flops.get(island, []):
-            if tie is None or netlist.net(name, "D") != tie:
-                flop_faults.append(f"{name} D is on {netlist.net(name, 'D') or 'no net'}, not on the tie of {island}")
+            if (name, "D") in listed:
+                edit_faults += wired(name, "D", netlist.net(name, "D"), tie, island)
+            elif tie is None or netlist.net(name, "D") != tie:
+                flop_faults.append(f"{name} D is on {netlist.net(name, 'D') or 'no net'}, not on the tie of {island}"
+                                   f"{unnamed(netlist.net(name, 'D'))}")
+            edit_faults += [f"{name} {pin} is listed, but a spare flop changes only D"
+                            for instance, pin in listed if instance == name and pin != "D"]
             enable = netlist.net(name, "SE")
             root, inverted, _ = netlist.source(enable) if enable else ("no net", False, False)
             if root != SCAN_ENABLE or inverted:
@@ -419,7 +502,81 @@ def check_wiring(islands, netlist, report):
     report.fail("tie", tie_faults)
     report.fail("output", output_faults)
     report.fail("flop", flop_faults)
+    report.fail("edit", edit_faults)
     return flops
+
+
+def check_edits(edits, islands, netlist, base, position, report):
+    """Base pins, touched nets, the register map, and the used flops against the base."""
+    faults = []
+    spares = {name for names in islands.values() for name in names}
+    for (name, pin), wanted in sorted(edits.pins.items()):
+        if name not in netlist.instances:
+            faults.append(f"{name} of the edit list is not in {netlist.path}")
+            continue
+        cell, _ = netlist.instances[name]
+        pins = netlist.library[cell]["pins"]
+        if pin not in pins:
+            faults.append(f"{name} ({cell}) has no pin {pin}")
+            continue
+        if name.startswith("spare_"):
+            if name not in spares:
+                faults.append(f"{name} of the edit list is not a spare of an island")
+            continue
+        if pins[pin][0] != "input":
+            faults.append(f"{name} {pin} of the base is listed, but only inputs of the base can change")
+        net = netlist.net(name, pin)
+        if netlist.resolve(wanted) is None:
+            faults.append(f"{name} {pin}: the listed net {wanted} is not in {netlist.path}")
+        elif net != netlist.resolve(wanted):
+            faults.append(f"{name} {pin} is on {net or 'no net'}, not on {wanted} as listed")
+
+    for wanted in sorted(edits.nets):
+        net = netlist.resolve(wanted)
+        drivers = netlist.drivers.get(net, []) if net else []
+        if net and len(drivers) != 1:
+            faults.append(f"the listed net {wanted} has {len(drivers)} drivers: "
+                          + (", ".join(f"{name or 'port'} {pin}" for name, pin in drivers[:3]) or "none"))
+
+    # every net that the list names or that a listed pin leaves holds the
+    # base's pins, less those that leave, with those that join
+    touched = set(edits.nets)
+    touched |= {base.net(name, pin) for name, pin in edits.pins if name in base.instances} - {None}
+    for net in sorted(touched):
+        before = base.resolve(net)
+        now = netlist.resolve(net)
+        expected = {item for item in base.connections(before) if item not in edits.pins} if before else set()
+        expected |= {item for item, listed in edits.pins.items() if now and netlist.resolve(listed) == now}
+        present = set(netlist.connections(now)) if now else set()
+        for label, pins in (("has {} pins that neither the base nor the list puts", present - expected),
+                            ("lacks {} pins that the base or the list puts", expected - present)):
+            if pins:
+                shown = ", ".join(f"{name or 'port'} {pin}" for name, pin in sorted(pins, key=str)[:3])
+                faults.append(f"{net} {label.format(len(pins))} there: {shown}")
+
+    # register map
+    used_flops = sorted(name for name, pin in edits.pins if pin == "D" and name in spares
+                        and SPARE_NAME.match(name).group(2) == "flop")
+    for name, register in sorted(edits.maps.items()):
+        if name not in used_flops:
+            faults.append(f"{name} holds {register} by the map, but it is not a spare flop whose D is listed")
+    faults += [f"{name} D is listed, but no register is mapped to it" for name in used_flops if name not in edits.maps]
+
+    # used flops against the base
+    base_position, _ = base.chain_positions()
+    for name in used_flops:
+        if name not in base.instances:
+            faults.append(f"{name} is not in the base netlist {base.path}")
+            continue
+        for pin, what in (("CLK", "clock leaf"), ("SE", "scan enable")):
+            now, before = netlist.net(name, pin), base.net(name, pin)
+            if now != before:
+                faults.append(f"{name} {pin} is on {now or 'no net'}, but the base has its {what} on {before or 'no net'}")
+        if position.get(name) != base_position.get(name):
+            now, before = position.get(name, ("none", "-")), base_position.get(name, ("none", "-"))
+            faults.append(f"{name} is on chain {now[0]} position {now[1]}, "
+                          f"but on chain {before[0]} position {before[1]} in the base")
+    report.fail("edit", faults)
 
 
 def check_clocks(flops, netlist, final, cell_sizes, centres, report):
@@ -523,6 +680,14 @@ def check(args, report):
     placed = final if Path(args.placed).resolve() == Path(args.def_path).resolve() else components(read_def(args.placed))
     netlist = Netlist(args.netlist, library)
     report.say(f"spare check of {args.def_path} and {args.netlist} against the placement database {args.placed}")
+    edits = base = None
+    if args.edits:
+        if not args.base_netlist:
+            raise CheckError("an edit list needs the base netlist (--base-netlist)")
+        edits = Edits(args.edits)
+        base = Netlist(args.base_netlist, library)
+        report.say(f"edit list {args.edits} on the base netlist {args.base_netlist}: {len(edits.pins)} connections, "
+                   f"{len(edits.spares())} spares, {len(edits.maps)} registers mapped")
 
     # islands and their cells
     islands = {}
@@ -557,8 +722,10 @@ def check(args, report):
     report.say(f"islands {len(islands)}, spare cells {sum(1 for name in spares if name in final)}, "
                f"area {area:.1f} um2 ({area / len(centres):.2f} um2 an island)")
 
-    flops = check_wiring(islands, netlist, report)
+    flops = check_wiring(islands, netlist, report, edits)
     clock_of, position = check_clocks(flops, netlist, final, cell_sizes, centres, report)
+    if edits:
+        check_edits(edits, islands, netlist, base, position, report)
     check_coverage(design, final, netlist, centres, (cell_sizes, macro_sizes), radii, report)
 
     # island table
@@ -570,9 +737,12 @@ def check(args, report):
         for name in flops.get(island, []):
             root, _, gated = clock_of[name]
             chain, number = position.get(name, ("none", "-"))
-            described.append(f"{name[len(island) + 7:]} {root}{' gated' if gated else ''} chain {chain} position {number}")
+            described.append(f"{name[len(island) + 7:]} {root}{' gated' if gated else ''} chain {chain} position {number}"
+                             + (f" holds {edits.maps[name]}" if edits and name in edits.maps else ""))
         x, y = centres[island]
-        report.say(f"{island:8s} {x:9.3f} {y:9.3f} {right - left:5.2f} x {top - bottom:4.2f}  " + "; ".join(described))
+        used = [name[len(island) + 7:] for name in edits.spares() if name in islands[island]] if edits else []
+        report.say(f"{island:8s} {x:9.3f} {y:9.3f} {right - left:5.2f} x {top - bottom:4.2f}  " + "; ".join(described)
+                   + (f"; used {', '.join(used)}" if used else ""))
     report.say("")
 
 
@@ -582,6 +752,8 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement database")
     parser.add_argument("--def", dest="def_path", required=True, help="DEF under check")
     parser.add_argument("--netlist", required=True, help="netlist of the DEF under check")
+    parser.add_argument("--edits", help="edit list of a metal-only change on the DEF under check")
+    parser.add_argument("--base-netlist", help="final netlist of the base that the edit list changes")
     parser.add_argument("--report", required=True)
     parser.add_argument("--platform", default="build/kit/platform.tcl")
     args = parser.parse_args()
