@@ -149,7 +149,7 @@ One depth word is sent for each pixel of a completed frame, in raster order.
      - Description
    * - 15:0
      - depth
-     - Soft-argmax position in bins, unsigned, 8 fractional bits (0 to 3840); 0 when ``low`` is set
+     - Soft-argmax position in bins, unsigned, 8 fractional bits (0 to 3840); the invalid code when ``low`` is set
    * - 23:16
      - confidence
      - 0 to 255
@@ -166,9 +166,12 @@ One depth word is sent for each pixel of a completed frame, in raster order.
      -
      - Zero
 
-The threshold T is bits 31:24 of model word 179 (see *Songlark-HDN specification*, section *Model image*).
+The threshold T is bits 31:24 of model word 179 and the code select C is bit 23 (see *Songlark-HDN specification*, section *Model image*).
 With T = 0 no pixel is flagged, and with T = 255 every pixel below the full confidence of 255 is flagged.
 ``low`` changes only the depth field: confidence, ``first`` and ``row_end`` are those of the unflagged word.
+The depth field of a flagged pixel is the invalid code, 0 with C = 0 and 4095 with C = 1.
+4095 lies above the largest depth of 3840, so a host that reads the depth field alone can tell a flagged pixel from a return in the nearest bin.
+T and C are taken with the pixel's logits, so a pixel is flagged and coded by the model that computed it, even when a swap follows before its word leaves the block.
 
 ``depth_valid`` stays high, and ``depth_data`` stable, until the word is taken.
 ``depth_ready`` may be low for any length of time.
@@ -352,8 +355,8 @@ Shadow and core words
      - SHADOW_WRITE
      - FETCH
    * - 0 to 179
-     - Model word (see *Songlark-HDN specification*, section *Model image*); bits 31:24 of word 179 are the threshold T
-     - Shadow model word, all 32 bits, the threshold included
+     - Model word (see *Songlark-HDN specification*, section *Model image*); bits 31:24 of word 179 are the threshold T and bit 23 the code select C
+     - Shadow model word, all 32 bits, the threshold and code select included
    * - 180
      - Frame width W, 4 to 240 (bits 7:0, other bits zero)
      - Shadow W
@@ -457,8 +460,13 @@ Requests that meet on one resource
    * - ``hist_sof`` while a swap is pending and the frame is open
      - The frame is abandoned, the swap is taken at that boundary
 
-Release 1.0
------------
+Releases 1.0 to 1.3
+-------------------
+
+Releases 1.1 to 1.3 ignore bit 23 of model word 179 and give a flagged pixel the depth field 0 whatever its value.
+Release 1.4 reads it, so a model image written for those releases keeps their output only with bit 23 clear, as bits 22:21 may hold any value in both.
+An image with bit 23 set turns the depth field of every flagged pixel from 0 into 4095 in release 1.4.
+Bit 26, the confidence, ``first``, ``row_end``, throughput, latency, resets and stream errors are the same in all of them.
 
 Release 1.0 has no low-confidence flag.
 It ignores bits 31:24 of model word 179, keeps bit 26 of the depth word at zero and never sets the depth field to 0 for a low confidence.
