@@ -7,7 +7,7 @@ DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_STAMPS := $(ECO)/stamps
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/bench.patch eco/model.patch eco/rtl.patch
 ECO_BASE := $(DESIGN_RTL) $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/* sim/*.sv) design.json
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_RTL))
 ECO_LAYOUT := $(ECO)/layout
@@ -88,10 +88,13 @@ check-floorplan: $(LAYOUT)/2_place.odb
 
 # the bases' sources are release 1.1's, whose coverage and mutants the
 # second run judges; the 800 MHz base adds its bench at its own period
-ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed
+ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed \
+	build/g800/metal/design.json build/g900/metal/design.json
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
 	signoff run signoff/$(DESIGN_TOP)_800.toml --only lock,design,bench --out build/signoff_ci_800
+	signoff run signoff/$(DESIGN_TOP)_800_metal.toml --only lock,design,bench --out build/signoff_ci_800_metal
+	signoff run signoff/$(DESIGN_TOP)_900_metal.toml --only lock,design,bench --out build/signoff_ci_900_metal
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 	signoff run signoff/$(DESIGN_TOP)_800.toml --early $(G800_LAYOUT)/2_place.def --out build/signoff_early_800
 
@@ -195,14 +198,17 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS: release 1.0, then the
-# ECO of release 1.1 on it, then the bases of both grades, each run whether
-# or not another passed
-signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks
+# ECO of release 1.1 on it, then the bases of both grades and the metal-only
+# change of release 1.4 on each, each run whether or not another passed
+signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
+	m800-gds m800-own-checks m900-gds m900-own-checks
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_800.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_800_metal.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_900_metal.toml || status=1; \
 	exit $$status
 
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in
@@ -232,8 +238,22 @@ ifneq ($(SPARE_LIST),)
 VIEW_FILES += $(DESIGN_TOP)_spares.csv
 endif
 
-$(VIEWS)/$(DESIGN_TOP)_spares.csv: $(VIEW_WORK)/signed.sha256 flow/spare_list.py checks/spare_check.py
-	python3 flow/spare_list.py --def $(VIEW_SIGNED).def --netlist $(VIEW_SIGNED).v --out $@
+# a changed base's list marks the spares that its edit list uses
+SPARE_EDITS ?=
+
+$(VIEWS)/$(DESIGN_TOP)_spares.csv: $(VIEW_WORK)/signed.sha256 flow/spare_list.py checks/spare_check.py $(SPARE_EDITS)
+	python3 flow/spare_list.py --def $(VIEW_SIGNED).def --netlist $(VIEW_SIGNED).v $(if $(SPARE_EDITS),--edits $(SPARE_EDITS)) --out $@
+
+# a changed base's views add the masks that the change needs, from a
+# comparison of its GDS with the base's by layer
+MASK_BASE ?=
+ifneq ($(MASK_BASE),)
+VIEW_FILES += $(DESIGN_TOP)_masks.txt
+endif
+
+$(VIEWS)/$(DESIGN_TOP)_masks.txt: $(VIEW_WORK)/signed.sha256 flow/mask_diff.py $(MASK_BASE)
+	$(PYTHON_EXE) flow/mask_diff.py $(MASK_BASE) $(VIEW_LAYOUT)/$(DESIGN_TOP).gds --same-base --same $(MASK_KEPT) \
+		--threads 4 --report $@
 
 # The views are taken from the layout files as they stand and never rebuild
 # them. They need a sign-off run (make signoff) whose report names the same
@@ -318,17 +338,22 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEW_WORK)/vt_check.log
 
 $(ECO_STAMPS)/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES)
 $(ECO_STAMPS)/src.sum: $(ECO_BASE) $(ECO_PATCHES)
-$(ECO_SRC)/design.json $(ECO_RTL) &: $(ECO_STAMPS)/src.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests sim design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch <$$patch || exit 1; done
-	python3 $(ECO_SRC)/tests/gen_cases.py
+# $(call patched_copy,FOLDER,PATCHES)
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb model tests sim design.json $(1)/
+	for patch in $(2); do patch -p1 -s -d $(1) --no-backup-if-mismatch <$$patch || exit 1; done
+	python3 $(1)/tests/gen_cases.py
 	python3 -c 'import json, sys; path = sys.argv[1]; design = json.load(open(path)); \
 		top = lambda names: [sys.argv[2] + "/" + name for name in names]; \
 		design["files"] = top(design["files"]); design["bench"]["files"] = top(design["bench"]["files"]); \
 		design["bench"]["data"] = top(design["bench"]["data"]); design["model"] = top([design["model"]])[0]; \
-		json.dump(design, open(path, "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC)
+		json.dump(design, open(path, "w"), indent=2)' $(1)/design.json $(1)
+endef
+
+$(ECO_SRC)/design.json $(ECO_RTL) &: $(ECO_STAMPS)/src.sum
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -409,6 +434,13 @@ GRADES := 800 900
 GRADE_SDC := constraints/grade_func.sdc
 export GRADE
 
+# a copy's design.json with core_clk at a grade's period: COPY GRADE_SDC OUT
+GRADE_DESIGN = python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
+	period = float(re.search(r"^set grade_core_period (\d+)", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
+	design["clocks"][0].update(period_ns=period, target_ns=period); \
+	design["flow"] = {"config": "flow/base.tcl", "sdc": ["$(GRADE_SDC)"]}; \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)'
+
 define grade_rules
 G$(1) := build/g$(1)
 G$(1)_LAYOUT := build/g$(1)/layout
@@ -424,11 +456,7 @@ G$(1)_VARS := GRADE=$(1) LAYOUT=build/g$(1)/layout SYN_DIR=build/g$(1)/syn SYN_R
 # period and the grade's constraints, so that the bench applies that period
 build/g$(1)/design.json: $$(ECO_SRC)/design.json constraints/grade_$(1).sdc
 	mkdir -p build/g$(1)
-	python3 -c 'import json, re, sys; design = json.load(open(sys.argv[1])); \
-		period = float(re.search(r"^set grade_core_period (\d+)", open(sys.argv[2]).read(), re.M).group(1)) / 1000; \
-		design["clocks"][0].update(period_ns=period, target_ns=period); \
-		design["flow"] = {"config": "flow/base.tcl", "sdc": ["$$(GRADE_SDC)"]}; \
-		json.dump(design, open(sys.argv[3], "w"), indent=2)' $$(ECO_SRC)/design.json constraints/grade_$(1).sdc $$@
+	$$(GRADE_DESIGN) $$(ECO_SRC)/design.json constraints/grade_$(1).sdc $$@
 
 # parasitics of the final layout from the open extractor, which sign-off
 # runs; the clock skew check reads these
@@ -460,3 +488,169 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 # pictures of the bases for the documents, islands marked
 doc/layout_%.png: build/g%/layout/6_eco.def flow/picture.py
 	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@ --spares
+
+# release 1.4: the invalid-depth code as a metal-only ECO on both bases
+# The metal and via layers that each base's change leaves as they were: a pin
+# that leaves a net reroutes the whole net, and some of those nets reached M7
+# (800 MHz) or M6 (900 MHz) in the base.
+M800_KEPT_LAYERS := V7 M8 V8 M9 V9
+M900_KEPT_LAYERS := V6 M7 V7 M8 V8 M9 V9
+
+# The copy is release 1.1's patched copy with the patches of the code select
+# on top. Release 1.1's patches and copy stay as they are.
+CODE := build/code
+CODE_SRC := $(CODE)/src
+CODE_PATCHES ?= eco/code_select_rtl.patch eco/code_select_model.patch eco/code_select_bench.patch
+CODE_RTL := $(addprefix $(CODE_SRC)/,$(DESIGN_RTL))
+
+$(CODE)/stamps/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES)
+$(CODE)/stamps/src.sum: $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES)
+$(CODE_SRC)/design.json $(CODE_RTL) &: $(CODE)/stamps/src.sum
+	$(call patched_copy,$(CODE_SRC),$(ECO_PATCHES) $(CODE_PATCHES))
+
+code-src: $(CODE_SRC)/design.json
+
+define metal_rules
+M$(1) := build/g$(1)/metal
+M$(1)_VARS := GRADE=$(1) SYN_DIR=build/g$(1)/metal/syn SYN_RTL='$$(CODE_RTL)' SYN_SDC=$$(GRADE_SDC) \
+	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)'
+
+build/g$(1)/metal/design.json: $$(CODE_SRC)/design.json constraints/grade_$(1).sdc
+	mkdir -p build/g$(1)/metal
+	$$(GRADE_DESIGN) $$(CODE_SRC)/design.json constraints/grade_$(1).sdc $$@
+
+# the reference netlist of the changed base: the copy synthesized at the
+# grade's period, for sign-off's equivalence and the own proof only
+m$(1)-syn: build/g$(1)/metal/design.json
+	$$(MAKE) syn $$(M$(1)_VARS)
+
+# The edit list is committed. Written again from the released base, it must
+# come out the same.
+m$(1)-edits: build/g$(1)/layout/6_eco.v build/g$(1)/layout/6_eco.def flow/metal_edits.py
+	mkdir -p build/g$(1)/metal
+	python3 flow/metal_edits.py --netlist build/g$(1)/layout/6_eco.v --def build/g$(1)/layout/6_eco.def \
+		--out build/g$(1)/metal/code_select_$(1).edits
+	diff eco/code_select_$(1).edits build/g$(1)/metal/code_select_$(1).edits
+
+# the change on the released base's database: edits, the changed nets routed
+# in a scratch session with every other net held, spliced back, then GDS
+M$(1)_LAYOUT := build/g$(1)/metal/layout
+M$(1)_ENV := GRADE=$(1) GRADE_SETTINGS=flow/base.tcl FUNC_SDC=$$(CURDIR)/$$(GRADE_SDC) METAL_DIR=$$(CURDIR)/build/g$(1)/metal/layout
+M$(1)_INPUTS := build/g$(1)/layout/6_eco.odb build/g$(1)/layout/6_eco.def eco/code_select_$(1).edits \
+	flow/metal_eco.tcl flow/metal_route.tcl flow/metal_splice.py flow/metal_final.tcl flow/settings_metal.tcl \
+	flow/settings.tcl flow/settings_route.tcl flow/base.tcl $$(HOOK_INPUTS)
+
+build/g$(1)/metal/stamps/layout.sum: STAGE_INPUTS = $$(M$(1)_INPUTS)
+build/g$(1)/metal/stamps/layout.sum: $$(M$(1)_INPUTS)
+build/g$(1)/metal/stamps/gds.sum: STAGE_INPUTS = build/g$(1)/metal/layout/7_metal.def flow/gds.py
+build/g$(1)/metal/stamps/gds.sum: build/g$(1)/metal/layout/7_metal.def flow/gds.py
+
+build/g$(1)/metal/layout/7_metal.odb: build/g$(1)/metal/stamps/layout.sum
+	mkdir -p build/g$(1)/metal/layout/reports
+	set -o pipefail; $$(M$(1)_ENV) METAL_START_DB=$$(CURDIR)/build/g$(1)/layout/6_eco.odb \
+		METAL_EDITS=$$(CURDIR)/eco/code_select_$(1).edits $$(PNR) flow/metal_eco.tcl 2>&1 | tee build/g$(1)/metal/layout/7_edit.log
+	set -o pipefail; $$(M$(1)_ENV) $$(PNR) flow/metal_route.tcl 2>&1 | tee build/g$(1)/metal/layout/7_route.log
+	set -o pipefail; python3 flow/metal_splice.py --edited build/g$(1)/metal/layout/7_edited.def \
+		--routed build/g$(1)/metal/layout/7_scratch.def --nets build/g$(1)/metal/layout/changed_nets.txt \
+		--out build/g$(1)/metal/layout/7_metal.def 2>&1 | tee build/g$(1)/metal/layout/7_splice.log
+	set -o pipefail; $$(M$(1)_ENV) $$(PNR) flow/metal_final.tcl 2>&1 | tee build/g$(1)/metal/layout/7_final.log
+
+build/g$(1)/metal/layout/7_metal.def build/g$(1)/metal/layout/7_metal.v build/g$(1)/metal/layout/changed_nets.txt \
+	build/g$(1)/metal/layout/changed_pins.txt build/g$(1)/metal/layout/register_map.txt: build/g$(1)/metal/layout/7_metal.odb
+
+build/g$(1)/metal/layout/7_metal_rc.spef: build/g$(1)/metal/layout/7_metal.odb flow/extract.tcl
+	set -o pipefail; EXTRACT_DEF=$$(CURDIR)/build/g$(1)/metal/layout/7_metal.def EXTRACT_SPEF=$$(CURDIR)/$$@ \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee build/g$(1)/metal/layout/7_metal_rc.log
+
+build/g$(1)/metal/layout/$$(DESIGN_TOP).gds: build/g$(1)/metal/stamps/gds.sum
+	set -o pipefail; $$(PYTHON_EXE) flow/gds.py --def build/g$(1)/metal/layout/7_metal.def --out $$@ \
+		2>&1 | tee build/g$(1)/metal/layout/gds.log
+
+m$(1)-layout: build/g$(1)/metal/layout/7_metal.odb
+m$(1)-gds: build/g$(1)/metal/layout/$$(DESIGN_TOP).gds
+
+# own checks of the changed base
+M$(1)_FINAL := build/g$(1)/metal/layout/7_metal
+M$(1)_CHECK_ENV := $$(M$(1)_ENV) LAYOUT_DIR=$$(CURDIR)/build/g$(1)/metal/layout
+
+m$(1)-check-floorplan: $$(M$(1)_FINAL).odb
+	python3 checks/floorplan_check.py --floorplan build/g$(1)/layout/1_floorplan.def --placed build/g$(1)/layout/2_place.def \
+		--settings flow/settings.tcl flow/base.tcl --kit build/kit/platform.tcl --final $$(M$(1)_FINAL).def
+
+m$(1)-clock-skew: $$(M$(1)_FINAL).odb build/g$(1)/metal/layout/7_metal_rc.spef
+	$$(M$(1)_CHECK_ENV) CORNER=slow DATABASE=$$(M$(1)_FINAL).odb SPEF=build/g$(1)/metal/layout/7_metal_rc.spef $$(PNR) checks/clock_skew.tcl
+	$$(M$(1)_CHECK_ENV) CORNER=fast DATABASE=$$(M$(1)_FINAL).odb SPEF=build/g$(1)/metal/layout/7_metal_rc.spef $$(PNR) checks/clock_skew.tcl
+
+build/g$(1)/metal/scan/files.f build/g$(1)/metal/scan/netlist.f &: $$(M$(1)_FINAL).odb build/g$(1)/layout/2_place.v checks/scan_chains.py
+	python3 checks/scan_chains.py $$(M$(1)_FINAL).v --reference build/g$(1)/layout/2_place.v --out build/g$(1)/metal/scan
+
+m$(1)-scan-shift: build/g$(1)/metal/scan/files.f
+	$$(SIM_RUN) -f build/g$(1)/metal/scan/files.f --top scan_shift_tb
+
+m$(1)-reset-xcheck-final: build/g$(1)/metal/scan/netlist.f
+	$$(SIM_RUN) --timescale 1ns/1ps -f build/g$(1)/metal/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
+
+m$(1)-vt-check: $$(M$(1)_FINAL).odb build/g$(1)/metal/layout/$$(DESIGN_TOP).gds
+	python3 checks/vt_check.py build/g$(1)/metal/syn/$$(DESIGN_TOP).v $$(M$(1)_FINAL).v build/g$(1)/metal/layout/$$(DESIGN_TOP).gds
+
+# the final netlist against the release 1.4 copy, in full, with each spare
+# register under the name of the register that it holds
+m$(1)-eq-final: $$(M$(1)_FINAL).odb build/g$(1)/metal/design.json
+	$$(MAKE) eq-final $$(M$(1)_VARS) FINAL_NETLIST=$$(M$(1)_FINAL).v EQ_DESIGN_JSON=$$(CODE_SRC)/design.json \
+		EQ_PREFIX=g$(1)_metal_ EQ_REGISTER_MAP=$$(CURDIR)/build/g$(1)/metal/layout/register_map.txt
+
+# A metal-only change can add no hold cell, so the census must equal the base's.
+m$(1)-hold-census: $$(M$(1)_FINAL).odb flow/hold_census.tcl g$(1)-src
+	$$(MAKE) hold-census $$(G$(1)_VARS)
+	DATABASE=$$(M$(1)_FINAL).odb CENSUS_OUT=build/g$(1)/metal/layout/reports/hold_census.txt $$(PNR) flow/hold_census.tcl
+	diff <(tail -n +2 build/g$(1)/layout/reports/hold_census.txt) <(tail -n +2 build/g$(1)/metal/layout/reports/hold_census.txt)
+
+m$(1)-worst-paths: $$(M$(1)_FINAL).odb build/g$(1)/metal/layout/7_metal_rc.spef
+	$$(MAKE) worst-paths $$(G$(1)_VARS) CHANGED_PINS=$$(CURDIR)/build/g$(1)/metal/layout/changed_pins.txt SIGNOFF_REPORT= \
+		OUT_DIR=build/g$(1)/metal/paths_before
+	$$(MAKE) worst-paths $$(G$(1)_VARS) CHANGED_PINS=$$(CURDIR)/build/g$(1)/metal/layout/changed_pins.txt SIGNOFF_REPORT= \
+		DATABASE=$$(M$(1)_FINAL).odb SPEF=build/g$(1)/metal/layout/7_metal_rc.spef OUT_DIR=build/g$(1)/metal/paths
+
+# the spares: used ones wired as the edit list says, every other one tied
+# and open, and the check seen to fail on three bad copies
+m$(1)-spare-check: $$(M$(1)_FINAL).odb build/g$(1)/layout/2_place.def checks/spare_check.py checks/floorplan_check.py flow/base.tcl
+	GRADE=$(1) python3 checks/spare_check.py --settings flow/base.tcl --placed build/g$(1)/layout/2_place.def \
+		--def $$(M$(1)_FINAL).def --netlist $$(M$(1)_FINAL).v --edits eco/code_select_$(1).edits \
+		--base-netlist build/g$(1)/layout/6_eco.v --report build/g$(1)/metal/layout/reports/spare_check.txt
+
+m$(1)-bad-spares: $$(M$(1)_FINAL).odb checks/bad_spares.sh checks/spare_check.py
+	GRADE=$(1) checks/bad_spares.sh build/g$(1)/metal/layout eco/code_select_$(1).edits
+
+# views of the changed base: the abstract equals release 1.0's, the spare
+# list marks the used spares, and the mask list names the changed layers
+views-$(1)-metal: views-1.0
+	$$(MAKE) views VIEWS=build/views_$(1)_metal LEF_SAME_AS='--same-as build/views_1_0/$$(DESIGN_TOP).lef' \
+		VIEW_LAYOUT=build/g$(1)/metal/layout VIEW_SIGNED=build/g$(1)/metal/layout/7_metal \
+		VIEW_SIGNOFF=build/signoff/$$(DESIGN_TOP)_$(1)_metal VIEW_SDC_PREFIX=grade_ FLOW_SDC=$$(GRADE_SDC) \
+		VIEW_SHIFT_SDC=build/views_$(1)_metal/$$(DESIGN_TOP)_shift.sdc FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' GRADE=$(1) \
+		SPARE_LIST=1 SPARE_EDITS=eco/code_select_$(1).edits MASK_BASE=build/g$(1)/layout/$$(DESIGN_TOP).gds \
+		MASK_KEPT='$$(M$(1)_KEPT_LAYERS)'
+
+# the masks that the change needs: its GDS against the base's by layer, with
+# every base layer and every kept layer equal
+m$(1)-masks: build/g$(1)/metal/layout/$$(DESIGN_TOP).gds build/g$(1)/layout/$$(DESIGN_TOP).gds flow/mask_diff.py
+	mkdir -p build/g$(1)/metal/layout/reports
+	$$(PYTHON_EXE) flow/mask_diff.py build/g$(1)/layout/$$(DESIGN_TOP).gds build/g$(1)/metal/layout/$$(DESIGN_TOP).gds \
+		--same-base --same $$(M$(1)_KEPT_LAYERS) --threads 4 --report build/g$(1)/metal/layout/reports/masks.txt
+
+m$(1)-own-checks: m$(1)-check-floorplan m$(1)-clock-skew m$(1)-scan-shift m$(1)-reset-xcheck-final m$(1)-vt-check \
+	m$(1)-eq-final m$(1)-hold-census m$(1)-worst-paths m$(1)-spare-check m$(1)-bad-spares m$(1)-masks
+
+.PHONY: m$(1)-syn m$(1)-edits m$(1)-layout m$(1)-gds m$(1)-check-floorplan m$(1)-clock-skew m$(1)-scan-shift
+.PHONY: m$(1)-reset-xcheck-final m$(1)-vt-check m$(1)-eq-final m$(1)-hold-census m$(1)-worst-paths m$(1)-own-checks
+.PHONY: m$(1)-spare-check m$(1)-bad-spares m$(1)-masks views-$(1)-metal
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call metal_rules,$(grade))))
+
+# the copy's bench at both periods, as sign-off runs it
+code-bench: build/g800/metal/design.json build/g900/metal/design.json
+	signoff run signoff/$(DESIGN_TOP)_800_metal.toml --only lock,design,bench --out build/signoff_code_800
+	signoff run signoff/$(DESIGN_TOP)_900_metal.toml --only lock,design,bench --out build/signoff_code_900
+
+.PHONY: code-src code-bench

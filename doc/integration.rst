@@ -224,7 +224,9 @@ Hand-off views
    * - ``songlark_hdn_scan.rst``, ``.json``
      - The scan chains, as above
    * - ``songlark_hdn_spares.csv``
-     - The spare cells of a tape-out base, one row each, written by ``flow/spare_list.py`` from the final DEF and netlist; only in the views of the bases (section *Metal-only ECO on a tape-out base*)
+     - The spare cells of a tape-out base, one row each, written by ``flow/spare_list.py`` from the final DEF and netlist; only in the views of the bases and their changes (section *Metal-only ECO on a tape-out base*)
+   * - ``songlark_hdn_masks.txt``
+     - The layers in which a changed base's GDS differs from its base's, written by ``flow/mask_diff.py``; only in the views of a changed base
 
 Release 1.1
 -----------
@@ -315,6 +317,8 @@ The fix takes its cells from the island nearest to the logic that it changes, an
      - For a flop, the clock port behind that leaf, ``core_clk`` or ``ring_clk``
    * - ``chain``, ``chain_position``
      - For a flop, its scan chain (the index of ``scan_in``) and its place on it, 1 being the first flop after ``scan_in``
+   * - ``used``, ``function``
+     - Only in a changed base's list: whether its edit list uses the cell, and what the cell does there (the heading of its group, and the register that a flop holds)
 
 Wiring a change
 ~~~~~~~~~~~~~~~
@@ -322,8 +326,29 @@ Wiring a change
 Every input of a spare gate is on its island's tie net, ``spare_rRcC_tie``, and every output is open.
 A spare is put to use by cutting the inputs that it needs from the tie net and connecting them to the logic, then connecting its output to its loads.
 Inputs that the function leaves unused stay on the tie net, and the island's TIEHI gives a constant 1.
-Only the changed nets are rerouted, on M1 to M7, and every other wire is kept.
-The clock nets keep their wiring as it is.
+A gate with a spare input on the tie can stand for a smaller one: an AO21 with B tied low, or an OA21 with A2 tied low, is a two-input AND.
+A new net that runs more than about 50 um needs a driver stronger than a spare flop's QN or an X1 gate: release 1.4 puts each island's LVT BUFx4f on such nets, since a flop's QN over 160 um reached 0.66 ns of slew at SS against the 0.32 ns limit.
+An existing net that gains a long branch loads its driver, which a metal-only change cannot resize, so new logic goes beside the base net that it taps.
+
+The change is written as an edit list, one file for each base, of the connections to make:
+
+.. code-block:: text
+
+   # code select, bit 23 of word 179: loaded with the word, held otherwise
+   map                spare_r5c4_flop_0 model_store.param_words[567]
+   spare_r5c4_aoi22_0 A1   net2508
+   spare_r5c4_aoi22_0 Y    code_select_next
+   spare_r5c4_flop_0  D    code_select_next
+
+Each row ``INSTANCE PIN NET`` takes the pin off its net (a spare's tie, or a base cell's old input net) and connects it to NET, which is a net of the base or a new net.
+A row ``map SPARE REGISTER`` names the RTL register that a spare flop holds, for the equivalence proofs.
+A line that starts with ``#`` heads a group and says what its spares do, and the spare list of the views repeats it.
+The edit list of release 1.4 is in ``eco/``, and ``flow/metal_edits.py`` shows how its points were found in each base's netlist.
+
+Only the changed nets are rerouted, and every other net keeps its wiring exactly, the clock nets included.
+The router moves neighbouring wires in an ordinary incremental route, so ``flow/metal_route.tcl`` holds every other net as special wires in a scratch session from the DEF, routes the changed nets alone on M2 to M5, and ``flow/metal_splice.py`` copies their wiring back into the edited DEF.
+A net that a pin leaves is routed again as a whole, so its old wiring on M6 or M7 in the base, if any, is lost and those layers change.
+Release 1.4 chose, where the netlist held several nets of the same value, the one that the base wires on M5 and below, but the OR2 inputs that it rewired left nets with M6 and M7 wiring on both bases, so its masks run up to M7 (run record "Release 1.4, metal-only ECO").
 
 A spare flop keeps its place in the scan chain.
 Its SI and SE connections and the chain load on QN stay, only D moves from the tie net to the new logic, and the new functional loads are added to QN.
@@ -343,17 +368,21 @@ The change therefore cannot add a hold cell or resize a driver, and it must fit 
 Sign-off of the change
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The changed layout is signed off with a copy of the base's configuration whose ``[frozen]`` section starts from the base's signed-off DEF and keeps the base layers with the ports, pins, pin order and outline:
+The changed layout is signed off with a copy of the base's configuration whose ``[frozen]`` section starts from the base's signed-off DEF and keeps the base layers, the clock tree, the ports, pins, pin order and outline, and the metal and via layers that the change leaves as they were:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/g800/layout/6_eco.def"
-   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+   keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+   layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
    reason = "metal-only ECO on the 800 MHz base"
 
+Goals bound ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0, and ``nets_rerouted`` at the count of nets that the edit list touches.
 For the 900 MHz base the start is ``build/g900/layout/6_eco.def``.
 The start must be the DEF of the base as released.
+Release 1.4's configurations are ``signoff/songlark_hdn_800_metal.toml`` and ``signoff/songlark_hdn_900_metal.toml``.
+A comparison of the base's GDS with the changed one by layer (``flow/mask_diff.py``) gives the masks that the change needs, and the views of a changed base carry it as ``songlark_hdn_masks.txt``.
 
 Open items
 ----------

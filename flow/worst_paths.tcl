@@ -12,7 +12,7 @@ foreach file [list $database [expr {$estimated ? "" : $spef}] $signoff_report] {
   }
 }
 file mkdir $out_dir
-foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt classes_ss.txt summary.txt} {
+foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt classes_ss.txt changed.rpt changed.txt summary.txt} {
   file delete $out_dir/$name
 }
 
@@ -212,6 +212,46 @@ set channel [open $out_dir/classes_ss.txt w]
 puts $channel $table
 close $channel
 puts $table
+
+# paths through the pins that a metal-only change rewires, from a list of
+# INSTANCE/PIN; a pin with no path fails, unless it is tied in this layout
+set changed_pins [setting_from_env CHANGED_PINS ""]
+if {$changed_pins ne ""} {
+  set channel [open $changed_pins]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  set changed_file $out_dir/changed.rpt
+  close [open $changed_file w]
+  set lines {}
+  lappend lines "paths through the rewired pins, setup at the slow corner and hold at the fast one (ps)"
+  lappend lines [format "%-34s %7s %7s  %s" pin setup hold "setup startpoint -> endpoint"]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      error "worst paths: no pin $name"
+    }
+    set setup [worst -path_delay max -corner slow -through $pin]
+    set hold [worst -path_delay min -corner fast -through $pin]
+    if {$setup eq "" || $hold eq ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || ![string match spare_*_tie [$net getName]]} {
+        error "worst paths: no path through $name"
+      }
+      lappend lines [format "%-34s %7s %7s  tied to [$net getName]" $name - -]
+      continue
+    }
+    heading $changed_file "worst setup and hold paths through $name"
+    report_end $setup max slow $changed_file
+    report_end $hold min fast $changed_file
+    lappend lines [format "%-34s %7s %7s  %s -> %s" $name [ps [$setup slack]] [ps [$hold slack]] \
+                     [get_full_name [$setup startpoint]] [get_full_name [$setup pin]]]
+  }
+  set table [join $lines \n]
+  set channel [open $out_dir/changed.txt w]
+  puts $channel $table
+  close $channel
+  puts $table
+}
 
 # hold at FF
 set hold_file $out_dir/hold_ff.rpt
