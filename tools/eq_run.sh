@@ -92,6 +92,12 @@ fi
 sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$lib_list|" -e "s|@CONSTANTS@|$constants|" -e "s|@GOLDEN_X@|$golden_x|" \
     tools/eq_job.yaml.in >"$folder/job.yaml"
 
+# The spare flops hold a gated register's value with its enable on D, on an
+# ungated clock, so with a register map the clock gates are read as enables.
+if [[ -n ${EQ_REGISTER_MAP:-} ]]; then
+    echo "clock_gates: as_enables" >>"$folder/job.yaml"
+fi
+
 cd "$folder"
 eqcheck --config job.yaml 2>&1 | tee eqcheck.log
 exit "${PIPESTATUS[0]}"
