@@ -48,10 +48,11 @@ PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 # one of them changes, so a stage reruns on new content, not on a new date.
 content-force:
 
+# Each run writes its own temporary file, so that two makes that reach one
+# stamp at once do not race.
 build/%.sum: content-force
 	@mkdir -p $(@D)
-	@sha256sum $(STAGE_INPUTS) >$@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(STAGE_INPUTS) >$@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(STAMPS)/floorplan.sum: STAGE_INPUTS = $(FLOORPLAN_INPUTS)
 $(STAMPS)/floorplan.sum: $(FLOORPLAN_INPUTS)
@@ -200,8 +201,12 @@ own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xc
 # the whole sign-off, from a clean checkout to GDS: release 1.0, then the
 # ECO of release 1.1 on it, then the bases of both grades and the metal-only
 # change of release 1.4 on each, each run whether or not another passed
+# The changed bases' own checks run beside the sign-off runs, which go one
+# at a time, and a miss among them still leaves every sign-off verdict; their
+# output is in build/metal_checks.log.
 signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
-	m800-gds m800-own-checks m900-gds m900-own-checks
+	m800-gds m900-gds
+	$(MAKE) -k -j2 m800-own-checks m900-own-checks >build/metal_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
@@ -209,6 +214,8 @@ signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds
 	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_800_metal.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_900_metal.toml || status=1; \
+	if wait $$checks; then echo "own checks of the changed bases: passed"; \
+	else echo "own checks of the changed bases: FAILED, see build/metal_checks.log"; status=1; fi; \
 	exit $$status
 
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in

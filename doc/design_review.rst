@@ -7,6 +7,7 @@ The third and fourth sets came after the RTL freeze and cover a change of the cl
 The fifth set covers the low-confidence flag of release 1.1 and its ECO, reviewed by a reviewer with no part in it against the plan of the change (the specification's section *Release 1.1*, the interface and the RTL patch), with the cases run in simulation on the patched RTL before any ECO layout existed.
 The sixth set covers the 900 MHz grade of release 1.2: the two faults that the review of its plan found (R1, R2, fixed in the plan before the grade was built) and the cases that the grade's own trials showed, each run on the grade's layouts (run record "Release 1.2, 900 MHz grade").
 The seventh set covers the spare cells and tape-out bases of release 1.3: the five rows of the review of their plan (S1 to S5) and the cases that the bases' trials showed (run record "Release 1.3, tape-out bases").
+The eighth set covers the metal-only ECO of release 1.4: the five rows of the review of its plan (M1 to M5) and the cases that its trials showed (run record "Release 1.4, metal-only ECO").
 Each row below is a fault that the review showed with a concrete case, the change that the specification made, and the test or run that covers it.
 Test names are runs of the top-level testbench (``+test=NAME``).
 
@@ -513,3 +514,70 @@ B1 to B7 are cases that the bases' trials showed (run record "Release 1.3, tape-
      - note
      - In the bases, tree nets are ranked by the arrival that an estimate of 69 ps plus 0.44 ps per um gives, the feed buffer is a BUFx16f, and the targets are taken again on the finished tree. One pin of 17 lands more than 20 ps from its aim at 800 MHz (+20.2 ps at FF) and none at 900 MHz.
      - The tree stage's SRAM lines in ``3_cts.log`` of each base, hold into SRAM inputs in ``runs/worst_paths_bases/``
+
+Eighth review
+-------------
+
+This review covers the invalid-depth code of release 1.4 and its metal-only ECO on both tape-out bases (specification, section *Release 1.4: invalid-depth code*).
+M1 to M5 are the rows of the review of its plan, against the requirements, the plan and the released design's documents, fixed in the plan before any edit list was written.
+E1 to E5 are cases that the change's trials showed (run record "Release 1.4, metal-only ECO"), each run on the changed layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Release 1.1 ignores bits 23:21 of word 179, so an image with bit 23 set is legal there, and under release 1.4 it turns every flagged depth from 0 into 4095.
+     - minor
+     - The interface says that an image keeps the output of releases 1.1 to 1.3 only with bit 23 clear, and that bits 22:21 stay ignored.
+     - ``model`` run with bits 22:21 set and bit 23 clear, equal to release 1.1's output; ``model`` frames of an image with bit 23 set
+   * - M2
+     - An OR after each depth bit needs 36 gates, more than the islands in the output buffer's channel hold, and puts a spare gate and its wire on ``depth_ready`` to ``entry[1][9]``, the 800 MHz base's worst path (+47.4 ps).
+     - serious
+     - The edit points come from each base's netlist: the OR2 of ``low`` and the quotient's QN ahead of the entry selects, whose inputs take ``low & ~C`` and the QN masked by ``~(low & C)``, 12 masks and four shared cells. No spare stands on the ``depth_ready`` path, which moved by 0.5 ps at 800 MHz (+47.4 to +46.9 ps on the flow's extraction).
+     - Own equivalence proof and sign-off ``equiv`` and ``rtl`` of both changed netlists, paths through the rewired pins in ``runs/worst_paths_metal/``
+   * - M3
+     - One edit list for both bases, derived by comparing netlists, gives new cones of complex gates that no island holds, and the two syntheses name nets differently.
+     - serious
+     - One list for each base, written against its final netlist and spare list; ``make m800-edits`` and ``m900-edits`` write them again from the released bases and compare.
+     - Sign-off ``frozen`` and ``goals`` of both changed configurations
+   * - M4
+     - A spare flop with QN only, wired the cheapest way, holds the complement of its RTL register, and the full proof then ends undecided.
+     - serious
+     - An AOI22 takes the select of the registers that the flop joins and its complement, so D is ``sel ? new : ~QN`` and the flop holds the true value; the stage writes a map from spare to register, and the own proof names each spare after its register.
+     - Sign-off ``equiv``, the own equivalence proof with the map
+   * - M5
+     - The plan kept the patch in a new folder and asked for a make target running hand mutants, a mutation check of the project's own beside sign-off's.
+     - serious
+     - The patches stand in ``eco/`` under names of their own, and the new logic is covered by directed bench cases and by sign-off's mutant draws with three more seeds.
+     - Bench runs ``model``, ``core_reset`` and ``stalls`` with the code select, sign-off ``mutants`` of the copy
+   * - E1
+     - The first edit lists left the old wiring of five changed nets on M6 and M7 out of the change: a pin that leaves a net reroutes the whole net, and the base had routed those nets up to M7 (``frozen`` failed on V5 to M7 at 800 MHz).
+     - minor
+     - The lists take, among nets of the same value and among spare flops, those that the base wires on M5 and below. The nets that the OR2 inputs leave cannot be chosen, and two of them at 800 MHz and three at 900 MHz reach M6 or M7, so those layers change and ``layers`` keeps V7 and up (800 MHz) and V6 and up (900 MHz). Listed as open.
+     - Sign-off ``frozen``, ``flow/mask_diff.py`` on both bases
+   * - E2
+     - A shared NAND2x1 drove the twelve masks across four islands, and the path from the confidence through ``low`` to the entries fell from +246 ps to -7.6 ps at SS on the 800 MHz base.
+     - serious
+     - The island's LVT BUFx4f drives the mask net.
+     - Paths through the rewired pins, sign-off ``slack``
+   * - E3
+     - The ``param_words[567]`` flop's QN ran 161 um to the head (0.66 ns of slew at SS against 0.32 ns), and the capture gate's enable, driven by an INVx1, gained about 100 um (0.44 ns).
+     - serious
+     - The head's flop stands beside the capture gate's enable, and an LVT BUFx4f drives each new net that runs far.
+     - Sign-off ``electrical`` of both changed layouts
+   * - E4
+     - The first changed netlist was written with the 1.2 million fill, tap and decap cells, which the spare check could not read and which slowed the equivalence proof.
+     - minor
+     - The netlist is written without them, as the base's is.
+     - The own checks of both changed layouts
+   * - E5
+     - The own proof takes each spare flop for its register, but the register is on a clock gate in the RTL and the spare on an ungated leaf with the enable on its D, so the gates are no cells to pair.
+     - minor
+     - With a register map the proof reads the clock gates as enables.
+     - The own equivalence proof of both changed netlists

@@ -68,7 +68,7 @@ The soft-argmax head takes the 16 logits z_b of a pixel:
 * S is the sum of e_b (32,768 to 524,288) and N the sum of b e_b,
 * depth = floor(256 N / S), 0 to 3840,
 * confidence = min(255, floor(2^23 / S)),
-* low = 1 if confidence < T, else 0, with T the threshold in model word 179, and the depth field is then 0.
+* low = 1 if confidence < T, else 0, with T the threshold in model word 179, and the depth field is then the invalid code, 0 with the code select C of word 179 clear and 4095 with it set.
 
 The table is 2^15 x 2^(-k/8) rounded to the nearest integer, so one logit step is an eighth of a binary order of magnitude.
 A single dominant bin gives a confidence of 255, and 16 equal bins give 16.
@@ -98,10 +98,10 @@ Weight byte j of a word lies at bits 8j+7 to 8j and is a signed 8-bit value.
      - Bias of output channel n, bits 23:0, signed; bits 31:24 are ignored
      -
    * - 163 + 2n
-     - Scale of output channel n, bits 15:0, and shift, bits 20:16; bits 31:21 are ignored, except bits 31:24 of word 179
+     - Scale of output channel n, bits 15:0, and shift, bits 20:16; bits 31:21 are ignored, except bits 31:23 of word 179
      -
    * - 179
-     - Bits 31:24: confidence threshold T, unsigned (release 1.1; release 1.0 ignores them)
+     - Bits 31:24: confidence threshold T, unsigned (release 1.1; release 1.0 ignores them); bit 23: code select C (release 1.4; earlier releases ignore it); bits 22:21 are ignored
      -
 
 Output channel n counts 0 to 3 for layer 1, 4 to 7 for layer 2 and 8 for layer 3.
@@ -317,6 +317,9 @@ The requantize stage takes its parameters from ``param_words`` (18 x 32 bits, wo
    * - ``threshold``
      - 8
      - Bits 31:24 of model word 179 from the parameter registers (``param_words[575:568]``), taken with the logits
+   * - ``code_select``
+     - 1
+     - Bit 23 of model word 179 (``param_words[567]``, release 1.4), taken with the logits into ``pixel_code_select``
    * - ``held``
      - 2
      - Results taken from requantize and not yet sent on the depth port (0 to 3)
@@ -942,3 +945,95 @@ The bases rank every tree net instead by how far its arrival at SS plus that est
 The feed buffer is a BUFx16f (a BUFx10 in release 1.0), which drives the long wire to the macros farthest from an early net faster, and the pin buffer can also be sized up to a BUFx16f.
 The feed buffers load the tree nets that they hang on, and a trunk net moves every register behind it, so the targets are taken again before the second round of tuning and on the finished tree.
 These settings stand in ``flow/base.tcl`` and apply to the bases only.
+
+Release 1.4: invalid-depth code
+-------------------------------
+
+Release 1.4 gives a flagged pixel a depth code that a host can tell from any measured depth, and makes that change on both tape-out bases of release 1.3 by metal alone.
+Bit 23 of model word 179 becomes the code select C.
+A flagged pixel's depth field is 0 with C = 0, as in release 1.1, and 4095 with C = 1 (section *Arithmetic*, and the interface's depth stream).
+The RTL, model and testbench changes are patches of their own in ``eco/`` (``code_select_rtl.patch``, ``code_select_model.patch`` and ``code_select_bench.patch``), which make applies after release 1.1's patches to a copy in ``build/code/src``.
+Release 1.1's patches and copy, the bases' scripts and their released layouts stay as they are.
+
+Logic
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Unit and clock
+     - Function
+   * - ``param_words[567]``
+     - ``hdn_model_store``, ``param_gate``
+     - Bit 23 of word 179, loaded by the copy after a swap like the rest of the word
+   * - ``pixel_code_select``
+     - ``hdn_argmax_head``, ``capture_gate``
+     - C, taken together with the pixel's logits and ``pixel_threshold``
+
+The model store already loads all 32 bits of each parameter word, so its RTL is unchanged.
+Synthesis removed bits 23:21 of word 179 while nothing read them, and bit 23 now stays because the head reads it.
+Neither register has a reset, as no parameter bit has one.
+Both are read only after a model is loaded, since every depth word leaves the block from a frame that a loaded model computed.
+A spare flop has no reset either, so a register with one could not be built from the islands.
+In the head each of the 12 depth bits of the result becomes ``low ? C : q`` for the quotient bit q, which is ``d | (low & C)`` for the release 1.1 bit d.
+Bit 26, the confidence, ``first`` and ``row_end`` are unchanged, and so are throughput, latency, resets and crossings.
+
+Edit points
+~~~~~~~~~~~
+
+Both bases come from their own synthesis, so each has its own edit list, written against its final netlist and spare list (``eco/code_select_800.edits`` and ``eco/code_select_900.edits``).
+``flow/metal_edits.py`` found the edit points by query in each base's netlist and chose the spares, and its output is committed.
+``make m800-edits`` and ``m900-edits`` write the lists again from the released bases and compare them with the committed ones.
+
+In both netlists synthesis folds the zeroing of each depth bit into one OR2 ahead of the output buffer's select gates, whose inputs are ``low`` and the quotient register's QN, so that the OR2 gives the complement of the release 1.1 depth bit to the three entries.
+The change rewires the two inputs of each OR2 and leaves every gate after it as it is.
+Its ``low`` input takes ``low & ~C``, and its quotient input takes the quotient's QN masked by ``~(low & C)``.
+The OR2 then gives the quotient's QN for ``low`` = 0 and ``~C`` for ``low`` = 1.
+The edit stage checks each OR2's function from Liberty before it writes the list.
+No spare gate stands on the path from ``depth_ready`` to the entries.
+
+.. list-table:: Spares of each base's edit list
+   :header-rows: 1
+
+   * - Function
+     - Spares
+   * - ``param_words[567]``
+     - a flop, an AOI22 for the load and hold, the island's LVT BUFx4f toward the head
+   * - ``pixel_code_select``
+     - a flop, an AOI22 for the capture and hold, the island's LVT BUFx4f toward the depth bits
+   * - C in true form, ``~(low & C)``, ``low & ~C``
+     - an INV, a NAND2 with the island's LVT BUFx4f on its twelve loads, an AND2
+   * - each depth bit's mask
+     - an AND2, AO21 or OA21 used as a two-input AND, 12 in all
+
+Each new register is a spare flop on a ``core_clk`` leaf, so it has no clock gate.
+Its AOI22 takes the select of the registers that it joins and its complement, both already in the netlist.
+For ``param_words[567]`` they are the select of word 179's load, which the other bits of the word take, and the QN of ``copy_word[23]``.
+For ``pixel_code_select`` they are the enable of the capture gate and its complement, and the first flop's QN behind its buffer.
+The flop's D is then ``sel ? new : ~QN``, so the flop holds the register's true value, and each spare flop keeps its scan chain place, clock leaf and scan enable.
+The edit stage writes a map from spare flop to RTL register (``register_map.txt``), and the project's own equivalence proof names each spare flop after its register.
+Each group takes the island nearest what it connects to: the word 179 registers, the capture gate's enable, and the head's OR2 gates for the shared terms and each bit's mask.
+The head's flop stands beside the capture gate, so that the gate's enable, which the change cannot resize, gains no long wire, and each new net that runs far (the two flops' values and the mask) is driven by an LVT BUFx4f.
+A flop whose scan net the base wires above M5 is taken last, and so is a net of the same value that the base wires above M5.
+That edit list uses 22 spares in 6 islands and touches 47 nets on each base.
+
+Layout
+~~~~~~
+
+``flow/metal_eco.tcl`` reads the released base database and applies the list: each listed pin leaves its net (a spare's tie, or the OR2's old input) and joins the listed net.
+It stops unless every listed spare pin is on its island's tie or open, every base pin is an input, and every changed net ends with one driver and a load.
+The changed nets lose their wiring.
+``flow/metal_route.tcl`` reads that DEF into a scratch session, turns the wiring of every other net into special wires, which the router neither moves nor routes again, and routes the changed nets alone on M2 to M5.
+``flow/metal_splice.py`` copies their wiring into the edited DEF, whose other nets keep the base's wiring line for line, and stops on a changed net that connects other pins or lies above M5.
+``flow/metal_final.tcl`` reads the result, marks the unused spares dont_touch again and stops on an antenna violation, since a metal-only change can add no diode.
+Every cell, fill included, stays in its base place.
+Sign-off holds the result to the base with ``[frozen]`` ``base_layers``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and ``outline``, and with the goals on added, removed, moved and resized cells and on rerouted nets.
+
+Timing and masks
+~~~~~~~~~~~~~~~~
+
+The new paths run from the confidence through ``low`` and the shared gates into the entries, and from the quotient registers through each bit's mask.
+On the changed layouts their worst setup slack at SS is +67.2 ps (800 MHz) and +111.8 ps (900 MHz), and their worst hold slack at FF +43.2 and +40.4 ps, both above the bases' goals, so sign-off's setup fell by 0.5 and 0.6 ps and hold did not fall (run record "Release 1.4, metal-only ECO").
+The changes need the masks M2 to M7 and V1 to V6 (800 MHz) and M2 to M6 and V1 to V5 (900 MHz), with every base layer and M1 unchanged.
+On the upper layers of those lists the change only removes wiring: each net that a rewired pin leaves is routed again as a whole on M2 to M5, and a few of those nets reached M6 or M7 in the base.

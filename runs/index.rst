@@ -115,3 +115,12 @@ Figures are from the run's own reports, at SS unless marked.
      - 800: 59, 900: 109 edges, free tracks
      - 0
      - 800: 5,140, 900: 5,222 (sign-off cell area)
+   * - Release 1.4, metal-only ECO (release_1_4_metal.rst)
+     - 568d27c, b74cb0a, a94ee2c
+     - the invalid-depth code wired from spare cells on both released bases to GDS, SIGNOFF PASS of both changes
+     - 800: +50.9, 900: +36.5 (sign-off; bases +51.4 and +37.1)
+     - 0
+     - 800: +19.8, 900: +20.0 (sign-off)
+     - no global route of the design: 47 nets routed alone, 0 markers
+     - 0
+     - 800: 5,140, 900: 5,222 (sign-off cell area, unchanged)

@@ -274,7 +274,7 @@ CI (``.ci/run``, empty ``HOME``, fresh clone of b363586) passed in 9.3 minutes.
 Not run or open
 ---------------
 
-- The 900 MHz base's global route ends with OPEN_OVERFLOW edges over capacity against release 1.2's 59 to 69, in the layer 1 channel. It routed with no marker and passed sign-off's routing check.
+- The 900 MHz base's global route ends with 109 edges over capacity against release 1.2's 59 to 69, in the layer 1 channel. It routed with no marker and passed sign-off's routing check.
 - The port registers of the 900 MHz base lie up to 20.9 ps from the mean at SS once the ECO round has moved ``layer1_rows.rd_data[96]``, against release 1.2's 9.8 ps. That register's leaf buffer is 11 ps slower on routed wires than on the tree stage's estimates; why the leaf drifts that far was not looked into further.
 - The give-back limit rests on one measured loss (12 ps at 800 MHz, trial 3), and its effect on a metal-only ECO's reroute is not measured.
 - No metal-only ECO was made on either base, so the procedure of the integration notes has not been run.

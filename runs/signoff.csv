@@ -33,6 +33,23 @@ songlark_hdn_800,setup_slack_ns,0.051373
 songlark_hdn_800,synth_cells,26199
 songlark_hdn_800,timed_endpoints,32156
 songlark_hdn_800,wire_length_um,652351
+songlark_hdn_800_metal,bench_latency_excess_cycles,1673
+songlark_hdn_800_metal,bench_pause_latency_excess_cycles,1622
+songlark_hdn_800_metal,bench_pause_wait_cycles,1352
+songlark_hdn_800_metal,bench_pixel_cycles,326
+songlark_hdn_800_metal,cell_area_um2,5139.64
+songlark_hdn_800_metal,core_area_um2,95670.9
+songlark_hdn_800_metal,die_area_um2,95670.9
+songlark_hdn_800_metal,excepted_endpoints,336
+songlark_hdn_800_metal,exceptions,26
+songlark_hdn_800_metal,hold_slack_ns,0.01975
+songlark_hdn_800_metal,max_delays_ns,1.25
+songlark_hdn_800_metal,period_ns,1.25
+songlark_hdn_800_metal,power_mw,91.5136
+songlark_hdn_800_metal,setup_slack_ns,0.05086
+songlark_hdn_800_metal,synth_cells,25955
+songlark_hdn_800_metal,timed_endpoints,32160
+songlark_hdn_800_metal,wire_length_um,653129
 songlark_hdn_900,bench_latency_excess_cycles,1673
 songlark_hdn_900,bench_pause_latency_excess_cycles,1622
 songlark_hdn_900,bench_pause_wait_cycles,1352
@@ -50,6 +67,23 @@ songlark_hdn_900,setup_slack_ns,0.037119
 songlark_hdn_900,synth_cells,26694
 songlark_hdn_900,timed_endpoints,32156
 songlark_hdn_900,wire_length_um,663308
+songlark_hdn_900_metal,bench_latency_excess_cycles,1673
+songlark_hdn_900_metal,bench_pause_latency_excess_cycles,1622
+songlark_hdn_900_metal,bench_pause_wait_cycles,1352
+songlark_hdn_900_metal,bench_pixel_cycles,326
+songlark_hdn_900_metal,cell_area_um2,5221.58
+songlark_hdn_900_metal,core_area_um2,95670.9
+songlark_hdn_900_metal,die_area_um2,95670.9
+songlark_hdn_900_metal,excepted_endpoints,336
+songlark_hdn_900_metal,exceptions,26
+songlark_hdn_900_metal,hold_slack_ns,0.019989
+songlark_hdn_900_metal,max_delays_ns,1.111
+songlark_hdn_900_metal,period_ns,1.111
+songlark_hdn_900_metal,power_mw,97.2833
+songlark_hdn_900_metal,setup_slack_ns,0.036503
+songlark_hdn_900_metal,synth_cells,27050
+songlark_hdn_900_metal,timed_endpoints,32160
+songlark_hdn_900_metal,wire_length_um,664440
 songlark_hdn_eco,bench_latency_excess_cycles,1673
 songlark_hdn_eco,bench_pause_latency_excess_cycles,1622
 songlark_hdn_eco,bench_pause_wait_cycles,1352
