@@ -205,7 +205,7 @@ own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xc
 # at a time, and a miss among them still leaves every sign-off verdict; their
 # output is in build/metal_checks.log.
 signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
-	m800-gds m900-gds
+	m800-gds m900-gds m800-syn m900-syn
 	$(MAKE) -k -j2 m800-own-checks m900-own-checks >build/metal_checks.log 2>&1 & checks=$$!; \
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
@@ -597,12 +597,12 @@ m$(1)-scan-shift: build/g$(1)/metal/scan/files.f
 m$(1)-reset-xcheck-final: build/g$(1)/metal/scan/netlist.f
 	$$(SIM_RUN) --timescale 1ns/1ps -f build/g$(1)/metal/scan/netlist.f checks/reset_xcheck_tb.sv --top reset_xcheck_tb +netlist
 
-m$(1)-vt-check: $$(M$(1)_FINAL).odb build/g$(1)/metal/layout/$$(DESIGN_TOP).gds
+m$(1)-vt-check: $$(M$(1)_FINAL).odb build/g$(1)/metal/layout/$$(DESIGN_TOP).gds m$(1)-syn
 	python3 checks/vt_check.py build/g$(1)/metal/syn/$$(DESIGN_TOP).v $$(M$(1)_FINAL).v build/g$(1)/metal/layout/$$(DESIGN_TOP).gds
 
 # the final netlist against the release 1.4 copy, in full, with each spare
 # register under the name of the register that it holds
-m$(1)-eq-final: $$(M$(1)_FINAL).odb build/g$(1)/metal/design.json
+m$(1)-eq-final: $$(M$(1)_FINAL).odb build/g$(1)/metal/design.json m$(1)-syn
 	$$(MAKE) eq-final $$(M$(1)_VARS) FINAL_NETLIST=$$(M$(1)_FINAL).v EQ_DESIGN_JSON=$$(CODE_SRC)/design.json \
 		EQ_PREFIX=g$(1)_metal_ EQ_REGISTER_MAP=$$(CURDIR)/build/g$(1)/metal/layout/register_map.txt
 
