@@ -116,7 +116,7 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 800: 5,140, 900: 5,222 (sign-off cell area)
    * - Release 1.4, metal-only ECO (release_1_4_metal.rst)
-     - 568d27c, b74cb0a, a94ee2c
+     - 568d27c, b74cb0a, a94ee2c, 518fd44 (release, clean rebuild)
      - the invalid-depth code wired from spare cells on both released bases to GDS, SIGNOFF PASS of both changes
      - 800: +50.9, 900: +36.5 (sign-off; bases +51.4 and +37.1)
      - 0

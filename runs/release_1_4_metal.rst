@@ -1,7 +1,7 @@
 Release 1.4, metal-only ECO
 ===========================
 
-:Commits: 568d27c (stage, checks and configurations), b74cb0a (function patches), a94ee2c (spare check with the edit list), COMMIT_RECORD (record)
+:Commits: 568d27c (stage, checks and configurations), b74cb0a (function patches), a94ee2c (spare check with the edit list), 518fd44 (record and clean rebuild), 5061736 (synthesis as a prerequisite)
 :Command: ``make m800-gds m900-gds``, ``make m800-own-checks m900-own-checks``, ``make code-bench``, ``signoff run signoff/songlark_hdn_800_metal.toml --record`` and ``_900_metal.toml`` (``--only`` for the trials, each with its own ``--out``); layout sessions at 4 threads of the Makefile's ``PNR``, sign-off at its default
 :Stage reached: the release 1.4 copy, its bench at both periods and sign-off's mutant draws, synthesis of the copy at both periods, edit lists of both bases, the changed layouts to GDS, the own checks, the full sign-off runs with ``--record``
 :Decided: the invalid-depth code on both tape-out bases by metal alone, from the released databases, with 22 spare cells and 47 rerouted nets each
@@ -10,7 +10,7 @@ Edit lists
 ----------
 
 ``flow/metal_edits.py`` read each base's final netlist (``6_eco.v``) and DEF, found each depth bit's OR2 by its inputs (the quotient register's QN behind buffers, and one ``low`` net common to all twelve), checked its function from Liberty, found the select of word 179's load as the one signal that the gates of every word 179 register share, and took the capture gate's enable and its complement from the netlist.
-The two lists are ``eco/code_select_800.edits`` and ``eco/code_select_900.edits``, 82 connections and 2 register maps each.
+The two lists are ``eco/code_select_800.edits`` and ``eco/code_select_900.edits``, 86 connections and 2 register maps each.
 
 .. list-table:: Spares used, by island
    :header-rows: 1
@@ -145,8 +145,9 @@ Sign-off
      - 465.0, 55.4; 20.9 / 14.6 ps
      - 465.5, 55.4; 20.8 / 14.6 ps
 
-Of the 800 MHz base's +30 ps setup margin above the goal's floor, the change used 0.5 ps; hold did not fall.
-Of the 900 MHz base's, it used 0.6 ps of setup (+37.1 to +36.5 ps, on the path from ``hist_valid`` to ``stream_in``'s low gate, which the change does not touch); hold did not fall.
+The bases kept at least +30 ps of setup and +15 ps of hold for a metal-only change.
+At 800 MHz the change took 0.5 ps of setup (+51.4 to +50.9 ps, on the path from ``depth_ready`` into the entries, which it does not touch) and no hold.
+At 900 MHz it took 0.6 ps of setup (+37.1 to +36.5 ps, on the path from ``hist_valid`` to ``stream_in``'s low gate, which it does not touch) and no hold.
 The 900 MHz change's clock figures move by 0.4 to 0.5 ps, as the new wires add coupling to nearby clock wires in the extraction, while the clock nets keep their wiring (sign-off ``frozen`` ``clock_tree``: 0 changes).
 
 Masks
@@ -169,7 +170,7 @@ Trials
 2. A shared NAND2x1 drove the twelve bit masks across four islands. The path from the confidence through ``low``, the NAND2 and a mask into ``entry[1][5]`` came out at -7.6 ps at SS on the 800 MHz base, against +246 ps through the OR2's ``low`` input before the change. The island's LVT BUFx4f now drives the mask net, and the worst such path is +67.2 ps.
 3. The first final netlists held the 1.2 million fill, tap and decap cells of the DEF, which the spare check could not read. They are written without them, as the bases' are.
 4. A partial sign-off (``--only`` slack, electrical and the layout checks) of the 800 MHz change failed ``electrical``: ``param_words[567]``'s spare flop drove its QN 161 um to the head's AOI22 (0.655 ns of slew at SS against 0.32 ns), and the capture gate's enable, which an INVx1 of the base drives, gained about 100 um to the head's flop (0.440 ns). The head's flop now stands beside the capture gate, and an LVT BUFx4f drives each of the two flops' values toward its loads (22 spares, 47 nets). Sign-off then passed ``electrical`` on both bases.
-5. The own equivalence proof of the changed netlists with the copy's RTL did not end within an hour in its first form, while the same job on each base ends in 30 s. See *Equivalence* below.
+5. The own equivalence proof of the changed netlists with the copy's RTL did not end in any form tried (up to 49 minutes), while the same job on each base ends in 30 s. See *Equivalence* below.
 
 Equivalence
 -----------
@@ -177,8 +178,9 @@ Equivalence
 Sign-off's ``equiv`` (against the copy synthesized at the grade's period) and ``rtl`` (against the copy's RTL, all but the multipliers' 501 points proved) passed on both changed netlists.
 The project's own proof (``make m800-eq-final``, ``m900-eq-final``: the final netlist against the copy's RTL, each spare flop named after its register by the map, clock gates read as enables) ended undecided on both bases, exit code 2 after 2,911 s (800 MHz) and 2,914 s (900 MHz): the search for a relation between the registers used up its share, 5,229 of the golden's registers stayed unknown, and no port showed a difference.
 The same job on each base as released ends EQUIVALENT in 30 s.
-The first form, without reading the clock gates as enables, had not ended after 20 minutes and was stopped.
-The proof takes its guiding stages from the copy's synthesis, whose netlist (25,972 cells at 800 MHz) is not the one that the change keeps (the base's, from release 1.1's synthesis, 26,199), which is the likely cause; a trial with the base's synthesis stages as the guide is listed below with its outcome.
+The first form, without reading the clock gates as enables, had not ended when it was stopped after 18 minutes.
+The proof takes its guiding stages from the copy's synthesis, whose netlist (25,972 cells at 800 MHz) is not the one that the change keeps (the base's, from release 1.1's synthesis, 26,199).
+A trial at 800 MHz with the base's synthesis stages as the guide in their place ended undecided as well (exit 2 after 2,885 s), and one without the register map had not ended when it was stopped after 10 minutes, so the cause is not settled.
 The own proof is a listed miss (``signoff/pending``), with sign-off's ``equiv``, ``rtl`` and gate-level bench runs on both changed netlists as the evidence that stands.
 
 The bases' clock trees
@@ -242,4 +244,11 @@ Not run or open
 Clean rebuild
 -------------
 
-CLEAN_TEXT
+``make signoff`` from an empty ``build/`` in a fresh clone of 518fd44 took 174 minutes.
+It rebuilt release 1.0 (SIGNOFF PASS, 28 passed), the release 1.1 ECO (29), both bases (29 each) and both changed bases (29 each), every record equal, and ``lock`` was not applicable in the clone, which lies outside the project's home.
+The DEFs and netlists of release 1.0, release 1.1, both bases and both changed bases equal those of the working build from which this record's figures come.
+The own checks of releases 1.0 and 1.1 and of both bases passed.
+Of the changed bases' own checks, all passed but two: the equivalence proof ended undecided again on both (exit 2 after 2,917 s and 2,888 s), and the Vt check stopped on the missing synthesis netlist, since it ran beside the proof that starts that synthesis.
+The Vt check, run again in the clone once the netlist stood, passed on both (no SLVT cell, 95.2% and 81.0% RVT), and 5061736 makes the synthesis its prerequisite.
+``make views-800-metal`` and ``views-900-metal`` then built the changed bases' views in the clone, each abstract equal to release 1.0's in size and all 158 pins, with the spare list marking the 22 used spares and the mask list (7.7 and 3.6 minutes, the first with release 1.0's views).
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone of 518fd44) passed in 11.6 minutes, with the copy's bench at both periods.
