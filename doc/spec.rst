@@ -1034,6 +1034,6 @@ Timing and masks
 ~~~~~~~~~~~~~~~~
 
 The new paths run from the confidence through ``low`` and the shared gates into the entries, and from the quotient registers through each bit's mask.
-On the changed layouts their worst setup slack at SS is +67.2 ps (800 MHz) and +111.8 ps (900 MHz), and their worst hold slack at FF +43.2 and +40.4 ps, both above the bases' goals, so sign-off's setup fell by 0.5 and 0.6 ps and hold did not fall (run record "Release 1.4, metal-only ECO").
+On the changed layouts their worst setup slack at SS is +67.2 ps (800 MHz) and +111.8 ps (900 MHz), and their worst hold slack at FF +43.2 and +40.4 ps, both above the bases' goals; sign-off's setup moved by 0.5 and 0.6 ps, on paths that the change does not touch, and hold did not fall (run record "Release 1.4, metal-only ECO").
 The changes need the masks M2 to M7 and V1 to V6 (800 MHz) and M2 to M6 and V1 to V5 (900 MHz), with every base layer and M1 unchanged.
 On the upper layers of those lists the change only removes wiring: each net that a rewired pin leaves is routed again as a whole on M2 to M5, and a few of those nets reached M6 or M7 in the base.
