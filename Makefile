@@ -19,6 +19,7 @@ LAYOUT ?= build/layout
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SDC_DEPS ?= $(FLOW_SDC)
 GRADE_SETTINGS ?=
+CTS_SCRIPT ?= flow/cts.tcl
 SCAN_DIR ?= build/scan
 
 include tools/tools.mk
@@ -101,7 +102,7 @@ ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800
 
 # clock trees, repair, routing and the final layout
 HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS)
-CTS_INPUTS := $(STAMPS)/place.sum flow/cts.tcl flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
+CTS_INPUTS := $(STAMPS)/place.sum $(CTS_SCRIPT) flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl $(HOOK_INPUTS)
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl flow/extract.tcl
 ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/settings_route.tcl $(HOOK_INPUTS)
@@ -121,7 +122,7 @@ $(STAMPS)/gds.sum: STAGE_INPUTS = $(GDS_INPUTS) $(SIGNED).def
 $(STAMPS)/gds.sum: $(GDS_INPUTS) $(SIGNED).def
 
 $(LAYOUT)/3_cts.odb: $(STAMPS)/cts.sum
-	set -o pipefail; $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT)/3_cts.log
+	set -o pipefail; $(PNR) $(CTS_SCRIPT) 2>&1 | tee $(LAYOUT)/3_cts.log
 
 $(LAYOUT)/4_route.odb: $(STAMPS)/route.sum
 	set -o pipefail; $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT)/4_route.log
@@ -661,3 +662,51 @@ code-bench: build/g800/metal/design.json build/g900/metal/design.json
 	signoff run signoff/$(DESIGN_TOP)_900_metal.toml --only lock,design,bench --out build/signoff_code_900
 
 .PHONY: code-src code-bench
+
+# release 1.5: power recovery in a base revision of both grades
+# The copy is release 1.4's with the macro clock gates on top; the patches of
+# releases 1.1 and 1.4 and their copies stay as they are.
+LP := build/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := eco/macro_gate_rtl.patch
+LP_RTL := $(addprefix $(LP_SRC)/,$(DESIGN_RTL) rtl/hdn_macro_gate.sv)
+
+$(LP)/stamps/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES) $(LP_PATCHES)
+$(LP)/stamps/src.sum: $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES) $(LP_PATCHES)
+$(LP_SRC)/design.json $(LP_RTL) &: $(LP)/stamps/src.sum
+	$(call patched_copy,$(LP_SRC),$(ECO_PATCHES) $(CODE_PATCHES) $(LP_PATCHES))
+
+lp-src: $(LP_SRC)/design.json
+
+.PHONY: lp-src
+
+# Bases of release 1.5 in folders of their own, with the release 1.0 rules
+# above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. They take
+# the bases' settings, and their tree stage is flow/cts_lp.tcl, which places
+# and hangs the macro clock gates and hangs the spare flops on leaves.
+define lp_rules
+LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SYN_RTL='$$(LP_RTL)' SYN_SDC=$$(GRADE_SDC) \
+	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)' FLOW_SDC=$$(GRADE_SDC) FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' \
+	GRADE_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl \
+	SCAN_DIR=build/lp$(1)/scan SKEW_SPEF=build/lp$(1)/layout/6_eco_rc.spef \
+	PLACED_NETLIST=build/lp$(1)/layout/2_place.v FINAL_NETLIST=build/lp$(1)/layout/6_eco.v \
+	EQ_DESIGN_JSON=build/lp/src/design.json EQ_PREFIX=lp$(1)_ \
+	DATABASE=build/lp$(1)/layout/6_eco.odb SPEF=build/lp$(1)/layout/6_eco_rc.spef OUT_DIR=build/lp$(1)/paths
+
+build/lp$(1)/design.json: $$(LP_SRC)/design.json constraints/grade_$(1).sdc
+	mkdir -p build/lp$(1)
+	$$(GRADE_DESIGN) $$(LP_SRC)/design.json constraints/grade_$(1).sdc $$@
+
+build/lp$(1)/layout/6_eco_rc.spef: build/lp$(1)/layout/6_eco.def flow/extract.tcl
+	set -o pipefail; EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ \
+		openroad -exit -no_splash flow/extract.tcl 2>&1 | tee build/lp$(1)/layout/6_eco_rc.log
+
+lp$(1)-src: build/lp$(1)/design.json
+
+lp$(1)-%: lp$(1)-src
+	$$(MAKE) $$* $$(LP$(1)_VARS)
+
+.PHONY: lp$(1)-src
+endef
+
+$(foreach grade,$(GRADES),$(eval $(call lp_rules,$(grade))))

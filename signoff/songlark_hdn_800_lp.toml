@@ -1,0 +1,99 @@
+include = "signoff/songlark_hdn.limits.toml"
+name = "songlark_hdn_800_lp"
+design = "build/lp800/design.json"
+
+[vars]
+layout = "build/lp800/layout"
+
+[files]
+synth = "build/lp800/syn/songlark_hdn.v"
+def = "$layout/6_eco.def"
+gds = "$layout/songlark_hdn.gds"
+
+# a base revision of the release 1.4 function with the macro clocks gated,
+# in release 1.0's outline, so that the chip top takes it through the same abstract
+[frozen]
+start = "build/layout/6_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the base revision keeps release 1.0's outline, notch, pins and pin order"
+
+# one constraint body for both bases, with the numbers of constraints/grade_800.sdc
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_func.sdc"]
+vars = { GRADE = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_shift.sdc"]
+vars = { GRADE = "800" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node.req$*"]
+to = ["model_store.request_sync.first_stage*"]
+reason = "four-phase request from the ring, synchronized in the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node.req_kind*", "ring_node.req_addr*", "ring_node.req_data*"]
+to = ["model_store.request_kind*", "model_store.request_address*", "model_store.request_data*"]
+reason = "request fields, held from req rising to ack falling and captured after the synchronized req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["model_store.ack$*", "model_store.loaded$*", "model_store.swap_pending$*", "core_reset.second_stage*"]
+to = ["ring_node.core_levels.first_stage*"]
+reason = "acknowledge and core levels read by the ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["model_store.ack_status*", "model_store.ack_data*"]
+reason = "answer fields, held while ack is high and read after the synchronized ack"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the ports, each through its own two-flop synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["depth_data[27]", "depth_data[28]", "depth_data[29]", "depth_data[30]", "depth_data[31]"]
+reason = "bits 31:27 of the depth word are zero by the interface"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
+
+# A metal-only ECO can add no hold cell and resize no driver, and its
+# rerouting moves neighbouring wires, so the base keeps margin for one.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
+# the power at the workload that the gated macro clocks must reach
+[[goal]]
+figure = "power_mw"
+max = 65.0
