@@ -72,6 +72,8 @@ eco-eq-final: $(ECO_FINAL_NETLIST) $(ECO_SYN_NETLIST)
 # simulation
 SIM_RUN ?= $(SIM) sim --threads 4
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# the gating checks of release 1.5 run the workload with the kit's latch model
+GATING_SIM = $(SIM_RUN) --timescale 1ns/1ps -v $(KIT_SEQ_MODEL) -nospecify
 
 .PHONY: reset-xcheck reset-xcheck-final eco-reset-xcheck eco-reset-xcheck-final eco-eq-final
 
