@@ -678,7 +678,13 @@ $(LP_SRC)/design.json $(LP_RTL) &: $(LP)/stamps/src.sum
 
 lp-src: $(LP_SRC)/design.json
 
-.PHONY: lp-src
+# Macro clock edges against accesses and the read registers' capture cycle
+# over the workload, each also on its bad copies. The copy's bench reads the
+# cases of the release 1.4 copy.
+lp-gating: lp-src code-src
+	SIM_RUN="$(GATING_SIM)" checks/gating_checks.sh $(LP_SRC)
+
+.PHONY: lp-src lp-gating
 
 # Bases of release 1.5 in folders of their own, with the release 1.0 rules
 # above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. They take
@@ -693,7 +699,7 @@ LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SY
 	EQ_DESIGN_JSON=build/lp/src/design.json EQ_PREFIX=lp$(1)_ \
 	DATABASE=build/lp$(1)/layout/6_eco.odb SPEF=build/lp$(1)/layout/6_eco_rc.spef OUT_DIR=build/lp$(1)/paths
 
-build/lp$(1)/design.json: $$(LP_SRC)/design.json constraints/grade_$(1).sdc
+build/lp$(1)/design.json: $$(LP_SRC)/design.json $$(CODE_SRC)/design.json constraints/grade_$(1).sdc
 	mkdir -p build/lp$(1)
 	$$(GRADE_DESIGN) $$(LP_SRC)/design.json constraints/grade_$(1).sdc $$@
 

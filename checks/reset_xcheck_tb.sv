@@ -32,6 +32,7 @@ module reset_xcheck_tb;
 
   // checks
   bit core_checked = 1'b0;
+  int macro_clock_samples = 0;
   bit ring_checked = 1'b0;
   bit ring_running = 1'b0;
   int core_samples = 0;
@@ -147,7 +148,8 @@ module reset_xcheck_tb;
     join
     repeat (20) @(posedge ring_clk);
 
-    $display("reset_xcheck: %0d core and %0d ring samples, %0d failures", core_samples, ring_samples, failures);
+    $display("reset_xcheck: %0d core and %0d ring samples, %0d macro clock samples, %0d failures", core_samples, ring_samples,
+             macro_clock_samples, failures);
     if (netlist) begin
       $display("reset_xcheck: netlist run; scan_out not judged, unknown in %0d of %0d core samples", scan_out_unknown, core_samples);
     end
@@ -166,3 +168,28 @@ module reset_xcheck_tb;
   end
 
 endmodule
+
+// macro clocks known
+// Each macro's clock pin is sampled just after both edges of core_clk once
+// the checks start. Behind a clock gate it stays unknown while the gate's
+// latch is, so this also covers every macro gate.
+module reset_xcheck_macro_clock (
+  input logic clk
+);
+
+  always @(reset_xcheck_tb.core_clk) begin
+    #0.05;
+    if (reset_xcheck_tb.core_checked) begin
+      reset_xcheck_tb.macro_clock_samples++;
+      if ($isunknown(clk)) begin
+        reset_xcheck_tb.failures++;
+        $error("macro clock unknown at %m at %0t", $realtime);
+      end
+    end
+  end
+
+endmodule
+
+bind fakeram7_256x256 reset_xcheck_macro_clock macro_clock_check (.clk(clk));
+bind fakeram_256x128 reset_xcheck_macro_clock macro_clock_check (.clk(clk));
+bind fakeram7_256x32 reset_xcheck_macro_clock macro_clock_check (.clk(clk));
