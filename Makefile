@@ -684,7 +684,11 @@ lp-src: $(LP_SRC)/design.json
 lp-gating: lp-src code-src
 	SIM_RUN="$(GATING_SIM)" checks/gating_checks.sh $(LP_SRC)
 
-.PHONY: lp-src lp-gating
+# the survivors of release 1.4's mutant draws, each killed on the copy
+lp-survivors: lp-src code-src
+	checks/survivor_checks.sh $(LP_SRC)
+
+.PHONY: lp-src lp-gating lp-survivors
 
 # Bases of release 1.5 in folders of their own, with the release 1.0 rules
 # above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. They take
