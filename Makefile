@@ -89,14 +89,19 @@ check-floorplan: $(LAYOUT)/2_place.odb
 		--settings flow/settings.tcl $(GRADE_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
 
 # the bases' sources are release 1.1's, whose coverage and mutants the
-# second run judges; the 800 MHz base adds its bench at its own period
+# second run judges; the 800 MHz base adds its bench at its own period, and
+# the copies of releases 1.4 and 1.5 run theirs at both periods, the latter
+# with its gating checks and the tests of the earlier survivors
 ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed \
-	build/g800/metal/design.json build/g900/metal/design.json
+	build/g800/metal/design.json build/g900/metal/design.json build/lp800/design.json build/lp900/design.json \
+	lp-gating lp-survivors
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
 	signoff run signoff/$(DESIGN_TOP)_800.toml --only lock,design,bench --out build/signoff_ci_800
 	signoff run signoff/$(DESIGN_TOP)_800_metal.toml --only lock,design,bench --out build/signoff_ci_800_metal
 	signoff run signoff/$(DESIGN_TOP)_900_metal.toml --only lock,design,bench --out build/signoff_ci_900_metal
+	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --only lock,design,bench --out build/signoff_ci_800_lp
+	signoff run signoff/$(DESIGN_TOP)_900_lp.toml --only lock,design,bench --out build/signoff_ci_900_lp
 	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
 	signoff run signoff/$(DESIGN_TOP)_800.toml --early $(G800_LAYOUT)/2_place.def --out build/signoff_early_800
 
@@ -200,14 +205,17 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
 # the whole sign-off, from a clean checkout to GDS: release 1.0, then the
-# ECO of release 1.1 on it, then the bases of both grades and the metal-only
-# change of release 1.4 on each, each run whether or not another passed
-# The changed bases' own checks run beside the sign-off runs, which go one
-# at a time, and a miss among them still leaves every sign-off verdict; their
-# output is in build/metal_checks.log.
+# ECO of release 1.1 on it, then the bases of both grades, the metal-only
+# change of release 1.4 on each and the base revisions of release 1.5, each
+# run whether or not another passed
+# The own checks of the changed bases and of the base revisions run beside
+# the sign-off runs, which go one at a time, and a miss among them still
+# leaves every sign-off verdict; their output is in build/metal_checks.log
+# and build/lp_checks.log.
 signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
-	m800-gds m900-gds m800-syn m900-syn
+	m800-gds m900-gds m800-syn m900-syn lp800-gds lp900-gds
 	$(MAKE) -k -j2 m800-own-checks m900-own-checks >build/metal_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) -k -j2 lp800-own-checks lp900-own-checks lp-gating lp-survivors >build/lp_checks.log 2>&1 & lp_checks=$$!; \
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
@@ -215,8 +223,12 @@ signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds
 	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_800_metal.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_900_metal.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_800_lp.toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_900_lp.toml || status=1; \
 	if wait $$checks; then echo "own checks of the changed bases: passed"; \
 	else echo "own checks of the changed bases: FAILED, see build/metal_checks.log"; status=1; fi; \
+	if wait $$lp_checks; then echo "own checks of the base revisions: passed"; \
+	else echo "own checks of the base revisions: FAILED, see build/lp_checks.log"; status=1; fi; \
 	exit $$status
 
 # hand-off views: GDS, abstract LEF, a timing view for each corner (each in
@@ -497,6 +509,9 @@ $(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 doc/layout_%.png: build/g%/layout/6_eco.def flow/picture.py
 	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@ --spares
 
+doc/layout_lp%.png: build/lp%/layout/6_eco.def flow/picture.py
+	python3 flow/picture.py --platform $(KIT_PLATFORM) --def $< --out $@ --spares
+
 # release 1.4: the invalid-depth code as a metal-only ECO on both bases
 # The metal and via layers that each base's change leaves as they were: a pin
 # that leaves a net reroutes the whole net, and some of those nets reached M7
@@ -716,7 +731,28 @@ lp$(1)-src: build/lp$(1)/design.json
 lp$(1)-%: lp$(1)-src
 	$$(MAKE) $$* $$(LP$(1)_VARS)
 
-.PHONY: lp$(1)-src
+# The clock skew check takes the base revision's own targets: skew among
+# the registers and their mean insertion at SS, and each spare flop against
+# the registers' mean at both corners.
+LP_SKEW_LIMITS := SKEW_LIMIT=40 INSERTION_LIMIT=420 SPARE_LIMIT=60
+
+lp$(1)-own-checks: lp$(1)-src
+	$$(MAKE) -k check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths \
+		spare-check bad-spares eq-placed eq-final $$(LP$(1)_VARS) $$(LP_SKEW_LIMITS) \
+		FLOORPLAN_FINAL='--final build/lp$(1)/layout/6_eco.def' SIGNOFF_REPORT=
+
+# the abstract must equal release 1.0's in size and pins
+views-$(1)-lp: views-1.0
+	$$(MAKE) views VIEWS=build/views_$(1)_lp LEF_SAME_AS='--same-as build/views_1_0/$$(DESIGN_TOP).lef' \
+		VIEW_LAYOUT=build/lp$(1)/layout VIEW_SIGNED=build/lp$(1)/layout/6_eco VIEW_SIGNOFF=build/signoff/$$(DESIGN_TOP)_$(1)_lp \
+		VIEW_SDC_PREFIX=grade_ FLOW_SDC=$$(GRADE_SDC) VIEW_SHIFT_SDC=build/views_$(1)_lp/$$(DESIGN_TOP)_shift.sdc \
+		FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' GRADE=$(1) SPARE_LIST=1
+
+# power by group, unit and macro from the base revision's sign-off report
+runs/power_1_5_$(1).txt: build/signoff/$$(DESIGN_TOP)_$(1)_lp/report.json flow/power_breakdown.py
+	python3 flow/power_breakdown.py build/signoff/$$(DESIGN_TOP)_$(1)_lp $$@
+
+.PHONY: lp$(1)-src lp$(1)-own-checks views-$(1)-lp
 endef
 
 $(foreach grade,$(GRADES),$(eval $(call lp_rules,$(grade))))

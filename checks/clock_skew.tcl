@@ -4,6 +4,17 @@ set corner $::env(CORNER)
 set database $::env(DATABASE)
 set limit 30.0
 
+# limits of a base revision, where its settings give them: skew among the
+# registers and their mean arrival (insertion) at SS, and each spare flop
+# against that mean at both corners
+proc limit_from_env {name} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return ""
+}
+set skew_limit [limit_from_env SKEW_LIMIT]
+set insertion_limit [limit_from_env INSERTION_LIMIT]
+set spare_limit [limit_from_env SPARE_LIMIT]
+
 # one corner per session, as sign-off times it
 switch $corner {
   slow { set libs $kit_libs_slow }
@@ -59,9 +70,14 @@ puts [format "%-10s %9s %10s %10s %10s %9s %9s %10s  %s" clock registers "mean p
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set times {}
+  set spare_times {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
     if {[is_macro $pin]} continue
-    dict set times [get_full_name $pin] [arrival $pin]
+    if {[string match spare_* [get_full_name $pin]]} {
+      dict set spare_times [get_full_name $pin] [arrival $pin]
+    } else {
+      dict set times [get_full_name $pin] [arrival $pin]
+    }
   }
   if {![dict size $times]} {
     puts "$name: no register found"
@@ -90,6 +106,36 @@ foreach clock [all_clocks] {
   if {abs($worst) > $limit} {
     puts "$name: $worst_pin lies [format %.1f [expr {abs($worst)}]] ps from the mean, over the limit of $limit ps"
     set failed 1
+  }
+
+  # spare flops apart
+  if {[dict size $spare_times]} {
+    set spare_worst 0.0
+    set spare_pin "-"
+    dict for {pin time} $spare_times {
+      if {abs($time - $mean) > abs($spare_worst)} {
+        set spare_worst [expr {$time - $mean}]
+        set spare_pin $pin
+      }
+    }
+    puts [format "%-10s %9d spare flops, %.1f to %.1f ps, worst %+.1f ps from the registers' mean at %s" $name \
+      [dict size $spare_times] [tcl::mathfunc::min {*}[dict values $spare_times]] \
+      [tcl::mathfunc::max {*}[dict values $spare_times]] $spare_worst $spare_pin]
+    if {$spare_limit ne "" && abs($spare_worst) > $spare_limit} {
+      puts "$name: spare flop $spare_pin lies [format %.1f [expr {abs($spare_worst)}]] ps from the registers' mean, over $spare_limit ps"
+      set failed 1
+    }
+  }
+
+  if {$name eq $core_clock && $corner eq "slow"} {
+    if {$skew_limit ne "" && $last - $first > $skew_limit} {
+      puts "$name: skew among the registers [format %.1f [expr {$last - $first}]] ps, over $skew_limit ps"
+      set failed 1
+    }
+    if {$insertion_limit ne "" && $mean > $insertion_limit} {
+      puts "$name: mean insertion [format %.1f $mean] ps, over $insertion_limit ps"
+      set failed 1
+    }
   }
 }
 

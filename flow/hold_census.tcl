@@ -60,6 +60,8 @@ proc chain_sinks {inst} {
       set pin [[$iterm getMTerm] getName]
       if {[[$load getMaster] isBlock]} {
         lappend sinks [list sram [$load getName]/$pin]
+      } elseif {[string match spare_* [$load getName]]} {
+        lappend sinks [list spare [$load getName]/$pin]
       } elseif {$pin eq "SI"} {
         lappend sinks [list scan [$load getName]/$pin]
       } else {
@@ -72,7 +74,7 @@ proc chain_sinks {inst} {
 
 # the first cell of each chain: a hold cell whose input is not driven by
 # another hold cell
-set classes {sram scan port other}
+set classes {sram spare scan port other}
 foreach class $classes {
   dict set cells $class 0
   dict set ends $class {}
@@ -112,11 +114,13 @@ foreach inst [$block getInsts] {
   }
 
   # A chain that feeds several kinds of endpoint counts under the first of
-  # sram, scan, port, other.
+  # sram, spare, scan, port, other.
   set sinks [chain_sinks $inst]
   set kinds [lsort -unique [lmap sink $sinks { lindex $sink 0 }]]
   if {"sram" in $kinds} {
     set class sram
+  } elseif {"spare" in $kinds} {
+    set class spare
   } elseif {"scan" in $kinds} {
     set class scan
   } elseif {"port" in $kinds || [from_input_port $in]} {
@@ -142,7 +146,7 @@ lappend lines [format "%-6s %8d" total $total]
 # every cell by where it came from
 set origins {
   hold {hold* eco_hold* eco_port_hold*}
-  tree {clkbuf* sram_clock_buffer* sram_clock_feed*}
+  tree {clkbuf* sram_clock_buffer* sram_clock_feed* clock_spare_buffer*}
   repair {rebuffer* load_slew* fanout* split* wire*}
   port {eco_port_buffer* input[0-9]* output[0-9]*}
   tap {TAP*}

@@ -12,7 +12,7 @@ foreach file [list $database [expr {$estimated ? "" : $spef}] $signoff_report] {
   }
 }
 file mkdir $out_dir
-foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt classes_ss.txt changed.rpt changed.txt summary.txt} {
+foreach name {setup_ss.rpt hold_ff.rpt stages_ss.txt classes_ss.txt macro_gates.rpt macro_gates.txt changed.rpt changed.txt summary.txt} {
   file delete $out_dir/$name
 }
 
@@ -212,6 +212,74 @@ set channel [open $out_dir/classes_ss.txt w]
 puts $channel $table
 close $channel
 puts $table
+
+# gated macro clocks: the classes of a base whose macros have clock gates,
+# with each gate's delay and the slew at its macro's pin
+set macro_gates [get_cells -quiet *.gate.icg]
+if {[llength $macro_gates]} {
+  set macro_cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macro_cells [get_cells [$inst getName]] }
+  }
+  set macro_file $out_dir/macro_gates.rpt
+  close [open $macro_file w]
+  set gate_classes [list \
+    "bank decode to gate enable" max slow [list -to [get_pins -of_objects $macro_gates -filter "lib_pin_name == ENA"]] \
+    "macro output to read register" max slow [list -from $macro_cells] \
+    "SRAM input hold at the gated pin" min fast [list -to $macro_cells]]
+  set lines {}
+  lappend lines "gated macro clock classes (ps)"
+  lappend lines [format "%-34s %-6s %7s  %s" class corner slack "startpoint -> endpoint"]
+  foreach {class delay corner selection} $gate_classes {
+    set end [worst -path_delay $delay -corner $corner {*}$selection]
+    if {$end eq ""} {
+      error "worst paths: no path in class $class"
+    }
+    heading $macro_file "worst path of class $class, $corner corner"
+    report_end $end $delay $corner $macro_file
+    lappend lines [format "%-34s %-6s %7s  %s -> %s" $class $corner [ps [$end slack]] \
+                     [get_full_name [$end startpoint]] [get_full_name [$end pin]]]
+  }
+
+  # gate to macro clock, at both corners
+  proc late_rise {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "worst paths: no rising clock arrival at [get_full_name $pin] in corner $corner"
+    }
+    return $late
+  }
+  lappend lines ""
+  lappend lines "gate to macro clock (ps): late rising arrival at the gate's input and the macro's pin, and the pin's slew"
+  lappend lines [format "%-44s %7s %7s %7s %7s %7s %7s %7s" gate "in SS" "pin SS" "gate SS" "in FF" "pin FF" "gate FF" "slew SS"]
+  set worst_gate 0.0
+  set worst_slew 0.0
+  foreach gate $macro_gates {
+    set gate_name [get_full_name $gate]
+    set input [get_pins $gate_name/CLK]
+    set output [get_pins $gate_name/GCLK]
+    set row [list $gate_name]
+    foreach corner {slow fast} {
+      set in [late_rise $input $corner]
+      set out [late_rise $output $corner]
+      lappend row [format %.1f $in] [format %.1f $out] [format %.1f [expr {$out - $in}]]
+      if {$corner eq "slow"} { set worst_gate [expr {max($worst_gate, $out - $in)}] }
+    }
+    set slew 0.0
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set slew [expr {max($slew, [get_property $load slew_max])}]
+    }
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    lappend row [format %.1f $slew]
+    lappend lines [format "%-44s %7s %7s %7s %7s %7s %7s %7s" {*}$row]
+  }
+  lappend lines [format "largest gate delay at SS %.1f ps, largest macro clock pin slew at SS %.1f ps" $worst_gate $worst_slew]
+  set table [join $lines \n]
+  set channel [open $out_dir/macro_gates.txt w]
+  puts $channel $table
+  close $channel
+  puts $table
+}
 
 # paths through the pins that a metal-only change rewires, from a list of
 # INSTANCE/PIN; a pin with no path fails, unless it is tied in this layout
