@@ -94,7 +94,7 @@ check-floorplan: $(LAYOUT)/2_place.odb
 # with its gating checks and the tests of the earlier survivors
 ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed \
 	build/g800/metal/design.json build/g900/metal/design.json build/lp800/design.json build/lp900/design.json \
-	lp-gating lp-survivors
+	lp-gating lp-survivors lp-mutant-answers
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
 	signoff run signoff/$(DESIGN_TOP)_800.toml --only lock,design,bench --out build/signoff_ci_800
@@ -215,7 +215,7 @@ own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xc
 signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
 	m800-gds m900-gds m800-syn m900-syn lp800-gds lp900-gds
 	$(MAKE) -k -j2 m800-own-checks m900-own-checks >build/metal_checks.log 2>&1 & checks=$$!; \
-	$(MAKE) -k -j2 lp800-own-checks lp900-own-checks lp-gating lp-survivors >build/lp_checks.log 2>&1 & lp_checks=$$!; \
+	$(MAKE) -k -j2 lp800-own-checks lp900-own-checks lp-gating lp-survivors lp-mutant-answers >build/lp_checks.log 2>&1 & lp_checks=$$!; \
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
@@ -693,17 +693,29 @@ $(LP_SRC)/design.json $(LP_RTL) &: $(LP)/stamps/src.sum
 
 lp-src: $(LP_SRC)/design.json
 
-# Macro clock edges against accesses and the read registers' capture cycle
-# over the workload, each also on its bad copies. The copy's bench reads the
-# cases of the release 1.4 copy.
+# Macro clock edges against accesses, the read registers' capture cycle and
+# each access against its use, over the workload, model and core reset tests,
+# and each bad copy over the row pause test. The copy's bench reads the cases
+# of the release 1.4 copy.
 lp-gating: lp-src code-src
 	SIM_RUN="$(GATING_SIM)" checks/gating_checks.sh $(LP_SRC)
+
+# mutants that the bench passes: the MAC lane clocks against the tap
+# pipeline, and a proof of the sequencer mutant that changes no output
+lp-mutant-answers: lp-src code-src
+	SIM_RUN="$(GATING_SIM)" checks/mutant_answers.sh $(LP_SRC)
+
+# slew and delay of the clock gate cells into a macro clock pin
+macro-gate-cells: $(KIT_STAMP) flow/macro_gate_cells.tcl
+	mkdir -p $(LP)
+	set -o pipefail; for corner in slow typical fast; do CORNER=$$corner OUT_DIR=$(LP) sta -no_init -exit flow/macro_gate_cells.tcl \
+		| sed -n '/corner,/,$$p' || exit 1; done | tee $(LP)/macro_gate_cells.txt
 
 # the survivors of release 1.4's mutant draws, each killed on the copy
 lp-survivors: lp-src code-src
 	checks/survivor_checks.sh $(LP_SRC)
 
-.PHONY: lp-src lp-gating lp-survivors
+.PHONY: lp-src lp-gating lp-survivors lp-mutant-answers macro-gate-cells
 
 # Bases of release 1.5 in folders of their own, with the release 1.0 rules
 # above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. They take

@@ -77,17 +77,20 @@ simulate() {
   "${sim[@]}" -f "${log%.log}.f" --top "$top" "${args[@]}" >"$log" 2>&1
 }
 
-# the copy itself: both checks pass over the workload, and over the model
-# test, whose fetches are the only loads of the answer register
-for test in workload model; do
+# the copy itself: the three checks pass over the workload, over the model
+# test, whose fetches are the only loads of the answer register, over the
+# core reset test, whose resets cut reads short, and over the short test that
+# the bad copies run
+bad_test=row_pause
+for test in workload model core_reset $bad_test; do
   log=$out/$test.log
   simulate "$src" "$test" "$log"
   rc=$?
   if [[ $test == workload ]]; then
-    sed -n '/^macro clock edges against accesses/,/^READ CAPTURE \(PASS\|FAIL\)/p' "$log"
+    sed -n '/^macro clock edges against accesses/,/^MACRO USE \(PASS\|FAIL\)/p' "$log"
   fi
   verdict="pass"
-  for line in "BENCH PASS" "MACRO CLOCK PASS" "READ CAPTURE PASS"; do
+  for line in "BENCH PASS" "MACRO CLOCK PASS" "READ CAPTURE PASS" "MACRO USE PASS"; do
     if ! grep -q "^$line" "$log"; then
       verdict="FAIL (no '$line')"
       break
@@ -116,6 +119,14 @@ declare -A expected=(
   [late_row_capture]="^READ CAPTURE FAULT [^ ]*_rows\.rd_data "
   [late_weight_load]="^READ CAPTURE FAULT [^ ]*model_store\.weight_word "
   [late_weight_capture]="^READ CAPTURE MISMATCH [^ ]*model_store\.weight_word "
+  [scan_enable_stuck]="^MACRO CLOCK FAIL: [0-9]+ clock edges without an access"
+  [scan_enable_inverted]="^MACRO CLOCK FAIL: [0-9]+ clock edges without an access"
+  [shadow_read_always]="^MACRO USE FAIL: [0-9]+ reads that no read register took"
+  [active_read_always]="^MACRO USE FAIL: [0-9]+ reads that no read register took"
+  [input_bank_enable_stuck]="^MACRO USE FAIL: [0-9]+ reads that no read register took"
+  [row_write_repeated]="^MACRO USE FAIL: [0-9]+ writes that the function did not ask for"
+  [size_words_in_memory]="^MACRO USE FAIL: [0-9]+ writes that the function did not ask for"
+  [copy_extra_words]="^MACRO USE FAIL: [0-9]+ writes that the function did not ask for"
 )
 for name in "${!expected[@]}"; do
   if [[ ! -f checks/bad_gating/$name.patch ]]; then
@@ -141,7 +152,7 @@ for patch in checks/bad_gating/*.patch; do
     failed=$((failed + 1))
     continue
   fi
-  simulate "$copy" workload "$log"
+  simulate "$copy" "$bad_test" "$log"
   rc=$?
   if [[ $rc -ne 0 ]] && grep -Eq "$pattern" "$log"; then
     echo "caught: $name (exit $rc, $log)"
