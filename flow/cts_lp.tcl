@@ -50,6 +50,13 @@ proc output_net {inst} {
   }
 }
 
+proc clock_input_of_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  error "buffer [$inst getName] has no input"
+}
+
 # macro clock gates beside their pins
 # Each macro's gate is moved next to the macro's clock pin, outside the halo,
 # so that only the gate's input lies on the shared tree and the gate drives a
@@ -376,11 +383,11 @@ puts "sram clock pins over $sram_clock_tolerance ps from their registers: $sram_
 # spare flops onto leaves
 # Each island's flops go on the nearest leaf of their clock that no gate
 # drives. Where the island lies farther than spare_clock_reach from the
-# leaf's buffer, a BUFx2 beside that buffer drives them, so that the long
-# wire loads neither the leaf nor any cell of the island. Its name keeps
-# clear of the islands' spare_ prefix. Fed from the leaf buffer's input
-# instead, the far flops came out no nearer the registers' mean, and from
-# higher nets the long input wires delayed the registers behind them.
+# leaf's buffer, a BUFx2 beside that buffer and fed as it is drives them, so
+# that the long wire loads neither the leaf nor any cell of the island, and
+# the flops gain the leaf buffer's delay back. Its name keeps clear of the
+# islands' spare_ prefix. Fed from higher nets, the long input wires to the
+# leaf's buffer delayed the registers behind those nets.
 set register_clock_pins {}
 foreach name [dict keys $core_registers] {
   lappend register_clock_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
@@ -427,15 +434,18 @@ dict for {clock_net iterms} $spare_flops {
         set best_distance $distance
       }
     }
-    foreach iterm $members { $iterm connect $best }
     set reach [ord::dbu_to_microns $best_distance]
-    if {$reach > $spare_clock_reach} {
-      lassign [[[driver $best] getInst] getLocation] dx dy
+    set leaf_buffer [[driver $best] getInst]
+    if {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
+      foreach iterm $members { $iterm connect [[clock_input_of_buffer $leaf_buffer] getNet] }
+      lassign [$leaf_buffer getLocation] dx dy
       set load_pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
       insert_buffer -buffer_cell $spare_clock_buffer -load_pins $load_pins \
         -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
         -buffer_name clock_spare_buffer_$spare_buffers -net_name clock_spare_$spare_buffers
       incr spare_buffers
+    } else {
+      foreach iterm $members { $iterm connect $best }
     }
     puts [format "%s on %s, %.1f um from its buffer%s" $island [$best getName] $reach \
       [expr {$reach > $spare_clock_reach ? " through a new $spare_clock_buffer" : ""}]]
@@ -495,13 +505,6 @@ proc hang_point {iterm} {
     if {[string match $::clock_gate_pattern [[$inst getMaster] getName]]} { return [clock_input $inst] }
     return $iterm
   }
-}
-
-proc clock_input_of_buffer {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
-  }
-  error "buffer [$inst getName] has no input"
 }
 
 proc group_gap {pins targets} {
@@ -590,13 +593,16 @@ dict for {key pins} $hang_groups {
 }
 puts "port register groups fed again: $port_moves"
 
-# layer 1 row gates ahead of the mean
-# Routed inside the layer 1 channel, the nets below these two gates couple to
-# the channel's signal wires and end about 19 ps later than the tree stage's
-# estimate, while the rest of the tree ends about 10 ps earlier than its own.
-# Each gate is therefore fed again so that its registers stand that far ahead
-# of the mean, scaled to the fast corner's latency.
-set gate_offsets {layer1_rows.read_gate.icg 19.0 layer1_rows.write_gate.icg 18.0}
+# gates ahead of the mean
+# Routed inside the layer 1 channel, the nets below the two layer 1 row gates
+# couple to the channel's signal wires and end about 19 ps later than the
+# tree stage's estimate, while the rest of the tree ends about 10 ps earlier
+# than its own. The requant snapshot gate's subtree is a level deeper than
+# the MAC lanes' sum gates that feed it, and at FF it landed 35 to 40 ps after
+# them once routed, so 768 snapshot bits took hold cells. Each gate is fed
+# again so that its registers stand ahead of the mean by its offset at SS,
+# scaled to the fast corner's latency.
+set gate_offsets {layer1_rows.read_gate.icg 19.0 layer1_rows.write_gate.icg 18.0 requant.snapshot_gate.icg 10.0}
 proc pins_behind {net} {
   set pins {}
   foreach iterm [$net getITerms] {
