@@ -37,6 +37,7 @@ set spare_flop_pattern spare_*_flop_*
 set spare_clock_reach 20.0
 set spare_clock_buffer BUFx2_ASAP7_75t_R
 set spare_clock_tolerance 60.0
+set spare_clock_segment 50.0
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -437,13 +438,23 @@ dict for {clock_net iterms} $spare_flops {
     set reach [ord::dbu_to_microns $best_distance]
     set leaf_buffer [[driver $best] getInst]
     if {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
+      # The wire to the island is cut into segments of at most
+      # spare_clock_segment, each behind a BUFx2 of its own, placed from the
+      # island back to the leaf's buffer, because one BUFx2 gave up to
+      # 238 ps of clock slew at TT over 200 um.
       foreach iterm $members { $iterm connect [[clock_input_of_buffer $leaf_buffer] getNet] }
       lassign [$leaf_buffer getLocation] dx dy
       set load_pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-      insert_buffer -buffer_cell $spare_clock_buffer -load_pins $load_pins \
-        -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
-        -buffer_name clock_spare_buffer_$spare_buffers -net_name clock_spare_$spare_buffers
-      incr spare_buffers
+      set segments [expr {int(ceil($reach / $spare_clock_segment))}]
+      for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
+        set bx [expr {$dx + ($x - $dx) * $segment / double($segments)}]
+        set by [expr {$dy + ($y - $dy) * $segment / double($segments)}]
+        set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $load_pins \
+          -location [list [ord::dbu_to_microns [expr {round($bx)}]] [ord::dbu_to_microns [expr {round($by)}]]] \
+          -buffer_name clock_spare_buffer_$spare_buffers -net_name clock_spare_$spare_buffers]
+        set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
+        incr spare_buffers
+      }
     } else {
       foreach iterm $members { $iterm connect $best }
     }
@@ -642,8 +653,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # setup and hold repair
+# Extracted at sign-off, a scan enable net that setup repair had split onto
+# a BUFx2 came out 5% over its slew limit, so the design rules are repaired
+# again after setup repair, with 35% of the limit in hand.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin 35 -cap_margin $cap_margin
 
 # The SRAM inputs get a larger hold uncertainty during repair, because their
 # Liberty is typical only and their 50 ps hold stands at every corner.
