@@ -19,6 +19,10 @@ LAYOUT ?= build/layout
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SDC_DEPS ?= $(FLOW_SDC)
 GRADE_SETTINGS ?=
+# settings files that the grade's own settings read in turn, and the ones
+# that the checks parse
+GRADE_SETTINGS_DEPS ?=
+CHECK_SETTINGS ?= $(GRADE_SETTINGS)
 CTS_SCRIPT ?= flow/cts.tcl
 SCAN_DIR ?= build/scan
 
@@ -35,7 +39,7 @@ export FUNC_SDC := $(CURDIR)/$(FLOW_SDC)
 export GRADE_SETTINGS
 export LAYOUT_DIR := $(CURDIR)/$(LAYOUT)
 
-FLOORPLAN_INPUTS := $(SYN_NETLIST) $(FLOW_SDC_DEPS) $(GRADE_SETTINGS) $(KIT_STAMP) \
+FLOORPLAN_INPUTS := $(SYN_NETLIST) $(FLOW_SDC_DEPS) $(GRADE_SETTINGS) $(GRADE_SETTINGS_DEPS) $(KIT_STAMP) \
 	flow/settings.tcl flow/util.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl
 PLACE_INPUTS := $(STAMPS)/floorplan.sum flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
@@ -86,7 +90,7 @@ picture: $(LAYOUT)/layout.png
 
 check-floorplan: $(LAYOUT)/2_place.odb
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT)/1_floorplan.def --placed $(LAYOUT)/2_place.def \
-		--settings flow/settings.tcl $(GRADE_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
+		--settings flow/settings.tcl $(CHECK_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
 
 # the bases' sources are release 1.1's, whose coverage and mutants the
 # second run judges; the 800 MHz base adds its bench at its own period, and
@@ -106,7 +110,7 @@ ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800
 	signoff run signoff/$(DESIGN_TOP)_800.toml --early $(G800_LAYOUT)/2_place.def --out build/signoff_early_800
 
 # clock trees, repair, routing and the final layout
-HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS)
+HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS) $(GRADE_SETTINGS_DEPS)
 CTS_INPUTS := $(STAMPS)/place.sum $(CTS_SCRIPT) flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl $(HOOK_INPUTS)
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl flow/extract.tcl
@@ -186,16 +190,16 @@ vt-check: $(SIGNED).v $(LAYOUT)/$(DESIGN_TOP).gds
 
 # spare islands of a base: complete, tied, open, on their chains and clocks,
 # where placement left them, and covering every cell and signal port
-spare-check: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/spare_check.py checks/floorplan_check.py $(GRADE_SETTINGS)
-	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
+spare-check: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def checks/spare_check.py checks/floorplan_check.py $(CHECK_SETTINGS)
+	python3 checks/spare_check.py --settings $(CHECK_SETTINGS) --placed $(LAYOUT)/2_place.def \
 		--def $(SIGNED).def --netlist $(SIGNED).v --report $(LAYOUT)/reports/spare_check.txt
 
 # the spare check fed bad copies of a base's layout must fail
 bad-spares: $(SIGNED).def $(SIGNED).v $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/bad_spares.sh checks/spare_check.py
 	checks/bad_spares.sh $(LAYOUT)
 
-spare-check-placed: $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/spare_check.py checks/floorplan_check.py $(GRADE_SETTINGS)
-	python3 checks/spare_check.py --settings $(GRADE_SETTINGS) --placed $(LAYOUT)/2_place.def \
+spare-check-placed: $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v checks/spare_check.py checks/floorplan_check.py $(CHECK_SETTINGS)
+	python3 checks/spare_check.py --settings $(CHECK_SETTINGS) --placed $(LAYOUT)/2_place.def \
 		--def $(LAYOUT)/2_place.def --netlist $(LAYOUT)/2_place.v --report $(LAYOUT)/reports/spare_check_placed.txt
 
 # each own check fed a bad copy of its input must fail
@@ -718,13 +722,14 @@ lp-survivors: lp-src code-src
 .PHONY: lp-src lp-gating lp-survivors lp-mutant-answers macro-gate-cells
 
 # Bases of release 1.5 in folders of their own, with the release 1.0 rules
-# above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. They take
-# the bases' settings, and their tree stage is flow/cts_lp.tcl, which places
-# and hangs the macro clock gates and hangs the spare flops on leaves.
+# above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. Their
+# settings are the bases' with flow/base_lp.tcl on top, and their tree stage
+# is flow/cts_lp.tcl, which places and hangs the macro clock gates and hangs
+# the spare flops on leaves.
 define lp_rules
 LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SYN_RTL='$$(LP_RTL)' SYN_SDC=$$(GRADE_SDC) \
 	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)' FLOW_SDC=$$(GRADE_SDC) FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' \
-	GRADE_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl \
+	GRADE_SETTINGS=flow/base_lp.tcl GRADE_SETTINGS_DEPS=flow/base.tcl CHECK_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl \
 	SCAN_DIR=build/lp$(1)/scan SKEW_SPEF=build/lp$(1)/layout/6_eco_rc.spef \
 	PLACED_NETLIST=build/lp$(1)/layout/2_place.v FINAL_NETLIST=build/lp$(1)/layout/6_eco.v \
 	EQ_DESIGN_JSON=build/lp/src/design.json EQ_PREFIX=lp$(1)_ \
@@ -733,6 +738,7 @@ LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SY
 build/lp$(1)/design.json: $$(LP_SRC)/design.json $$(CODE_SRC)/design.json constraints/grade_$(1).sdc
 	mkdir -p build/lp$(1)
 	$$(GRADE_DESIGN) $$(LP_SRC)/design.json constraints/grade_$(1).sdc $$@
+	sed -i 's|"flow/base.tcl"|"flow/base_lp.tcl"|' $$@
 
 build/lp$(1)/layout/6_eco_rc.spef: build/lp$(1)/layout/6_eco.def flow/extract.tcl
 	set -o pipefail; EXTRACT_DEF=$$(CURDIR)/$$< EXTRACT_SPEF=$$(CURDIR)/$$@ \

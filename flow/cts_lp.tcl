@@ -37,7 +37,7 @@ set spare_flop_pattern spare_*_flop_*
 set spare_clock_reach 20.0
 set spare_clock_buffer BUFx2_ASAP7_75t_R
 set spare_clock_tolerance 60.0
-set spare_clock_segment 50.0
+set spare_clock_segment 35.0
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -49,6 +49,31 @@ proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getNet] }
   }
+}
+
+# true when an output of the cell reaches an output port through buffers and
+# inverters alone
+proc drives_port {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
 
 proc clock_input_of_buffer {inst} {
@@ -437,7 +462,17 @@ dict for {clock_net iterms} $spare_flops {
     }
     set reach [ord::dbu_to_microns $best_distance]
     set leaf_buffer [[driver $best] getInst]
-    if {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
+    set ends_chain 0
+    foreach iterm $members {
+      if {[drives_port [$iterm getInst]]} { set ends_chain 1 }
+    }
+    if {$ends_chain} {
+      # A spare flop that ends a scan chain is a port register, whose clock
+      # must stay within sign-off's port skew, so its island takes the leaf
+      # net itself: behind the chain of BUFx2s it stood 125 ps late at SS.
+      foreach iterm $members { $iterm connect $best }
+      set reach 0.0
+    } elseif {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
       # The wire to the island is cut into segments of at most
       # spare_clock_segment, each behind a BUFx2 of its own, placed from the
       # island back to the leaf's buffer, because one BUFx2 gave up to
@@ -458,8 +493,8 @@ dict for {clock_net iterms} $spare_flops {
     } else {
       foreach iterm $members { $iterm connect $best }
     }
-    puts [format "%s on %s, %.1f um from its buffer%s" $island [$best getName] $reach \
-      [expr {$reach > $spare_clock_reach ? " through a new $spare_clock_buffer" : ""}]]
+    puts [format "%s on %s, %.1f um from its buffer%s%s" $island [$best getName] [ord::dbu_to_microns $best_distance] \
+      [expr {$reach > $spare_clock_reach ? " through new BUFx2s" : ""}] [expr {$ends_chain ? ", at the end of a scan chain" : ""}]]
   }
 }
 estimate_parasitics -placement

@@ -234,6 +234,35 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "hold buffers on input paths: $port_holds"
 
+# slews near the limit
+# Where a grade's settings ask for it, a buffer or inverter whose loads come
+# within the margin of the slew limit at SS takes its LVT twin, which has the
+# same footprint and pins, so the wiring stays. A scan enable net of the
+# release 1.5 bases came out over the limit only in sign-off's extraction.
+if {[info exists eco_slew_lvt_limit]} {
+  set slew_swaps 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)\S*_ASAP7_75t_R$} $master]} continue
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    if {$output eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    if {$worst < $eco_slew_lvt_limit} continue
+    replace_cell [get_cells [$inst getName]] [string range $master 0 end-1]L
+    incr slew_swaps
+    puts [format "%s to LVT: %.1f ps at its loads" [$inst getName] $worst]
+  }
+  puts "drivers given LVT for slew: $slew_swaps"
+}
+
 # placement of new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
