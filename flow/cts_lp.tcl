@@ -474,16 +474,19 @@ dict for {clock_net iterms} $spare_flops {
       set reach 0.0
     } elseif {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
       # The wire to the island is cut into segments of at most
-      # spare_clock_segment, each behind a BUFx2 of its own, placed from the
-      # island back to the leaf's buffer, because one BUFx2 gave up to
-      # 238 ps of clock slew at TT over 200 um.
+      # spare_clock_segment, each behind a BUFx2 of its own, from one beside
+      # the island back to one beside the leaf's buffer, because one BUFx2
+      # gave up to 238 ps of clock slew at TT over 200 um. The last stands
+      # beside the island, since a BUFx2 on the straight line can land at the
+      # edge of a macro that lies in between.
       foreach iterm $members { $iterm connect [[clock_input_of_buffer $leaf_buffer] getNet] }
       lassign [$leaf_buffer getLocation] dx dy
       set load_pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-      set segments [expr {int(ceil($reach / $spare_clock_segment))}]
+      set segments [expr {int(ceil($reach / $spare_clock_segment)) + 1}]
       for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
-        set bx [expr {$dx + ($x - $dx) * $segment / double($segments)}]
-        set by [expr {$dy + ($y - $dy) * $segment / double($segments)}]
+        set share [expr {$segments > 1 ? $segment / double($segments - 1) : 0.0}]
+        set bx [expr {$dx + ($x - $dx) * $share}]
+        set by [expr {$dy + ($y - $dy) * $share}]
         set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $load_pins \
           -location [list [ord::dbu_to_microns [expr {round($bx)}]] [ord::dbu_to_microns [expr {round($by)}]]] \
           -buffer_name clock_spare_buffer_$spare_buffers -net_name clock_spare_$spare_buffers]
