@@ -581,3 +581,80 @@ E1 to E5 are cases that the change's trials showed (run record "Release 1.4, met
      - minor
      - With a register map the proof reads the clock gates as enables.
      - The own equivalence proof of both changed netlists
+
+Ninth review
+------------
+
+This review covers the base revision of release 1.5 with its gated macro clocks (specification, section *Release 1.5: power recovery in a base revision*).
+P1 to P6 are the rows of the review of its plan, against the requirements, the plan and the released design's documents, fixed in the plan before the RTL was changed.
+R1 to R6 are cases that the trials showed (run record "Release 1.5, base revision with gated macro clocks").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The register gates' ICGx1 drives a macro clock pin (25 fF) in about 180 ps at SS with about 360 ps of slew, against 60 ps of clock pin slew at TT, so all 17 pins would fail.
+     - serious
+     - The macro gate is a wrapper of its own, ``hdn_macro_gate``, with an ICGx8DC (45 ps and 49 ps of slew at SS, 31 ps of slew at TT into 25 fF).
+     - Sign-off ``clocks`` and ``electrical`` of both bases, the gate-to-macro table of the worst paths
+   * - P2
+     - An aim at the gate's input puts each macro pin later by the gate's delay, taking the 50 ps lead at FF that the SRAM inputs' hold needs.
+     - serious
+     - The aim stays at the macro pin, the gate's input is tapped earlier, and the ranking estimate carries the gate's 48 ps.
+     - SRAM input hold class of the worst paths at FF, hold census by cause, sign-off goals
+   * - P3
+     - A 35 ps skew target lay below what a tree without any spare flop reached on the 1.3 bases, and left out the ``layer1_rows`` drift and the SRAM feeds on the trunk.
+     - serious
+     - The target is 40 ps among the registers, each spare flop is judged against the registers' mean, the ``layer1_rows`` gates are aimed ahead of the mean for their routed coupling, and the feeds spread over the trunk at most four to a net.
+     - The own clock skew check with the spare flops apart; the target is missed and listed (R3)
+   * - P4
+     - Far spare flops hung through an island's buffer would stop it being a spare and put the long wire on the leaf.
+     - serious
+     - A new BUFx2 beside the leaf's buffer, fed as that buffer is, with a further BUFx2 every 50 um toward a far island, and every island keeps its 26 cells.
+     - The spare check of both bases (complete, tied, open, on their clocks)
+   * - P5
+     - The plan's split counted the macros' leakage as clock pin energy and gave the cells more than the total.
+     - minor
+     - 44 mW stated, 36.6 or 41.1 mW of clock pins, 2.2 mW of macro leakage, 8.6 or 9.9 mW of cells.
+     - ``runs/power_1_3_800.txt`` and ``runs/power_1_3_900.txt``, from sign-off's power report before the change
+   * - P6
+     - With its clock stopped an idle macro keeps its last output, where the project's model made it unknown, so the bench no longer shows a read register that captures in the wrong cycle.
+     - serious
+     - Each read register's capture is checked against its macro's read in the cycle before, and each read against a capture.
+     - ``make lp-gating``, seen to fail on read registers that load a cycle late
+   * - R1
+     - With one gate placed left of every macro, the five mirrored macros' gates landed 22 to 57 um from their pins.
+     - minor
+     - The gate goes on the side of the macro's clock pin.
+     - The tree stage's placement lines of the gates
+   * - R2
+     - The gate's delay with the two release 1.3 buffers ahead of it left 16 of 17 macro pins late, and the top of the tree is a chain of three nets that hold all registers, so no net with a bounded load behind it arrives early enough.
+     - serious
+     - One feed buffer ahead of the gate, any net from the second level down, four feeds at most to a net.
+     - The tree stage's gaps of each macro pin; 3 and 2 pins stay over 20 ps, late at FF by up to 52 ps
+   * - R3
+     - Spare islands stand up to 209 um from the nearest leaf's buffer, and a BUFx2 there cannot drive that wire within 60 ps of the registers' mean at SS; fed from nets higher up, the long input wires made the registers behind them 50 to 100 ps late.
+     - serious
+     - The BUFx2 is fed from the leaf buffer's input, and a BUFx2 every 50 um drives the rest of the way, since one BUFx2 over 200 um gave 238 ps of clock slew at TT. The spare flop target is missed and stays listed.
+     - The own clock skew check, spare flops apart; sign-off ``clocks``
+   * - R4
+     - The requant snapshot gate's subtree landed 35 to 40 ps after the MAC sum gates that feed it at FF, and 768 snapshot bits took hold cells.
+     - serious
+     - The snapshot gate is aimed 10 ps ahead of the mean. At 900 MHz the hold cells fell from 2,912 to 1,511; at 800 MHz the gate found no earlier net and the count stays above release 1.3's.
+     - Hold census by cause, worst hold path into ``requant``
+   * - R5
+     - A scan enable net that setup repair at the tree stage split onto a BUFx2 with 21 loads came out at 0.337 ns of slew at SS in sign-off's extraction, against 0.32 ns.
+     - minor
+     - The tree stage repairs the design rules again after setup repair, with 35% of the limit in hand.
+     - Sign-off ``electrical``
+   * - R6
+     - A gate enable stuck at 1, or a macro gate's test enable held at 1, changes only power, so sign-off's mutant draws left six such mutants alive.
+     - minor
+     - The gating checks count clock edges against accesses and accesses against their use.
+     - ``make lp-gating`` with its bad copies

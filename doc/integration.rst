@@ -384,6 +384,35 @@ The start must be the DEF of the base as released.
 Release 1.4's configurations are ``signoff/songlark_hdn_800_metal.toml`` and ``signoff/songlark_hdn_900_metal.toml``.
 A comparison of the base's GDS with the changed one by layer (``flow/mask_diff.py``) gives the masks that the change needs, and the views of a changed base carry it as ``songlark_hdn_masks.txt``.
 
+Release 1.5: base revisions with gated macro clocks
+---------------------------------------------------
+
+Release 1.5 hands over a base revision of each grade, ``songlark_hdn_800_lp`` and ``songlark_hdn_900_lp``, from ``make views-800-lp`` and ``make views-900-lp`` into ``build/views_800_lp`` and ``build/views_900_lp``.
+Each is a fresh layout of the release 1.4 function in release 1.0's outline, notch, pins and pin order, with the 73 spare islands of release 1.3, so its abstract equals release 1.0's and the chip takes it in place of a release 1.3 or 1.4 base.
+Its views have the file names above, with the spare list.
+
+Inside the block every SRAM macro's clock now runs only in a cycle that reads or writes that macro, through a clock gate beside the macro's clock pin.
+Nothing changes at the ports: the same clocks, resets, budgets and crossings, and the same throughput and latency as release 1.4.
+In shift mode every macro gate is open, as every register gate is, and the macros stay idle because their enables are held low, so scan shift and its timing are unchanged.
+The chip's tree needs nothing new, since the gates hang on the block's own tree and the timing models carry the insertion as before.
+
+The macros' clock pins were most of the block's power, because the kit's macro models charge their clock pin energy on every edge whether the macro is enabled or not.
+
+.. list-table:: Power at the locked workload, TT (sign-off ``power``)
+   :header-rows: 1
+
+   * - Base
+     - Release 1.3
+     - Release 1.5
+   * - 800 MHz
+     - 91.5 mW, of which macro clock pins 36.6 mW
+     - 59.0 mW, of which macro clock pins 4.0 mW
+   * - 900 MHz
+     - 97.3 mW, of which macro clock pins 41.1 mW
+     - 60.5 mW, of which macro clock pins 4.4 mW
+
+The 44 mW of stated macro power that the limits add to every instance stays in the figures of both releases.
+
 Open items
 ----------
 

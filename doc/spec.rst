@@ -1037,3 +1037,82 @@ The new paths run from the confidence through ``low`` and the shared gates into 
 On the changed layouts their worst setup slack at SS is +67.2 ps (800 MHz) and +111.8 ps (900 MHz), and their worst hold slack at FF +43.2 and +40.4 ps, both above the bases' goals; sign-off's setup moved by 0.5 and 0.6 ps, on paths that the change does not touch, and hold did not fall (run record "Release 1.4, metal-only ECO").
 The changes need the masks M2 to M7 and V1 to V6 (800 MHz) and M2 to M6 and V1 to V5 (900 MHz), with every base layer and M1 unchanged.
 On the upper layers of those lists the change only removes wiring: each net that a rewired pin leaves is routed again as a whole on M2 to M5, and a few of those nets reached M6 or M7 in the base.
+
+Release 1.5: power recovery in a base revision
+----------------------------------------------
+
+Release 1.5 lays out both grades again, as for a respin, from the release 1.4 function with the SRAM macro clocks gated.
+At the workload the 1.3 bases draw 91.5 mW (800 MHz) and 97.3 mW (900 MHz), of which 36.6 and 41.1 mW is the macros' clock pin energy: the kit's models charge 1.345 pJ on each clock edge, and all 17 macro clocks ran with ``core_clk``, although about 0.9 macros are read or written in an average cycle (``runs/power_1_3_800.txt`` and ``runs/power_1_3_900.txt``, from sign-off's power report of each base).
+The bases are ``songlark_hdn_800_lp`` and ``songlark_hdn_900_lp``, in release 1.0's outline, notch, pins, pin order and macro places, with the 73 spare islands of release 1.3 and the grade's constraints and numbers.
+Releases 1.0 to 1.4 build as before.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+The change is ``eco/macro_gate_rtl.patch`` on the release 1.4 copy, which ``make lp-src`` builds into ``build/lp/src``.
+Each SRAM wrapper clocks its macro through ``hdn_macro_gate``, a wrapper of one ICGx8DC cell with the wrapper's ``ce`` (a read or a write in that cycle) on its enable and ``scan_en`` on its test enable.
+In shift mode every macro gate is open, as every register gate is, and the wrapper still holds ``ce_in`` and ``we_in`` low.
+No port, register or cycle changes, so the release 1.4 bench, model and cases pass unchanged at both periods.
+A macro whose clock is stopped keeps its last output, where the project's macro model made it unknown at every edge without a read, so two checks of their own stand in for what the bench no longer sees (see *Checks of the gating* below).
+
+The register gates' ICGx1 cannot drive a macro clock pin, which takes 25 fF.
+With 30 ps of input slew the kit's Liberty gives (``make macro-gate-cells``, ``flow/macro_gate_cells.tcl``):
+
+.. list-table:: Clock gate cells into 25 fF
+   :header-rows: 1
+
+   * - Cell
+     - Slew SS
+     - Delay SS
+     - Slew TT
+     - Delay FF
+   * - ICGx1
+     - 357 ps
+     - 182 ps
+     - 220 ps
+     - 78 ps
+   * - ICGx2
+     - 181 ps
+     - 106 ps
+     - 112 ps
+     - 48 ps
+   * - ICGx5p33DC
+     - 71 ps
+     - 54 ps
+     - 44 ps
+     - 26 ps
+   * - ICGx8DC
+     - 49 ps
+     - 45 ps
+     - 31 ps
+     - 23 ps
+
+ICGx8DC keeps the pin within sign-off's 60 ps of clock slew at TT with room for the wire and a slower input.
+
+Clock tree
+~~~~~~~~~~
+
+The tree stage of the base revisions is ``flow/cts_lp.tcl``, the release 1.3 stage with four changes.
+
+1. Each macro gate is placed beside its macro's clock pin, outside the halo on the pin's side, so that only the gate's input lies on the shared tree.
+2. The gates' inputs are taken off the tree before it is built and hung afterwards, each through one feed buffer beside the driver of a tree net on the second level or below, at most four feeds to a net.
+   The aim stays at the macro pin, 50 ps ahead of the macro's registers at FF and scaled to each corner's latency, so the gate's input is tapped earlier by the gate's delay.
+   Tree nets are ranked by their arrival plus an estimate of the feed and its wire (40 ps plus 0.44 ps per um) and the gate (48 ps at SS), and the best of six is kept over net and feed size.
+   The buffer that stood beside each macro pin in release 1.3 is gone, because the gate takes its place and the path cannot spare its delay.
+3. Spare flops leave the tree before it is built, so that the tree builder no longer balances the whole tree to the farthest island.
+   Each island's pair then goes on the nearest leaf of its clock that no gate drives, and never through a cell of an island.
+   Where the island is more than 20 um from the leaf's buffer, a new BUFx2 beside that buffer, fed from the buffer's input, drives it, with a further BUFx2 every 50 um toward the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
+   The ring-domain island stays on ``ring_clk``.
+4. The ``layer1_rows`` read and write gates are fed again so that their registers stand 19 and 18 ps ahead of the registers' mean at SS.
+   Routed inside the layer 1 channel, the long nets below these gates couple to the channel's signal wires, and their extracted capacitance comes out 8% over the tree stage's estimate where the rest of the tree comes out 12 to 28% under it, so they ended 19 to 20 ps behind the mean on both 1.3 bases.
+
+The design rules are repaired again after setup repair, with 35% of the slew limit in hand, because a scan enable net that setup repair had split onto a BUFx2 came out 5% over its limit once extracted.
+The enable of each macro gate is timed at the gate's clock pin, where the ICG's own setup check applies, and the SRAM inputs keep their hold check at the gated pin.
+
+Checks of the gating
+~~~~~~~~~~~~~~~~~~~~
+
+``make lp-gating`` runs the workload and the model test with checkers bound into the copy (``checks/macro_gating.sv``, ``checks/gating_checks.sh``).
+It counts each macro's clock edges against its reads and writes with ``scan_en`` low, and fails on an edge without an access or an access without an edge.
+It checks that each read register captures a macro's output only in the cycle after that macro's read, with a capture defined by the register's own clock edge and load condition.
+Both fail on bad copies in ``checks/bad_gating/`` (a gate whose enable is stuck at 1, a gate that misses writes, and read registers that capture a cycle late), and the reset check samples every macro clock pin after reset, so a gate latch that stays unknown fails it.

@@ -1,0 +1,225 @@
+Release 1.5, base revision with gated macro clocks
+==================================================
+
+:Commits: 6ed3136 (copy and configurations), f533d62 and ce2e1b8 (gating checks and mutant answers), 4bde64a (own checks), ab9d72d and 8e7e11d (tree stage as laid out)
+:Command: ``make lp800-gds lp900-gds``, ``make lp800-own-checks lp900-own-checks``, ``make lp-gating lp-survivors lp-mutant-answers``, ``signoff run signoff/songlark_hdn_800_lp.toml --record`` and ``_900_lp.toml`` (``--only`` for the bench and mutant draws, each with its own ``--out``); layout sessions at 4 threads of the Makefile's ``PNR``, sign-off at its default
+:Stage reached: the release 1.5 copy, its bench at both periods, sign-off's mutant draws with three more seeds, the gating checks, both base revisions to GDS, the own checks, the full sign-off runs with ``--record``
+:Decided: the macro clocks gated in a base revision of both grades, laid out from the release 1.4 function with the tree stage of ``flow/cts_lp.tcl``
+
+Power before the change
+-----------------------
+
+``flow/power_breakdown.py`` split sign-off's power report of each release 1.3 base (``signoff run signoff/songlark_hdn_800.toml --only power`` and the same for 900 MHz) by group, unit and macro before any change was made.
+The full tables are ``runs/power_1_3_800.txt`` and ``runs/power_1_3_900.txt``.
+
+.. list-table:: Power at the workload, release 1.3 bases (mW)
+   :header-rows: 1
+
+   * - Group
+     - 800 MHz
+     - 900 MHz
+   * - Macro stated power (locked limits)
+     - 44.000
+     - 44.000
+   * - Macro clock pins
+     - 36.584
+     - 41.124
+   * - Macro data pins and outputs
+     - 0.088
+     - 0.098
+   * - Macro leakage
+     - 2.191
+     - 2.191
+   * - Clock tree and gates
+     - 2.244
+     - 2.640
+   * - Sequential
+     - 3.481
+     - 3.916
+   * - Combinational and cell leakage
+     - 2.924
+     - 3.313
+   * - Total
+     - 91.512
+     - 97.282
+
+The split is the plan's.
+Every macro clock toggled with ``core_clk``, while the macros' enables were high in 4.6 to 5.5% of the cycles (input rows), 9.0 to 10.8% (layer 1 rows), 2.3 to 2.8% (layer 2 rows), 96.8% (the active model bank) and 0.04% (the shadow bank).
+With each clock running only in the cycles of its enable, the clock pins would draw about 4.0 mW at 800 MHz and 4.4 mW at 900 MHz, 32.6 and 36.7 mW less.
+
+Gating checks
+-------------
+
+``make lp-gating`` on the release 1.5 copy (workload, the model test and the core reset test; bad copies over the row pause test):
+
+.. list-table:: Macro clock edges against accesses over the workload (482,183 cycles of ``core_clk``, ``scan_en`` low)
+   :header-rows: 1
+
+   * - Macro
+     - Edges
+     - Reads
+     - Writes
+     - Clock ran
+   * - ``input_rows.banks[0]``, ``[2]``
+     - 22,020
+     - 21,540
+     - 480
+     - 4.57%
+   * - ``input_rows.banks[1]``
+     - 26,328
+     - 25,848
+     - 480
+     - 5.46%
+   * - ``layer1_rows.banks[0]``, ``[1]``, ``[4]``, ``[5]``
+     - 43,560
+     - 43,080
+     - 480
+     - 9.03%
+   * - ``layer1_rows.banks[2]``, ``[3]``
+     - 52,176
+     - 51,696
+     - 480
+     - 10.82%
+   * - ``layer2_rows.banks[0]``, ``[1]``, ``[4]``, ``[5]``
+     - 11,250
+     - 10,770
+     - 480
+     - 2.33%
+   * - ``layer2_rows.banks[2]``, ``[3]``
+     - 13,404
+     - 12,924
+     - 480
+     - 2.78%
+   * - ``model_store.bank_a``
+     - 180
+     - 0
+     - 180
+     - 0.04%
+   * - ``model_store.bank_b``
+     - 466,920
+     - 466,740
+     - 180
+     - 96.83%
+   * - All 17
+     - 887,868
+     - 880,308
+     - 7,560
+     - 10.83%
+
+Every edge had an access and every access an edge, all 880,308 reads were captured by their read register in the cycle after the read and by no other, and every write was one that the function asked for.
+On the release 1.4 copy the same run fails the edge count, since every macro then clocks in all 482,183 cycles, and passes the capture check with the same 880,308 captures.
+The bad copies in ``checks/bad_gating/`` were each caught: a gate enable stuck at 1 (which the bench passes), a gate that misses writes, a macro gate's test enable stuck at 1 and inverted (both pass the bench), three enables that add reads (shadow bank, active bank, an input bank), and read registers that load a cycle late.
+The four-state reset check samples every macro clock pin after reset (13,294 samples on the copy's RTL) and failed with 782 errors on a copy whose model bank gate has an unknown enable.
+
+Mutants
+-------
+
+Sign-off's mutant draw on the copy (``--only mutants``, default seed and seeds 1 to 3) passed each time: 29, 29, 28 and 29 of 30 caught over all modules and 19, 17, 19 and 18 of 20 in control logic.
+Mutants that landed in the macro gates or their enables: an enable stuck at 0, a gate's clock inverted and a ``ce`` stuck at 0 (caught by the bench), and a gate's test enable stuck at 1 and inverted, ``writing`` stuck at 1 in an input bank's ``ce``, and the shadow and active banks' enables stuck at 1, which the bench passes and the gating checks kill.
+Every survivor of the four draws has a test of its own outside the locked files, or a proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer
+   * - ``ring_node.packet_done`` stuck at 1 in ``register_write``
+     - ``make lp-survivors``: writes of 8, 5 and 3 bytes must be ignored
+   * - ``layer1_rows.read_gate`` enable stuck at 1
+     - ``make lp-survivors``: read clock edges only after a read (43,681 edges against 7,613); also the capture check
+   * - ``requant.stage1_valid`` stuck at 1 in the pipeline gate's enable
+     - ``make lp-survivors``: pipeline clock edges against snapshots (43,681 against 3,955)
+   * - ``drain_count == 0`` stuck at 1 in ``frame_idle``
+     - ``make lp-survivors``: a commit while a frame is open, then a start of frame that abandons it; the abandoned frame's words must be a prefix of the full frame's
+   * - macro gate test enable stuck at 1, inverted
+     - ``make lp-gating``, edge count
+   * - shadow bank, active bank and input bank enables stuck at 1
+     - ``make lp-gating``, every read taken
+   * - a reset constant of ``mac_array.valid_stage``
+     - ``make lp-mutant-answers``: the MAC lane clocks against the tap pipeline (16 extra edges after reset)
+   * - ``sequencer.step_running`` stuck at 1 in ``tap_column``
+     - ``make lp-mutant-answers``: SBY proof, unbounded, 9 s, that every control output and every tap field under ``tap_valid`` equals the original's; the proof's miter fails on a mutant that keeps the column count
+
+No mutant of the four draws landed in the feed of a macro gate's clock input or in its placement, which the bench cannot see, nor in the scan path of the gates.
+
+Tree stage trials
+-----------------
+
+Each trial below ran from the same placement of both grades (``make lpGRADE-gds``), and figures are SS unless marked.
+
+1. The gate left of every macro, the release 1.3 pair of buffers ahead of it, and the spare flops on a BUFx2 driven by their nearest leaf.
+   Mirrored macros have their pins on the right, so five gates landed 22 to 57 um from their pins, and 16 of 17 macro pins stood over 20 ps from their aim (up to +111 ps).
+   The gate's 45 to 75 ps comes on top of both buffers, and with the spare flops off the tree the registers' mean fell by 35 ps, so the aim moved earlier by as much.
+   Stopped at the tree stage.
+2. The gate on its pin's side, one feed buffer ahead of it, and candidate nets with at most 1,000 registers behind them.
+   The tree's top is a chain of three nets, whose drivers switch at 45, 111 and 169 ps at 800 MHz with all 5,905 registers behind, and the first nets with fewer switch at 265 ps, later than the aim, so 10 of 17 pins stood over 20 ps off (up to +86 ps).
+   Stopped at the tree stage.
+3. Any net from the second level down, at most four feeds a net, and each far island's BUFx2 fed from whichever of the leaf buffer's input and the four nets above it brought the flops nearest the mean.
+   Pins over 20 ps: 3 (800 MHz) and 2 (900 MHz).
+   Routed, the registers spread over 118.1 and 87.6 ps with a mean of 432.2 and 378.8 ps, and 1,707 and 2,316 hold cells: the registers behind the nets that fed far BUFx2s from high up ran 50 to 100 ps late, because each feed added a long wire to those nets.
+4. and 5. The BUFx2 fed from its leaf, or from the better of the leaf and the leaf buffer's input: the spare flops stood up to +233 and +205 ps (800 MHz) from the mean. Stopped at the tree stage.
+6. The BUFx2 fed from the leaf buffer's input (kept).
+   Routed: register spread 74.2 and 119.8 ps, 2,267 and 2,912 hold cells, setup +26.5 and +35.2 ps in the flow's timing.
+   768 of the hold cells sat on ``requant.snapshot``, whose gate's subtree is a level deeper than the MAC lanes' sum gates that feed it: at FF the capture clock landed 40 ps after the launch (256.4 against 216.6 ps at 800 MHz).
+7. The snapshot gate aimed 10 ps ahead of the mean (kept).
+   At 900 MHz the gate stood 43 ps late at the tree stage and moved to 11 ps, and the hold cells fell to 1,511.
+   At 800 MHz it stood 11 ps off and moved to 7 ps, the capture still landed 37 ps after the launch at FF, and the hold cells fell only to 2,212.
+8. The snapshot gate aimed 35 ps ahead at 800 MHz only: no net in the search window brought it nearer, so the layout equalled trial 6, and the aim went back to 10 ps for both grades.
+
+The layouts of trial 7 were built again from the committed scripts (ab9d72d) and came out the same, the 900 MHz DEF byte for byte.
+
+9. The first full sign-off of the 800 MHz base revision (trial 7's layout) failed two checks, with 27 passed: ``clocks``, where 64 spare flop clock pins had up to 238 ps of slew at TT behind a BUFx2 that drove up to 260 um of wire, and ``electrical``, where a scan enable net that setup repair at the tree stage had split onto a BUFx2 with 21 loads reached 0.337 ns at SS against 0.32 ns.
+   Its power at the workload was 58.8 mW (14.8 mW of cells and macro pins from its ``instances.tsv``, with the 44 mW stated).
+10. A BUFx2 every 50 um between the leaf's buffer and a far island, and the design rules repaired again after setup repair with 35% of the slew limit in hand (kept, 8e7e11d).
+    The spare flops now stand up to 282 ps (800 MHz) and 221 ps (900 MHz) behind the registers' mean at the tree stage.
+11. The last BUFx2 beside its island, the others at most 35 um apart, the LVT twin for drivers whose loads reach 300 ps in the ECO round (``flow/base_lp.tcl``), and the island that ends a scan chain on its leaf net itself (kept, 7d2212d).
+
+Results
+-------
+
+Sign-off runs at 7d2212d with ``--record`` (check lines in ``runs/signoff_lp_excerpt.txt``), own checks on the same layouts, power split in ``runs/power_1_5_800.txt`` and ``runs/power_1_5_900.txt``, worst paths and gated macro classes in ``runs/worst_paths_lp/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz
+     - 900 MHz
+   * - Sign-off verdict
+     - FAIL, 28 passed, ``clocks`` failed
+     - FAIL, 28 passed, ``clocks`` failed
+   * - Power at the workload (1.3)
+     - 59.0 mW (91.5)
+     - 60.5 mW (97.3)
+   * - Macro clock pins (1.3)
+     - 3.96 mW (36.58)
+     - 4.44 mW (41.12)
+   * - Setup / hold, sign-off
+     - +52.7 / +19.7 ps
+     - +55.5 / +19.7 ps
+   * - Clock slew at TT, worst
+     - 81.5 ps at ``spare_r8c1_flop_1/CLK``, 2 pins over 60
+     - 109.6 ps at ``argmax_head.count[1]/CLK``, 2 pins over 60
+   * - Register skew / mean insertion, SS
+     - 73.0 / 420.4 ps
+     - 120.3 / 375.0 ps
+   * - Spare flops from the mean, SS
+     - up to +337 ps
+     - up to +282 ps
+   * - Hold cells (1.3)
+     - 2,227 (1,527)
+     - 1,540 (1,982)
+   * - IR drop
+     - 0.69%
+     - 0.74%
+
+Own checks: floorplan, scan shift through all 16 chains, four-state reset with every macro clock known, Vt and the equivalence of the placed and final netlists with the copy's RTL (EQUIVALENT, exit 0) passed on both; the clock skew check failed on both (targets above); the spare check passed at 900 MHz and failed at 800 MHz on the ring island (r5c2 at 11.0 um from the ring registers' centre, r5c3 at 10.3 um), so its bad copy ``ring_moved`` was not told apart there.
+
+What failed or went unchecked
+-----------------------------
+
+- Both sign-off runs fail ``clocks`` on two pins each. The spare island at the end of scan chain 15 hangs on its leaf net 130 to 141 um from the leaf's buffer, which slows that leaf; the fix (the island on its own BUFx2 chain and the chain's last flop taken from the registers) was not laid out in this session.
+- The targets on register skew, 800 MHz insertion (by 0.4 ps), spare flop clocks and 800 MHz hold cells are missed (``signoff/pending``). The spare flop target rests on islands that stand up to 209 um from the nearest leaf; the 800 MHz hold cells on the snapshot gate, which found no earlier net.
+- The views of the base revisions were not built, and no clean ``make signoff`` ran at the release commit.
+- Only the 800 MHz base's ECO round was run again after ``flow/eco.tcl`` gained its guarded step, and its DEF came out the same; the other earlier layouts were not rebuilt.
+- CI with the new benches and checks took 22.5 minutes (fresh clone of 8e7e11d, empty ``HOME``) while layouts and sign-off ran beside it.
