@@ -1101,7 +1101,8 @@ The tree stage of the base revisions is ``flow/cts_lp.tcl``, the release 1.3 sta
    The buffer that stood beside each macro pin in release 1.3 is gone, because the gate takes its place and the path cannot spare its delay.
 3. Spare flops leave the tree before it is built, so that the tree builder no longer balances the whole tree to the farthest island.
    Each island's pair then goes on the nearest leaf of its clock that no gate drives, and never through a cell of an island.
-   Where the island is more than 20 um from the leaf's buffer, a new BUFx2 beside that buffer, fed from the buffer's input, drives it, with a further BUFx2 every 50 um toward the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
+   Where the island is more than 20 um from the leaf's buffer, a new BUFx2 beside that buffer, fed from the buffer's input, drives it, with further BUFx2s at most 35 um apart, the last beside the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
+   An island whose flop ends a scan chain is a port register's island and hangs on the leaf net itself.
    The ring-domain island stays on ``ring_clk``.
 4. The ``layer1_rows`` read and write gates are fed again so that their registers stand 19 and 18 ps ahead of the registers' mean at SS.
    Routed inside the layer 1 channel, the long nets below these gates couple to the channel's signal wires, and their extracted capacitance comes out 8% over the tree stage's estimate where the rest of the tree comes out 12 to 28% under it, so they ended 19 to 20 ps behind the mean on both 1.3 bases.
