@@ -462,17 +462,13 @@ dict for {clock_net iterms} $spare_flops {
     }
     set reach [ord::dbu_to_microns $best_distance]
     set leaf_buffer [[driver $best] getInst]
-    set ends_chain 0
+    # The stitch ends no chain on a spare flop (scan_last_avoid), since a
+    # port register on its own repeaters stands far from the mean, and one
+    # hung on its leaf net slowed that leaf past the clock slew limit.
     foreach iterm $members {
-      if {[drives_port [$iterm getInst]]} { set ends_chain 1 }
+      if {[drives_port [$iterm getInst]]} { error "the spare flop [[$iterm getInst] getName] drives a port" }
     }
-    if {$ends_chain} {
-      # A spare flop that ends a scan chain is a port register, whose clock
-      # must stay within sign-off's port skew, so its island takes the leaf
-      # net itself: behind the chain of BUFx2s it stood 125 ps late at SS.
-      foreach iterm $members { $iterm connect $best }
-      set reach 0.0
-    } elseif {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
+    if {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
       # The wire to the island is cut into segments of at most
       # spare_clock_segment, each behind a BUFx2 of its own, from one beside
       # the island back to one beside the leaf's buffer, because one BUFx2
@@ -496,8 +492,8 @@ dict for {clock_net iterms} $spare_flops {
     } else {
       foreach iterm $members { $iterm connect $best }
     }
-    puts [format "%s on %s, %.1f um from its buffer%s%s" $island [$best getName] [ord::dbu_to_microns $best_distance] \
-      [expr {$reach > $spare_clock_reach ? " through new BUFx2s" : ""}] [expr {$ends_chain ? ", at the end of a scan chain" : ""}]]
+    puts [format "%s on %s, %.1f um from its buffer%s" $island [$best getName] [ord::dbu_to_microns $best_distance] \
+      [expr {$reach > $spare_clock_reach ? " through new BUFx2s" : ""}]]
   }
 }
 estimate_parasitics -placement

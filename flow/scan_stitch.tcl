@@ -77,6 +77,30 @@ foreach chain $chains {
   lappend ordered $chain
 }
 
+# A flop whose clock comes late through repeaters of its own, such as a
+# spare island's, must not end a chain, since the last flop is a port
+# register and its clock must stay near the registers' mean; the chain's
+# last other flop that is no synchronizer's first stage takes the end.
+if {[info exists scan_last_avoid] && $scan_last_avoid ne ""} {
+  set kept {}
+  foreach chain $ordered {
+    set last_other ""
+    for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+      set name [[lindex $chain $i] getName]
+      if {![string match $scan_last_avoid $name] && ![string match $sync_first_stage $name]} {
+        set last_other $i
+        break
+      }
+    }
+    if {$last_other eq ""} { error "a chain holds no flop that may end it" }
+    if {$last_other != [llength $chain] - 1} {
+      set chain [concat [lreplace $chain $last_other $last_other] [list [lindex $chain $last_other]]]
+    }
+    lappend kept $chain
+  }
+  set ordered $kept
+}
+
 # stitching
 set scan_inputs [port_names {*}$scan_in_ports]
 set scan_outputs [port_names {*}$scan_out_ports]
