@@ -9,3 +9,10 @@ set eco_slew_lvt_limit 300.0
 # A spare island's clock comes through repeaters of its own, so it would
 # stand far from the registers' mean as a port register at a chain's end.
 set scan_last_avoid {spare_*}
+
+# clock slew of a net that takes a port register in the ECO round
+# At 900 MHz the round moved 17 port registers onto a BUFx2's net beside 14
+# spare repeaters, and sign-off then read 115 ps of slew at TT there against
+# 60; a net whose loads would pass 95 ps at SS (60 at TT scaled by that net's
+# ratio of 1.6) is no candidate.
+set eco_port_clock_slew 95.0

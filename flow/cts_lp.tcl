@@ -39,6 +39,15 @@ set spare_clock_buffer BUFx2_ASAP7_75t_R
 set spare_clock_tolerance 60.0
 set spare_clock_segment 35.0
 
+# clock slew of a net fed again
+# A port register or gate fed again from another net adds to that net's load
+# after the tree sized its driver. At 900 MHz 18 port registers moved onto a
+# BUFx2's net beside 14 spare repeaters, whose loads then read 183 ps of slew
+# at SS in the placement estimate and 115 ps at TT in sign-off, against 60.
+# A net whose loads would pass clock_load_slew (that limit scaled by the
+# ratio, 1.6) is no candidate.
+set clock_load_slew 95.0
+
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -597,8 +606,19 @@ set net_arrivals {}
 foreach net $tree_nets {
   dict set net_arrivals $net [clock_arrival [sta::db_to_sta_pin [driver $net]] slow]
 }
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 # A group is fed again from the tree net near its hang point whose arrival
-# brings the group's mean nearest its targets.
+# brings the group's mean nearest its targets, among the nets whose loads
+# stay within clock_load_slew.
 proc feed_again {point pins targets} {
   set gap [group_gap $pins $targets]
   set slow_gap [expr {[mean_arrival $pins slow] - [dict get $targets slow]}]
@@ -617,6 +637,10 @@ proc feed_again {point pins targets} {
     $point disconnect
     $point connect $net
     estimate_parasitics -placement
+    if {[load_slew $net] > $::clock_load_slew} {
+      incr ::slew_rejects
+      continue
+    }
     set trial [group_gap $pins $targets]
     if {$trial < $best_gap} {
       set best $net
@@ -630,13 +654,14 @@ proc feed_again {point pins targets} {
 }
 
 set port_moves 0
+set slew_rejects 0
 dict for {key pins} $hang_groups {
   if {[group_gap $pins $register_targets] <= $port_skew_tolerance} continue
   lassign [feed_again [dict get $hang_points $key] $pins $register_targets] gap best_gap best
   incr port_moves
   puts [format "%s with %d port registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
 }
-puts "port register groups fed again: $port_moves"
+puts "port register groups fed again: $port_moves, candidate nets left out for clock slew: $slew_rejects"
 
 # gates ahead of the mean
 # Routed inside the layer 1 channel, the nets below the two layer 1 row gates

@@ -92,6 +92,18 @@ proc slow_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
+# the worst slew at a net's loads, for settings that bound the clock slew of
+# a net that takes a port register (eco_port_clock_slew)
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 if {$eco_port_clock_limit > 0} {
   set port_clock_pins {}
   foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
@@ -140,6 +152,7 @@ if {$eco_port_clock_limit > 0} {
         $iterm disconnect
         $iterm connect [$output getNet]
         set trial [expr {abs([slow_arrival $pin] - $mean)}]
+        if {[info exists eco_port_clock_slew] && [load_slew [$output getNet]] > $eco_port_clock_slew} continue
         if {$trial < [lindex $best 0]} { set best [list $trial [$output getNet]] }
       }
     }
