@@ -587,7 +587,7 @@ Ninth review
 
 This review covers the base revision of release 1.5 with its gated macro clocks (specification, section *Release 1.5: power recovery in a base revision*).
 P1 to P6 are the rows of the review of its plan, against the requirements, the plan and the released design's documents, fixed in the plan before the RTL was changed.
-R1 to R6 are cases that the trials showed (run record "Release 1.5, base revision with gated macro clocks").
+R1 to R8 are cases that the trials showed (run record "Release 1.5, base revision with gated macro clocks").
 
 .. list-table::
    :header-rows: 1
@@ -658,3 +658,13 @@ R1 to R6 are cases that the trials showed (run record "Release 1.5, base revisio
      - minor
      - The gating checks count clock edges against accesses and accesses against their use.
      - ``make lp-gating`` with its bad copies
+   * - R7
+     - The spare island at the end of scan chain 15 is a port register's island; on its own BUFx2s it stood 125 ps late at SS, and hung on its leaf net 130 to 141 um from the leaf's buffer it slowed that leaf to 81.5 and 109.6 ps of clock slew at TT, against 60.
+     - serious
+     - No chain ends on a spare flop: the stitch gives the end to the chain's last other flop (``scan_last_avoid`` in the base revisions' settings), and every island goes on its own BUFx2s.
+     - Sign-off ``clocks`` and port skew of both bases; the chain report of the placement stage
+   * - R8
+     - Port registers fed again at the tree stage and moved in the ECO round chose nets by arrival alone, and at 900 MHz 17 of them joined a BUFx2's net that also fed 14 spare repeaters: 115.3 ps of clock slew at TT.
+     - serious
+     - A net whose loads would pass 95 ps of slew at SS is no candidate for such a move, at the tree stage and in the ECO round (``eco_port_clock_slew``, set only for the base revisions).
+     - Sign-off ``clocks`` of both bases; the tree stage's and the ECO round's move lines

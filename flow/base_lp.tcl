@@ -16,3 +16,7 @@ set scan_last_avoid {spare_*}
 # 60; a net whose loads would pass 95 ps at SS (60 at TT scaled by that net's
 # ratio of 1.6) is no candidate.
 set eco_port_clock_slew 95.0
+
+# the same after the round's own extraction, 90 ps under the limit, since
+# one net read 241 ps there and 322 ps in sign-off's extraction
+set eco_final_slew_lvt_limit 230.0

@@ -248,32 +248,36 @@ for {set round 0} {$round < 6} {incr round} {
 puts "hold buffers on input paths: $port_holds"
 
 # slews near the limit
-# Where a grade's settings ask for it, a buffer or inverter whose loads come
-# within the margin of the slew limit at SS takes its LVT twin, which has the
-# same footprint and pins, so the wiring stays. A scan enable net of the
-# release 1.5 bases came out over the limit only in sign-off's extraction.
-if {[info exists eco_slew_lvt_limit]} {
-  set slew_swaps 0
-  foreach inst [$block getInsts] {
+# Where a grade's settings ask for it, an RVT cell whose loads reach
+# eco_slew_lvt_limit at SS takes its LVT twin, which has the same footprint
+# and pins, so the wiring stays. A scan enable net of the release 1.5 bases,
+# and later an AO221x2's 86 um net, came out over the limit only in sign-off's
+# extraction, so logic cells count as well as buffers and inverters.
+proc lvt_for_slew {limit} {
+  set swaps 0
+  foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)\S*_ASAP7_75t_R$} $master]} continue
-    set output NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
-    }
-    if {$output eq "NULL"} continue
+    if {![string match *_ASAP7_75t_R $master] || [[$inst getMaster] isBlock]} continue
+    if {[string match $::clock_gate_pattern $master] || [string match spare_* [$inst getName]]} continue
+    if {[llength [get_lib_cells */[string range $master 0 end-1]L]] == 0} continue
     set worst 0.0
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+      }
     }
-    if {$worst < $eco_slew_lvt_limit} continue
+    if {$worst < $limit} continue
     replace_cell [get_cells [$inst getName]] [string range $master 0 end-1]L
-    incr slew_swaps
+    incr swaps
     puts [format "%s to LVT: %.1f ps at its loads" [$inst getName] $worst]
   }
-  puts "drivers given LVT for slew: $slew_swaps"
+  return $swaps
+}
+if {[info exists eco_slew_lvt_limit]} {
+  puts "drivers given LVT for slew: [lvt_for_slew $eco_slew_lvt_limit]"
 }
 
 # placement of new and resized cells only
@@ -357,6 +361,21 @@ foreach {layer ohms} $cut_resistance { [[ord::get_db_tech] findLayer $layer] set
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $layout_dir/6_eco.spef
 read_spef $layout_dir/6_eco.spef
+
+# slews in the round's own extraction
+# An AO221x2's net that the round had routed again read 241 ps at its load
+# here and 322 ps in sign-off's extraction, against 320, so where a grade's
+# settings ask for it, an RVT cell whose loads reach eco_final_slew_lvt_limit
+# in this extraction takes its LVT twin too; the wiring stays.
+if {[info exists eco_final_slew_lvt_limit]} {
+  set final_swaps [lvt_for_slew $eco_final_slew_lvt_limit]
+  puts "drivers given LVT for slew after extraction: $final_swaps"
+  if {$final_swaps > 0} {
+    write_db $layout_dir/6_eco.odb
+    write_def $layout_dir/6_eco.def
+    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/6_eco.v
+  }
+}
 report_worst_slack -max >> $report_dir/6_eco.rpt
 report_worst_slack -min >> $report_dir/6_eco.rpt
 report_tns -max >> $report_dir/6_eco.rpt
