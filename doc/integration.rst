@@ -398,7 +398,7 @@ The chip's tree needs nothing new, since the gates hang on the block's own tree 
 
 The macros' clock pins were most of the block's power, because the kit's macro models charge their clock pin energy on every edge whether the macro is enabled or not.
 
-.. list-table:: Power at the locked workload, TT (sign-off ``power``)
+.. list-table:: Power at the locked workload, TT (sign-off ``power``; release 1.5 at cb8e7ba)
    :header-rows: 1
 
    * - Base
@@ -406,7 +406,7 @@ The macros' clock pins were most of the block's power, because the kit's macro m
      - Release 1.5
    * - 800 MHz
      - 91.5 mW, of which macro clock pins 36.6 mW
-     - 59.0 mW, of which macro clock pins 4.0 mW
+     - 59.1 mW, of which macro clock pins 4.0 mW
    * - 900 MHz
      - 97.3 mW, of which macro clock pins 41.1 mW
      - 60.5 mW, of which macro clock pins 4.4 mW

@@ -125,11 +125,11 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 800: 5,140, 900: 5,222 (sign-off cell area, unchanged)
    * - Release 1.5, base revision with gated macro clocks (release_1_5_lp.rst)
-     - 6ed3136 (copy), ab9d72d, 8e7e11d, efb9683, 7d2212d (tree stage trials 7, 10 and 11), 403eeac (record)
-     - both base revisions to GDS, full sign-off: SIGNOFF FAIL on ``clocks`` alone (2 pins each), 28 checks passed
-     - 800: +52.7, 900: +55.5 (sign-off)
+     - 6ed3136 (copy), ab9d72d, 8e7e11d, efb9683, 7d2212d (trials 7, 10 and 11), b9c549b, 10647bd, cb8e7ba (trials 12 to 14)
+     - both base revisions to GDS, full sign-off at cb8e7ba: SIGNOFF PASS, 29 checks each; layouts rebuilt equal in a fresh clone
+     - 800: +53.1, 900: +48.4 (sign-off)
      - 0
-     - 800: +19.7, 900: +19.7 (sign-off)
+     - 800: +18.3, 900: +19.2 (sign-off)
      - not recorded
      - 0
-     - 800: 5,226, 900: 5,221 (sign-off cell area)
+     - 800: 5,238, 900: 5,275 (sign-off cell area)

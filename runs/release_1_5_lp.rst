@@ -173,11 +173,18 @@ The layouts of trial 7 were built again from the committed scripts (ab9d72d) and
 10. A BUFx2 every 50 um between the leaf's buffer and a far island, and the design rules repaired again after setup repair with 35% of the slew limit in hand (kept, 8e7e11d).
     The spare flops now stand up to 282 ps (800 MHz) and 221 ps (900 MHz) behind the registers' mean at the tree stage.
 11. The last BUFx2 beside its island, the others at most 35 um apart, the LVT twin for drivers whose loads reach 300 ps in the ECO round (``flow/base_lp.tcl``), and the island that ends a scan chain on its leaf net itself (kept, 7d2212d).
+12. No scan chain ends on a spare flop (``scan_last_avoid``), so the island that had ended chain 15 goes on its own BUFx2s like the others (b9c549b).
+    Sign-off passed all 29 checks at 800 MHz (clock slew at TT 45.7 ps at most) and failed ``clocks`` at 900 MHz: 115.3 ps at ``stream_in.pixel_slot[1]``, 19 pins over.
+    There the tree stage and then the ECO round had moved 17 ``stream_in`` port registers onto ``clknet_7_6__f_core_clk``, a BUFx2's net that also fed 14 spare repeaters and three leaf buffers: 183 ps of slew at SS in the tree stage's estimate.
+13. A port register or gate moved at the tree stage or in the ECO round takes no net whose loads would pass 95 ps of slew at SS (10647bd).
+    The 17 registers stayed on their leaves (33 ps from the mean at the tree stage), and that net's loads read 97 ps.
+    Sign-off of the 800 MHz layout then failed ``electrical`` on one pin: ``rebuffer2720/A`` at 0.3225 ns of slew at SS against 0.32, behind an AO221x2 whose 86 um net the ECO round had routed again; the round's own extraction read 241 ps there, and its LVT step took buffers and inverters only. The run was stopped.
+14. The ECO round's LVT step takes any RVT cell with an LVT twin, and runs again after the round's own extraction for loads of 230 ps or more (198 cells at 800 MHz, 140 at 900 MHz; cb8e7ba).
 
 Results
 -------
 
-Sign-off runs at 7d2212d with ``--record`` (check lines in ``runs/signoff_lp_excerpt.txt``), own checks on the same layouts, power split in ``runs/power_1_5_800.txt`` and ``runs/power_1_5_900.txt``, worst paths and gated macro classes in ``runs/worst_paths_lp/``.
+Sign-off runs at cb8e7ba with ``--record`` (check lines in ``runs/signoff_lp_excerpt.txt``), own checks on the same layouts (``make lp800-own-checks``, ``lp900-own-checks``, and the clock skew check at FF by hand for 800 MHz, since the make target stops at the slow corner's failure), power split in ``runs/power_1_5_800.txt`` and ``runs/power_1_5_900.txt``. The figures of trial 11 (7d2212d) are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -186,40 +193,50 @@ Sign-off runs at 7d2212d with ``--record`` (check lines in ``runs/signoff_lp_exc
      - 800 MHz
      - 900 MHz
    * - Sign-off verdict
-     - FAIL, 28 passed, ``clocks`` failed
-     - FAIL, 28 passed, ``clocks`` failed
+     - PASS, 29 checks (FAIL on ``clocks``)
+     - PASS, 29 checks (FAIL on ``clocks``)
    * - Power at the workload (1.3)
-     - 59.0 mW (91.5)
-     - 60.5 mW (97.3)
+     - 59.08 mW (91.5)
+     - 60.53 mW (97.3)
    * - Macro clock pins (1.3)
      - 3.96 mW (36.58)
      - 4.44 mW (41.12)
    * - Setup / hold, sign-off
-     - +52.7 / +19.7 ps
-     - +55.5 / +19.7 ps
+     - +53.1 / +18.3 ps (+52.7 / +19.7)
+     - +48.4 / +19.2 ps (+55.5 / +19.7)
    * - Clock slew at TT, worst
-     - 81.5 ps at ``spare_r8c1_flop_1/CLK``, 2 pins over 60
-     - 109.6 ps at ``argmax_head.count[1]/CLK``, 2 pins over 60
+     - 48.5 ps (81.5)
+     - 43.6 ps (109.6)
    * - Register skew / mean insertion, SS
-     - 73.0 / 420.4 ps
-     - 120.3 / 375.0 ps
+     - 57.2 / 388.6 ps (73.0 / 420.4)
+     - 64.8 / 403.8 ps (120.3 / 375.0)
+   * - Register skew / mean insertion, FF
+     - 29.6 / 218.5 ps
+     - not run by hand
    * - Spare flops from the mean, SS
-     - up to +337 ps
-     - up to +282 ps
+     - up to +303.6 ps (+337)
+     - up to +293.2 ps (+282); ring island +114.4 ps
    * - Hold cells (1.3)
-     - 2,227 (1,527)
-     - 1,540 (1,982)
+     - 2,358 (2,227; 1,527)
+     - 2,059 (1,540; 1,982)
    * - IR drop
-     - 0.69%
-     - 0.74%
+     - 0.71%
+     - 0.75%
 
-Own checks: floorplan, scan shift through all 16 chains, four-state reset with every macro clock known, Vt and the equivalence of the placed and final netlists with the copy's RTL (EQUIVALENT, exit 0) passed on both; the clock skew check failed on both (targets above); the spare check passed at 900 MHz and failed at 800 MHz on the ring island (r5c2 at 11.0 um from the ring registers' centre, r5c3 at 10.3 um), so its bad copy ``ring_moved`` was not told apart there.
+Own checks: floorplan, scan shift through all 16 chains, four-state reset with every macro clock known, Vt and the equivalence of the placed and final netlists with the copy's RTL (EQUIVALENT, exit 0) passed on both; the clock skew check failed on both (register skew and spare flops, and at 900 MHz ``stream_in.open_pending`` 37.6 ps from the mean against the check's 30 ps); the spare check passed at 900 MHz and failed at 800 MHz on the ring island, so its bad copy ``ring_moved`` was not told apart there.
+
+Clean rebuild
+-------------
+
+A fresh clone of b9c549b with an empty ``build/`` ran ``make signoff``: release 1.0 (SIGNOFF PASS, 29 checks, ``lock`` judged in that clone), the release 1.1 ECO, both bases and both changed bases (SIGNOFF PASS, 30 checks each) with every record equal, and all 170 DEFs and netlists of those six configurations (synthesis, placement to ECO, metal-only edits) equal to release 1.4's clean rebuild by SHA-256. The changed bases' own proof ended undecided again (listed). The run was stopped in the 800 MHz base revision's sign-off, since trials 13 and 14 then changed the base revisions; its sign-off of release 1.0 had run beside this build's first base revision sign-off.
+The clone was then brought to cb8e7ba and ``make gds eco-gds g800-gds g900-gds m800-gds m900-gds m800-syn m900-syn lp800-gds lp900-gds`` rebuilt what changed (19 minutes): the six earlier configurations' DEFs and netlists stayed equal to release 1.4's, and every DEF and netlist of both base revisions equals this build's.
 
 What failed or went unchecked
 -----------------------------
 
-- Both sign-off runs fail ``clocks`` on two pins each. The spare island at the end of scan chain 15 hangs on its leaf net 130 to 141 um from the leaf's buffer, which slows that leaf; the fix (the island on its own BUFx2 chain and the chain's last flop taken from the registers) was not laid out in this session.
-- The targets on register skew, 800 MHz insertion (by 0.4 ps), spare flop clocks and 800 MHz hold cells are missed (``signoff/pending``). The spare flop target rests on islands that stand up to 209 um from the nearest leaf; the 800 MHz hold cells on the snapshot gate, which found no earlier net.
-- The views of the base revisions were not built, and no clean ``make signoff`` ran at the release commit.
-- Only the 800 MHz base's ECO round was run again after ``flow/eco.tcl`` gained its guarded step, and its DEF came out the same; the other earlier layouts were not rebuilt.
-- CI with the new benches and checks took 22.5 minutes (fresh clone of 8e7e11d, empty ``HOME``) while layouts and sign-off ran beside it.
+- The targets on register skew, spare flop clocks and hold cells are missed on both bases, the own port register limit at 900 MHz and the ring island at 800 MHz (``signoff/pending``). The spare flop target rests on islands that stand up to 209 um from the nearest leaf; the 800 MHz hold cells on the snapshot gate, which found no earlier net; the 900 MHz rise of hold cells from 1,540 to 2,059 with trials 12 to 14 was not traced.
+- No single ``make signoff`` ran at cb8e7ba, and the base revisions' sign-off ran in this build, not in the clone.
+- The views of the base revisions were not built: ``views-GRADE-lp`` first builds release 1.0's views, which need a sign-off report of release 1.0 naming its GDS as it stands, and neither build had one once the GDS had been written again.
+- The GDS stage writes a new file when a layout's inputs change, even with the same DEF, so GDS files were not compared between builds.
+- CI was not run again after trials 12 to 14; its last time was 22.5 minutes (fresh clone of 8e7e11d, empty ``HOME``) with layouts and sign-off beside it.
+- Review leftovers, not changed: ``CHECK_SETTINGS`` and ``GRADE_SETTINGS_DEPS`` repeat each other, the base revisions' ``design.json`` is made by a ``sed`` over the grade's, and the tree stage's second design-rule repair and the ECO round's LVT steps both answer slews near the limit.
