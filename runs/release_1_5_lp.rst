@@ -238,5 +238,5 @@ What failed or went unchecked
 - No single ``make signoff`` ran at cb8e7ba, and the base revisions' sign-off ran in this build, not in the clone.
 - The views of the base revisions were not built: ``views-GRADE-lp`` first builds release 1.0's views, which need a sign-off report of release 1.0 naming its GDS as it stands, and neither build had one once the GDS had been written again.
 - The GDS stage writes a new file when a layout's inputs change, even with the same DEF, so GDS files were not compared between builds.
-- CI was not run again after trials 12 to 14; its last time was 22.5 minutes (fresh clone of 8e7e11d, empty ``HOME``) with layouts and sign-off beside it.
+- CI was not timed after trials 12 to 14; it took 22.5 minutes in a fresh clone of 8e7e11d (empty ``HOME``) with layouts and sign-off beside it, and 683 s in the landing check of aaef1c1.
 - Review leftovers, not changed: ``CHECK_SETTINGS`` and ``GRADE_SETTINGS_DEPS`` repeat each other, the base revisions' ``design.json`` is made by a ``sed`` over the grade's, and the tree stage's second design-rule repair and the ECO round's LVT steps both answer slews near the limit.
