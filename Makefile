@@ -111,10 +111,10 @@ ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800
 
 # clock trees, repair, routing and the final layout
 HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS) $(GRADE_SETTINGS_DEPS)
-CTS_INPUTS := $(STAMPS)/place.sum $(CTS_SCRIPT) flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
+CTS_INPUTS := $(STAMPS)/place.sum $(CTS_SCRIPT) $(CTS_SCRIPT_DEPS) flow/scan_order.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts.sum flow/route.tcl $(HOOK_INPUTS)
 FINAL_INPUTS := $(STAMPS)/route.sum flow/final.tcl flow/extract.tcl
-ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/settings_route.tcl $(HOOK_INPUTS)
+ECO_INPUTS := $(STAMPS)/final.sum flow/eco.tcl flow/slew.tcl flow/settings_route.tcl $(HOOK_INPUTS)
 GDS_INPUTS := $(STAMPS)/eco.sum flow/gds.py
 # the layout that is signed off and handed over: the final one after the ECO round
 SIGNED := $(LAYOUT)/6_eco
@@ -729,7 +729,7 @@ lp-survivors: lp-src code-src
 define lp_rules
 LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SYN_RTL='$$(LP_RTL)' SYN_SDC=$$(GRADE_SDC) \
 	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)' FLOW_SDC=$$(GRADE_SDC) FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' \
-	GRADE_SETTINGS=flow/base_lp.tcl GRADE_SETTINGS_DEPS=flow/base.tcl CHECK_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl \
+	GRADE_SETTINGS=flow/base_lp.tcl GRADE_SETTINGS_DEPS=flow/base.tcl CHECK_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl CTS_SCRIPT_DEPS=flow/slew.tcl \
 	SCAN_DIR=build/lp$(1)/scan SKEW_SPEF=build/lp$(1)/layout/6_eco_rc.spef \
 	PLACED_NETLIST=build/lp$(1)/layout/2_place.v FINAL_NETLIST=build/lp$(1)/layout/6_eco.v \
 	EQ_DESIGN_JSON=build/lp/src/design.json EQ_PREFIX=lp$(1)_ \

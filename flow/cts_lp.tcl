@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/settings.tcl
 source $flow_dir/settings_route.tcl
 source $flow_dir/hooks.tcl
+source $flow_dir/slew.tcl
 set_thread_count $threads
 
 # design at both corners
@@ -41,7 +42,7 @@ set spare_clock_segment 35.0
 
 # clock slew of a net fed again
 # A port register or gate fed again from another net adds to that net's load
-# after the tree sized its driver. At 900 MHz 18 port registers moved onto a
+# after the tree sized its driver. At 900 MHz 17 port registers moved onto a
 # BUFx2's net beside 14 spare repeaters, whose loads then read 183 ps of slew
 # at SS in the placement estimate and 115 ps at TT in sign-off, against 60.
 # A net whose loads would pass clock_load_slew (that limit scaled by the
@@ -605,15 +606,6 @@ puts [format "port registers: %d in %d groups, register mean %.1f ps slow, %.1f 
 set net_arrivals {}
 foreach net $tree_nets {
   dict set net_arrivals $net [clock_arrival [sta::db_to_sta_pin [driver $net]] slow]
-}
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
-  return $worst
 }
 
 # A group is fed again from the tree net near its hang point whose arrival

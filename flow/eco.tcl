@@ -3,6 +3,7 @@ source $flow_dir/settings_route.tcl
 set_thread_count $threads
 
 source $flow_dir/hooks.tcl
+source $flow_dir/slew.tcl
 
 # routed design at both corners
 define_corners slow fast
@@ -90,18 +91,6 @@ proc slow_arrival {pin} {
     error "no rising clock arrival at [get_full_name $pin] in the slow corner"
   }
   expr {($early + $late) / 2.0}
-}
-
-# the worst slew at a net's loads, for settings that bound the clock slew of
-# a net that takes a port register (eco_port_clock_slew)
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-    if {$slew > $worst} { set worst $slew }
-  }
-  return $worst
 }
 
 if {$eco_port_clock_limit > 0} {
@@ -263,11 +252,8 @@ proc lvt_for_slew {limit} {
     set worst 0.0
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-      foreach iterm [[$output getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
-        if {$slew ne "" && $slew > $worst} { set worst $slew }
-      }
+      set slew [load_slew [$output getNet]]
+      if {$slew > $worst} { set worst $slew }
     }
     if {$worst < $limit} continue
     replace_cell [get_cells [$inst getName]] [string range $master 0 end-1]L
@@ -350,9 +336,16 @@ for {set pass 0} {$pass < 3 && $markers > 0} {incr pass} {
 }
 puts "router drc markers: $markers, antenna violations: $antenna_nets"
 
-write_db $layout_dir/6_eco.odb
-write_def $layout_dir/6_eco.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/6_eco.v
+# Without the LVT step after extraction, the layout is written before it,
+# so that its database holds no parasitics; with it, once after the step.
+proc write_layout {dir} {
+  write_db $dir/6_eco.odb
+  write_def $dir/6_eco.def
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $dir/6_eco.v
+}
+if {![info exists eco_final_slew_lvt_limit]} {
+  write_layout $layout_dir
+}
 
 # timing after the round
 # The technology LEF gives the cuts no resistance, so extraction would
@@ -370,11 +363,7 @@ read_spef $layout_dir/6_eco.spef
 if {[info exists eco_final_slew_lvt_limit]} {
   set final_swaps [lvt_for_slew $eco_final_slew_lvt_limit]
   puts "drivers given LVT for slew after extraction: $final_swaps"
-  if {$final_swaps > 0} {
-    write_db $layout_dir/6_eco.odb
-    write_def $layout_dir/6_eco.def
-    write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $layout_dir/6_eco.v
-  }
+  write_layout $layout_dir
 }
 report_worst_slack -max >> $report_dir/6_eco.rpt
 report_worst_slack -min >> $report_dir/6_eco.rpt
