@@ -9,7 +9,8 @@ missed=0
 # A metal-only change is judged against its edit list, and its placed DEF and
 # final netlist are the base's, in the base's own layout folder.
 if [[ -z $edits ]]; then
-  out=build/bad_spares
+  # beside the layout folder, so that two bases' cases run side by side
+  out=$(dirname "$layout")/bad_spares
   placed=$layout/2_place
   final=$layout/6_eco
   if [[ ! -f $final.def || ! -f $final.v ]]; then
