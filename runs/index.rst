@@ -125,8 +125,8 @@ Figures are from the run's own reports, at SS unless marked.
      - 0
      - 800: 5,140, 900: 5,222 (sign-off cell area, unchanged)
    * - Release 1.5, base revision with gated macro clocks (release_1_5_lp.rst)
-     - 6ed3136 (copy), ab9d72d, 8e7e11d, efb9683, 7d2212d (trials 7, 10 and 11), b9c549b, 10647bd, cb8e7ba (trials 12 to 14)
-     - both base revisions to GDS, full sign-off at cb8e7ba: SIGNOFF PASS, 29 checks each; layouts rebuilt equal in a fresh clone
+     - 6ed3136 (copy), ab9d72d, 8e7e11d, efb9683, 7d2212d (trials 7, 10 and 11), b9c549b, 10647bd, cb8e7ba (trials 12 to 14), 00f1514 (one load-slew procedure, same layouts)
+     - both base revisions to GDS, full sign-off at cb8e7ba: SIGNOFF PASS, 29 checks each; clean make signoff of all eight configurations at 00f1514: SIGNOFF PASS, records equal, layouts equal; views of both
      - 800: +53.1, 900: +48.4 (sign-off)
      - 0
      - 800: +18.3, 900: +19.2 (sign-off)

@@ -184,7 +184,7 @@ The layouts of trial 7 were built again from the committed scripts (ab9d72d) and
 Results
 -------
 
-Sign-off runs at cb8e7ba with ``--record`` (check lines in ``runs/signoff_lp_excerpt.txt``), own checks on the same layouts (``make lp800-own-checks``, ``lp900-own-checks``, and the clock skew check at FF by hand for 800 MHz, since the make target stops at the slow corner's failure), power split in ``runs/power_1_5_800.txt`` and ``runs/power_1_5_900.txt``. The figures of trial 11 (7d2212d) are in brackets.
+Sign-off runs at cb8e7ba with ``--record`` (check lines in ``runs/signoff_lp_excerpt.txt``), own checks on the same layouts (``make lp800-own-checks``, ``lp900-own-checks``, and the clock skew check at FF by hand for both grades, since the make target stops at the slow corner's failure; the 900 MHz one ran at 00f1514 on a layout whose DEF and netlist equal cb8e7ba's, with spare flops up to +137.2 ps from the mean there), power split in ``runs/power_1_5_800.txt`` and ``runs/power_1_5_900.txt``. The figures of trial 11 (7d2212d) are in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ Sign-off runs at cb8e7ba with ``--record`` (check lines in ``runs/signoff_lp_exc
      - 64.8 / 403.8 ps (120.3 / 375.0)
    * - Register skew / mean insertion, FF
      - 29.6 / 218.5 ps
-     - not run by hand
+     - 40.9 / 227.7 ps
    * - Spare flops from the mean, SS
      - up to +303.6 ps (+337)
      - up to +293.2 ps (+282); ring island +114.4 ps
@@ -231,12 +231,17 @@ Clean rebuild
 A fresh clone of b9c549b with an empty ``build/`` ran ``make signoff``: release 1.0 (SIGNOFF PASS, 29 checks, ``lock`` judged in that clone), the release 1.1 ECO, both bases and both changed bases (SIGNOFF PASS, 30 checks each) with every record equal, and all 170 DEFs and netlists of those six configurations (synthesis, placement to ECO, metal-only edits) equal to release 1.4's clean rebuild by SHA-256. The changed bases' own proof ended undecided again (listed). The run was stopped in the 800 MHz base revision's sign-off, since trials 13 and 14 then changed the base revisions; its sign-off of release 1.0 had run beside this build's first base revision sign-off.
 The clone was then brought to cb8e7ba and ``make gds eco-gds g800-gds g900-gds m800-gds m900-gds m800-syn m900-syn lp800-gds lp900-gds`` rebuilt what changed (19 minutes): the six earlier configurations' DEFs and netlists stayed equal to release 1.4's, and every DEF and netlist of both base revisions equals this build's.
 
+After trial 14, 00f1514 gave the tree stage and the ECO round one load-slew procedure (``flow/slew.tcl``) in place of two copies and a third loop, and made the ECO round write its layout once; both base revisions rebuilt from the tree stage in this build gave the same DEFs and netlists as at cb8e7ba.
+A fresh clone of 00f1514 with an empty ``build/`` then ran ``make signoff`` (219 minutes, ``runs/signoff_clean_1_5_excerpt.txt``): SIGNOFF PASS with every record equal for release 1.0 (29 checks), the release 1.1 ECO, both bases, both changed bases and both base revisions (30 each). All 170 DEFs and netlists of the six earlier configurations equal release 1.4's clean rebuild, and the 18 layout DEFs and netlists of both base revisions equal this build's, by SHA-256.
+Its own checks failed as listed, and on two faults of the project's own: the base revisions' worst-path reports ran before the clock skew check had made the parasitics that they read (``6_eco_rc.spef not found``), and the two base revisions' bad spare cases, run side by side, wrote to one folder, which each emptied. c341ad6 makes the worst-path report depend on its parasitics and writes a base's cases beside its layout folder; ``make -k -j2 lp800-own-checks lp900-own-checks`` in the same clone at c341ad6 (5 minutes) then gave the listed results alone: floorplan, scan shift, four-state reset, Vt and both proofs passing, the clock skew check failing on both, the spare check failing on the 800 MHz ring island with ``ring_moved`` missed there and none missed at 900 MHz; the hold census and the worst-path summaries equal this build's. No whole ``make signoff`` ran at c341ad6, whose change touches no layout input.
+``make views-800-lp`` and ``views-900-lp`` in the clone then built both base revisions' views (release 1.0's views in 2 minutes, then 2 and 1 minutes), each abstract equal to release 1.0's in size and all 158 pins, each mode's SDC read back in a plain timer, with the spare list; their manifests are in ``runs/views_1_5_lp.txt``.
+
 What failed or went unchecked
 -----------------------------
 
 - The targets on register skew, spare flop clocks and hold cells are missed on both bases, the own port register limit at 900 MHz and the ring island at 800 MHz (``signoff/pending``). The spare flop target rests on islands that stand up to 209 um from the nearest leaf; the 800 MHz hold cells on the snapshot gate, which found no earlier net; the 900 MHz rise of hold cells from 1,540 to 2,059 with trials 12 to 14 was not traced.
-- No single ``make signoff`` ran at cb8e7ba, and the base revisions' sign-off ran in this build, not in the clone.
-- The views of the base revisions were not built: ``views-GRADE-lp`` first builds release 1.0's views, which need a sign-off report of release 1.0 naming its GDS as it stands, and neither build had one once the GDS had been written again.
+- The single clean ``make signoff`` ran at 00f1514; c341ad6 changed two own checks after it, and only the base revisions' own checks were run again at c341ad6.
+- ``make lpGRADE-clock-skew`` stops at the slow corner's failure, so the fast corner ran by hand on both grades.
 - The GDS stage writes a new file when a layout's inputs change, even with the same DEF, so GDS files were not compared between builds.
-- CI was not timed after trials 12 to 14; it took 22.5 minutes in a fresh clone of 8e7e11d (empty ``HOME``) with layouts and sign-off beside it, and 683 s in the landing check of aaef1c1.
-- Review leftovers, not changed: ``CHECK_SETTINGS`` and ``GRADE_SETTINGS_DEPS`` repeat each other, the base revisions' ``design.json`` is made by a ``sed`` over the grade's, and the tree stage's second design-rule repair and the ECO round's LVT steps both answer slews near the limit.
+- CI took 22.5 minutes in a fresh clone of 8e7e11d (empty ``HOME``) with layouts and sign-off beside it, 683 s in the landing check of aaef1c1 and 855 s in that of 61971bd, after trials 12 to 14.
+- Review leftovers, not changed: ``CHECK_SETTINGS`` and ``GRADE_SETTINGS_DEPS`` name the same file in the base revisions, the base revisions' ``design.json`` is made by a ``sed`` over the grade's, and the tree stage's second design-rule repair and the ECO round's LVT steps both answer slews near the limit. The three copies of the load-slew loop were made one in 00f1514.
