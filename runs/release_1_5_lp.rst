@@ -233,7 +233,7 @@ The clone was then brought to cb8e7ba and ``make gds eco-gds g800-gds g900-gds m
 
 After trial 14, 00f1514 gave the tree stage and the ECO round one load-slew procedure (``flow/slew.tcl``) in place of two copies and a third loop, and made the ECO round write its layout once; both base revisions rebuilt from the tree stage in this build gave the same DEFs and netlists as at cb8e7ba.
 A fresh clone of 00f1514 with an empty ``build/`` then ran ``make signoff`` (219 minutes, ``runs/signoff_clean_1_5_excerpt.txt``): SIGNOFF PASS with every record equal for release 1.0 (29 checks), the release 1.1 ECO, both bases, both changed bases and both base revisions (30 each). All 170 DEFs and netlists of the six earlier configurations equal release 1.4's clean rebuild, and the 18 layout DEFs and netlists of both base revisions equal this build's, by SHA-256.
-Its own checks failed as listed, and on two faults of the project's own: the base revisions' worst-path reports ran before the clock skew check had made the parasitics that they read (``6_eco_rc.spef not found``), and the two base revisions' bad spare cases, run side by side, wrote to one folder, which each emptied. c341ad6 makes the worst-path report depend on its parasitics and writes a base's cases beside its layout folder; ``make -k -j2 lp800-own-checks lp900-own-checks`` in the same clone at c341ad6 (5 minutes) then gave the listed results alone: floorplan, scan shift, four-state reset, Vt and both proofs passing, the clock skew check failing on both, the spare check failing on the 800 MHz ring island with ``ring_moved`` missed there and none missed at 900 MHz; the hold census and the worst-path summaries equal this build's. No whole ``make signoff`` ran at c341ad6, whose change touches no layout input.
+Its own checks failed as listed, and on two faults of the project's own: the base revisions' worst-path reports ran before the clock skew check had made the parasitics that they read (``6_eco_rc.spef not found``), and the two base revisions' bad spare cases, run side by side, wrote to one folder, which each emptied. c341ad6 makes the worst-path report depend on its parasitics and writes a base's cases beside its layout folder; ``make -k -j2 lp800-own-checks lp900-own-checks`` in the same clone at c341ad6 (5 minutes) then gave the listed results alone: floorplan, scan shift, four-state reset, Vt and both proofs passing, the clock skew check failing on both, the spare check failing on the 800 MHz ring island with ``ring_moved`` missed there and none missed at 900 MHz; the hold census and the worst-path summaries equal this build's. ``make g800-bad-spares`` (none missed, now in ``build/g800/bad_spares``) and ``make m800-worst-paths`` also ran there at c341ad6 and passed. No whole ``make signoff`` ran at c341ad6, whose change touches no layout input.
 ``make views-800-lp`` and ``views-900-lp`` in the clone then built both base revisions' views (release 1.0's views in 2 minutes, then 2 and 1 minutes), each abstract equal to release 1.0's in size and all 158 pins, each mode's SDC read back in a plain timer, with the spare list; their manifests are in ``runs/views_1_5_lp.txt``.
 
 What failed or went unchecked
