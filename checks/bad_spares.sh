@@ -8,9 +8,10 @@ missed=0
 # The cases edit the final layout, or the placed one while no final layout exists.
 # A metal-only change is judged against its edit list, and its placed DEF and
 # final netlist are the base's, in the base's own layout folder.
+# The cases stand beside the layout folder, so that two layouts' cases can
+# run side by side.
+out=$(dirname "$layout")/bad_spares
 if [[ -z $edits ]]; then
-  # beside the layout folder, so that two bases' cases run side by side
-  out=$(dirname "$layout")/bad_spares
   placed=$layout/2_place
   final=$layout/6_eco
   if [[ ! -f $final.def || ! -f $final.v ]]; then
@@ -18,7 +19,6 @@ if [[ -z $edits ]]; then
     echo "bad spares: no final layout in $layout, the cases edit $placed"
   fi
 else
-  out=$(dirname "$layout")/bad_spares
   base=$(dirname "$(dirname "$layout")")/layout
   placed=$base/2_place
   final=$layout/7_metal
