@@ -24,13 +24,11 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # scan enable
-# The layout flow sets ::scan_en_free to 1, so that repair also sees the shift
-# paths into the scan inputs and buffers scan_en as a signal.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-    # Scan shift is off in functional operation, and every clock gate and SRAM
-    # enable reads scan_en, so holding it low times the functional paths only.
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off in functional operation, and every clock gate and SRAM
+# enable reads scan_en, so holding it low times the functional paths only.
+# Placement lifts this case around its net repair, so that scan_en is
+# buffered as a signal.
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 # The timing views of the hand-off are written with ::views_no_driver set,

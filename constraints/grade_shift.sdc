@@ -26,9 +26,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
-# Scan shift holds scan_en high throughout, which selects the scan inputs of
-# every flop, opens every clock gate and disables the SRAMs.
-set_case_analysis 1 [get_ports scan_en]
+# scan enable
+# scan_en is left free, so that its own paths to the scan enables, the clock
+# gates' test enables and the SRAM enable masks are timed against the shift
+# budget. The shift paths through the scan inputs and the functional paths
+# are then both timed at the shift period.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -58,6 +58,12 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the ports, each through its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the same synchronizers in shift mode, where scan_en is left free"
+
 [[allow]]
 what = "constant_output"
 names = ["depth_data[26]", "depth_data[27]", "depth_data[28]", "depth_data[29]", "depth_data[30]", "depth_data[31]"]
