@@ -46,7 +46,7 @@ PICTURE_INPUTS := $(STAMPS)/place.sum flow/picture.tcl
 
 
 .PHONY: views-1.0 eco-src eco-layout eco-gds eco-clock-skew eco-scan-shift eco-vt-check eco-hold-census eco-own-checks
-.PHONY: spare-check spare-check-placed bad-spares all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force
+.PHONY: spare-check spare-check-placed bad-spares all floorplan place picture check-floorplan ci cts route finish gds views eco hold-census clock-skew scan-shift vt-check own-checks bad-inputs reset-xcheck-final signoff clean-layout content-force scan-enable-timing
 
 # content stamps
 # A stamp holds the checksums of a stage's inputs and is rewritten only when
@@ -178,6 +178,14 @@ SKEW_SPEF ?= $(SIGNED).spef
 clock-skew: $(SIGNED).odb $(SKEW_SPEF)
 	CORNER=slow DATABASE=$(SIGNED).odb SPEF=$(SKEW_SPEF) $(PNR) checks/clock_skew.tcl
 	CORNER=fast DATABASE=$(SIGNED).odb SPEF=$(SKEW_SPEF) $(PNR) checks/clock_skew.tcl
+
+# scan_en in shift mode, against its budget and each clock's edge at the ports
+SHIFT_SDC ?= constraints/shift.sdc
+scan-enable-timing: $(SIGNED).odb $(SKEW_SPEF) flow/scan_enable_timing.tcl $(SHIFT_SDC)
+	mkdir -p $(LAYOUT)/reports
+	set -o pipefail; for corner in slow fast; do \
+		CORNER=$$corner DATABASE=$(SIGNED).odb SPEF=$(SKEW_SPEF) SHIFT_SDC=$(SHIFT_SDC) $(PNR) flow/scan_enable_timing.tcl | grep '^scan_en' || exit 1; \
+	done | tee $(LAYOUT)/reports/scan_enable_timing.txt
 
 $(SCAN_DIR)/files.f $(SCAN_DIR)/netlist.f &: $(SIGNED).v $(LAYOUT)/2_place.v checks/scan_chains.py
 	python3 checks/scan_chains.py $(SIGNED).v --reference $(LAYOUT)/2_place.v --out $(SCAN_DIR)
@@ -730,7 +738,7 @@ define lp_rules
 LP$(1)_VARS := GRADE=$(1) LAYOUT=build/lp$(1)/layout SYN_DIR=build/lp$(1)/syn SYN_RTL='$$(LP_RTL)' SYN_SDC=$$(GRADE_SDC) \
 	SYN_SDC_DEPS='$$(G$(1)_SDC_DEPS)' FLOW_SDC=$$(GRADE_SDC) FLOW_SDC_DEPS='$$(G$(1)_SDC_DEPS)' \
 	GRADE_SETTINGS=flow/base_lp.tcl GRADE_SETTINGS_DEPS=flow/base.tcl CHECK_SETTINGS=flow/base.tcl CTS_SCRIPT=flow/cts_lp.tcl CTS_SCRIPT_DEPS=flow/slew.tcl \
-	SCAN_DIR=build/lp$(1)/scan SKEW_SPEF=build/lp$(1)/layout/6_eco_rc.spef \
+	SCAN_DIR=build/lp$(1)/scan SKEW_SPEF=build/lp$(1)/layout/6_eco_rc.spef SHIFT_SDC=constraints/grade_shift.sdc \
 	PLACED_NETLIST=build/lp$(1)/layout/2_place.v FINAL_NETLIST=build/lp$(1)/layout/6_eco.v \
 	EQ_DESIGN_JSON=build/lp/src/design.json EQ_PREFIX=lp$(1)_ \
 	DATABASE=build/lp$(1)/layout/6_eco.odb SPEF=build/lp$(1)/layout/6_eco_rc.spef OUT_DIR=build/lp$(1)/paths
@@ -756,7 +764,7 @@ LP_SKEW_LIMITS := SKEW_LIMIT=40 INSERTION_LIMIT=420 SPARE_LIMIT=60
 
 lp$(1)-own-checks: lp$(1)-src
 	$$(MAKE) -k check-floorplan clock-skew scan-shift vt-check reset-xcheck-final hold-census worst-paths \
-		spare-check bad-spares eq-placed eq-final $$(LP$(1)_VARS) $$(LP_SKEW_LIMITS) \
+		spare-check bad-spares eq-placed eq-final scan-enable-timing $$(LP$(1)_VARS) $$(LP_SKEW_LIMITS) \
 		FLOORPLAN_FINAL='--final build/lp$(1)/layout/6_eco.def' SIGNOFF_REPORT=
 
 # the abstract must equal release 1.0's in size and pins

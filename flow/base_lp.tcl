@@ -5,6 +5,21 @@ source [file join [file dirname [file normalize [info script]]] base.tcl]
 # limit, take their LVT twin.
 set eco_slew_lvt_limit 300.0
 
+# scan_en during repair
+# The functional constraints hold scan_en low, which leaves its net and the
+# shift paths untimed. Every stage that repairs lifts that case, so that
+# scan_en is buffered and timed against its functional budget and the shift
+# paths get hold repair.
+set scan_enable_repair 1
+
+# scan_en into the ring registers
+# scan_en's budget counts from core_clk, whose period does not divide the
+# ring clock's at 900 MHz, so its paths into ring registers came out 1 ns
+# short and took the repair's effort. At 900 MHz the stages leave them out
+# while they repair, and sign-off times them in shift mode, where both
+# clocks run at 10 ns. At 800 MHz eight core periods make one ring period.
+set scan_enable_ring_cut [dict get {800 0 900 1} $::env(GRADE)]
+
 # no chain ends on a spare flop
 # A spare island's clock comes through repeaters of its own, so it would
 # stand far from the registers' mean as a port register at a chain's end.
@@ -20,3 +35,10 @@ set eco_port_clock_slew 95.0
 # the same after the round's own extraction, 90 ps under the limit, since
 # one net read 241 ps there and 322 ps in sign-off's extraction
 set eco_final_slew_lvt_limit 230.0
+
+# setup after the round's own extraction
+# With scan_en timed in every repair, a layer 2 read path at 800 MHz read
+# -9.4 ps in the round's extraction after its rerouting and 0.1 ps in the
+# open extractor's, and a requantize path at 900 MHz -3.5 ps in sign-off,
+# against the goal of 30 ps. Paths under 40 ps take LVT cells.
+set eco_final_setup_slack 40.0

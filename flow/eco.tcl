@@ -201,6 +201,12 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
+if {$scan_enable_repair} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  if {$scan_enable_ring_cut} {
+    set_false_path -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
+  }
+}
 repair_timing -setup -setup_margin $eco_setup_margin
 if {![hook repair_hold $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -216,6 +222,12 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10
   incr index
 }
 puts "hold buffers put in by hand: $index"
+if {$scan_enable_repair} {
+  if {$scan_enable_ring_cut} {
+    unset_path_exceptions -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
+  }
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 
 # hold from input ports
 # Sign-off refers each input's delay to a register near the mean arrival of
@@ -318,32 +330,56 @@ check_placement -verbose
 drt::check_drc -output_file $report_dir/6_eco_final_drc.rpt
 set markers [[$block findMarkerCategory DRC] getMarkerCount]
 
-# A marker that the mending left is cleared by routing its nets again.
+# A marker that the mending left is cleared by routing its nets again. The
+# router gives a net the same route again, so from the second pass on each
+# marker's box is blocked while its nets route, and freed after. A cut
+# marker of the 800 MHz base revision stayed with its cut layer blocked, so
+# the metal layers on either side of a cut are blocked too.
 for {set pass 0} {$pass < 3 && $markers > 0} {incr pass} {
   set handle [open $report_dir/6_eco_final_drc.rpt]
-  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $handle]]]
+  set text [read $handle]
   close $handle
+  set nets [lsort -unique [regexp -all -inline {net:\S+} $text]]
   foreach source $nets {
     set net [$block findNet [string range $source 4 end]]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "routing again: [llength $nets] nets of $markers markers"
+  set blockages {}
+  if {$pass > 0} {
+    set box {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {found x0 y0 x1 y1 layer} [regexp -all -inline $box $text] {
+      set edges [lmap value [list [expr {$x0 - 0.3}] [expr {$y0 - 0.3}] [expr {$x1 + 0.3}] [expr {$y1 + 0.3}]] { ord::microns_to_dbu $value }]
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set layers [list $tech_layer]
+      if {[$tech_layer getType] eq "CUT"} {
+        lappend layers [$tech_layer getLowerLayer] [$tech_layer getUpperLayer]
+      }
+      foreach blocked $layers {
+        lappend blockages [odb::dbObstruction_create $block $blocked {*}$edges]
+      }
+    }
+  }
+  puts "routing again: [llength $nets] nets of $markers markers, [llength $blockages] boxes blocked"
   detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
   drt::check_drc -output_file $report_dir/6_eco_final_drc.rpt
   set markers [[$block findMarkerCategory DRC] getMarkerCount]
 }
 puts "router drc markers: $markers, antenna violations: $antenna_nets"
 
-# Without the LVT step after extraction, the layout is written before it,
-# so that its database holds no parasitics; with it, once after the step.
+# Without the LVT steps after extraction, the layout is written before them,
+# so that its database holds no parasitics; with them, once after the steps.
 proc write_layout {dir} {
   write_db $dir/6_eco.odb
   write_def $dir/6_eco.def
   write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $dir/6_eco.v
 }
-if {![info exists eco_final_slew_lvt_limit]} {
+set final_lvt [expr {[info exists eco_final_slew_lvt_limit] || [info exists eco_final_setup_slack]}]
+if {!$final_lvt} {
   write_layout $layout_dir
 }
 
@@ -363,6 +399,51 @@ read_spef $layout_dir/6_eco.spef
 if {[info exists eco_final_slew_lvt_limit]} {
   set final_swaps [lvt_for_slew $eco_final_slew_lvt_limit]
   puts "drivers given LVT for slew after extraction: $final_swaps"
+}
+
+# setup in the round's own extraction
+# The round's rerouting can take a path below its setup margin after repair.
+# Where a grade's settings ask for it, each RVT cell on a path under
+# eco_final_setup_slack takes its LVT twin, which keeps the wiring, and the
+# swap is undone if an output of the cell falls under the round's hold margin.
+proc lvt_for_setup {target hold_margin} {
+  set swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set tried {}
+    foreach path [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $tried $name] || ![string match *_ASAP7_75t_R $master] || [[$inst getMaster] isBlock]} continue
+        if {[string match $::clock_gate_pattern $master] || [string match spare_* $name] || [get_property $pin is_clock]} continue
+        set lvt [string range $master 0 end-1]L
+        if {[llength [get_lib_cells */$lvt]] == 0} continue
+        dict set tried $name 1
+        replace_cell [get_cells $name] $lvt
+        set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        set hold_ok 1
+        foreach output $outputs {
+          set slack [get_property $output slack_min]
+          if {[string is double -strict $slack] && $slack < $hold_margin} { set hold_ok 0 }
+        }
+        if {$hold_ok} {
+          incr swaps
+        } else {
+          replace_cell [get_cells $name] $master
+        }
+      }
+    }
+    if {![dict size $tried]} break
+  }
+  return $swaps
+}
+if {[info exists eco_final_setup_slack]} {
+  puts "cells given LVT for setup after extraction: [lvt_for_setup $eco_final_setup_slack $eco_hold_margin]"
+}
+if {$final_lvt} {
   write_layout $layout_dir
 }
 report_worst_slack -max >> $report_dir/6_eco.rpt
