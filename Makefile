@@ -92,22 +92,17 @@ check-floorplan: $(LAYOUT)/2_place.odb
 	python3 checks/floorplan_check.py --floorplan $(LAYOUT)/1_floorplan.def --placed $(LAYOUT)/2_place.def \
 		--settings flow/settings.tcl $(CHECK_SETTINGS) --kit build/kit/platform.tcl $(FLOORPLAN_FINAL)
 
-# the bases' sources are release 1.1's, whose coverage and mutants the
-# second run judges; the 800 MHz base adds its bench at its own period, and
-# the copies of releases 1.4 and 1.5 run theirs at both periods, the latter
-# with its gating checks and the tests of the earlier survivors
-ci: place check-floorplan eq-placed eco-src g800-place g800-check-floorplan g800-spare-check-placed g800-eq-placed \
-	build/g800/metal/design.json build/g900/metal/design.json build/lp800/design.json build/lp900/design.json \
+# The base revisions are the delivered design: the 800 MHz one is placed
+# with its spare islands and proved, and both run the copy's bench at their
+# periods, with the gating checks and the tests of the earlier survivors.
+# Release 1.0 keeps its bench, since make signoff signs it off as the
+# reference of the outline and pins.
+ci: lp800-place lp800-check-floorplan lp800-spare-check-placed lp800-eq-placed build/lp900/design.json \
 	lp-gating lp-survivors lp-mutant-answers
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
-	signoff run signoff/$(DESIGN_TOP)_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_eco
-	signoff run signoff/$(DESIGN_TOP)_800.toml --only lock,design,bench --out build/signoff_ci_800
-	signoff run signoff/$(DESIGN_TOP)_800_metal.toml --only lock,design,bench --out build/signoff_ci_800_metal
-	signoff run signoff/$(DESIGN_TOP)_900_metal.toml --only lock,design,bench --out build/signoff_ci_900_metal
-	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --only lock,design,bench --out build/signoff_ci_800_lp
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_ci
+	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_800_lp
 	signoff run signoff/$(DESIGN_TOP)_900_lp.toml --only lock,design,bench --out build/signoff_ci_900_lp
-	signoff run signoff/$(DESIGN_TOP).toml --early $(LAYOUT)/2_place.def --out build/signoff_early
-	signoff run signoff/$(DESIGN_TOP)_800.toml --early $(G800_LAYOUT)/2_place.def --out build/signoff_early_800
+	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --early build/lp800/layout/2_place.def --out build/signoff_early_800_lp
 
 # clock trees, repair, routing and the final layout
 HOOK_INPUTS := flow/hooks.tcl tools/pnr_hooks_route.tcl $(GRADE_SETTINGS) $(GRADE_SETTINGS_DEPS)
@@ -216,29 +211,20 @@ bad-inputs: $(SIGNED).v $(SIGNED).odb $(SIGNED).spef $(LAYOUT)/2_place.def
 
 own-checks: check-floorplan clock-skew scan-shift vt-check reset-xcheck reset-xcheck-final eq-final eq-mutants bad-inputs
 
-# the whole sign-off, from a clean checkout to GDS: release 1.0, then the
-# ECO of release 1.1 on it, then the bases of both grades, the metal-only
-# change of release 1.4 on each and the base revisions of release 1.5, each
-# run whether or not another passed
-# The own checks of the changed bases and of the base revisions run beside
-# the sign-off runs, which go one at a time, and a miss among them still
-# leaves every sign-off verdict; their output is in build/metal_checks.log
-# and build/lp_checks.log.
-signoff: gds own-checks eco-gds eco-own-checks g800-gds g800-own-checks g900-gds g900-own-checks \
-	m800-gds m900-gds m800-syn m900-syn lp800-gds lp900-gds
-	$(MAKE) -k -j2 m800-own-checks m900-own-checks >build/metal_checks.log 2>&1 & checks=$$!; \
+# the whole sign-off, from a clean checkout to GDS: release 1.0, whose
+# outline, pins and abstract the base revisions keep, and the base revisions
+# of both grades, each run whether or not another passed
+# The base revisions' own checks run beside the sign-off runs, which go one
+# at a time, and a miss among them still leaves every sign-off verdict; their
+# output is in build/lp_checks.log. The release 1.1 ECO, the bases of release
+# 1.3 and the metal-only change of release 1.4, whose rules follow, are built
+# and signed off at commit 67ff337.
+signoff: gds own-checks lp800-gds lp900-gds
 	$(MAKE) -k -j2 lp800-own-checks lp900-own-checks lp-gating lp-survivors lp-mutant-answers >build/lp_checks.log 2>&1 & lp_checks=$$!; \
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_eco.toml || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_800.toml || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_900.toml || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_800_metal.toml || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_900_metal.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_800_lp.toml || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_900_lp.toml || status=1; \
-	if wait $$checks; then echo "own checks of the changed bases: passed"; \
-	else echo "own checks of the changed bases: FAILED, see build/metal_checks.log"; status=1; fi; \
 	if wait $$lp_checks; then echo "own checks of the base revisions: passed"; \
 	else echo "own checks of the base revisions: FAILED, see build/lp_checks.log"; status=1; fi; \
 	exit $$status
