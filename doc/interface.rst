@@ -123,6 +123,7 @@ Pixels come in raster order, row 0 first, column 0 first within a row.
 
 A beat moves in a cycle in which ``hist_valid`` and ``hist_ready`` are both high.
 ``hist_ready`` does not depend on ``hist_valid`` in the same cycle.
+The source may withdraw a beat that has not been taken.
 The source may insert idle cycles anywhere, also between the two beats of a pixel and between rows.
 
 ``hist_ready`` is low while any of the following holds:
@@ -183,8 +184,9 @@ Latency
 
 With the input always valid and ``depth_ready`` high, the depth of a pixel leaves the block at most three row times plus 2,000 core cycles after the pixel's first beat is accepted.
 A row time is the time in which the source delivers one row.
-Where the source pauses between rows or pixels, the latency is three of the source's row times plus at most 2,000 cycles, counted from the arrival of the pixel that is three rows and three columns further on (or of the frame's last pixel, for the last three rows and columns).
-A pixel's output never waits for input that its value does not depend on, apart from the pixel after it in its own row.
+With the input always valid, a row time is the steady one, 325 W + 5 cycles.
+Where the source pauses between rows or pixels, the depth of pixel (r, c) leaves at most 2,000 cycles after pixel (r+3, c+3) is accepted, or pixel (r+3, W-1) for the last three columns, and at most three row times plus 2,000 cycles after the frame's last pixel for the last three rows.
+A pixel's output never waits for input that its value does not depend on.
 
 Register ring
 -------------
@@ -214,6 +216,7 @@ A packet is 7 bytes with ``ring_in_valid`` high on 7 consecutive cycles, followe
 A packet whose node id differs from ``RING_NODE_ID`` is forwarded unchanged and has no other effect.
 The node parses a packet only when it saw ``ring_in_valid`` low, out of reset, in the cycle before the packet's first byte.
 A packet joined partway, after a ring reset or after a byte count other than 7, is forwarded and otherwise ignored.
+A burst of another length that starts as a REG_READ to this node still has its bytes 3 to 6 replaced, as far as they exist.
 The node acts on a packet after its last byte.
 
 Commands
@@ -241,7 +244,7 @@ Commands
      - COMMIT
      - Asks for the shadow words to become active at the next frame boundary (address and data ignored)
 
-A REG_READ of an address outside the register map returns zero.
+A REG_READ of an address outside the register map returns zero and sets no error bit.
 Only the data bytes of a REG_READ packet are replaced, every other forwarded byte is unchanged.
 An unknown command, a REG_WRITE to a read-only register or to an address outside the map sets ``ERROR.INVALID`` and has no other effect.
 
@@ -321,6 +324,9 @@ Ring registers are in the ``ring_clk`` domain and take their reset values on ``r
    * - 3
      - ``BUSY``
      - A request to the core is in flight
+   * - 31:4
+     -
+     - Zero
 
 .. list-table:: ``ERROR``
    :header-rows: 1
@@ -340,6 +346,9 @@ Ring registers are in the ``ring_clk`` domain and take their reset values on ``r
    * - 3
      - ``INCOMPLETE``
      - A commit was refused because the shadow model was incomplete
+   * - 31:4
+     -
+     - Zero
 
 The ``STATUS`` levels lag the core by up to three ``ring_clk`` cycles.
 A REG_READ samples its register when its first data byte passes the node, so a REG_READ of ``RESULT`` in the packet right after a FETCH returns the fetched word at the nominal clocks.
@@ -371,6 +380,7 @@ Shadow and core words
      - invalid
 
 A W or H value outside its range, or with bits 31:8 not zero, is invalid.
+FETCH of a shadow word not written since the core reset returns an undefined value.
 All 182 shadow words must be written after a core reset before a COMMIT is accepted.
 After a swap the copy makes the shadow words equal to the active ones, so a later COMMIT may follow a partial update.
 
@@ -380,9 +390,10 @@ Frames and model updates
 A COMMIT sets swap pending.
 The swap is taken at the next frame boundary: when no frame is open and the computation of the last frame has ended, or at once if no frame is open.
 At the swap the shadow model and the shadow W and H become active and ``LOADED`` is set.
-The core then copies the new active model into the shadow store, which takes about 200 core cycles.
+The core then copies the new active model into the shadow store, which takes 183 core cycles.
 Swap pending stays high until the copy has ended, so every request during the swap and the copy is refused.
 A frame is opened when its first beat is accepted, and W and H of the active model apply to the whole frame.
+A held frame opens when it starts after the drain, so a COMMIT accepted before then is swapped in first, with its W and H.
 So does the threshold T: every pixel of a frame is judged by the T that was active when the frame opened, also when a COMMIT arrives while the frame is open or its words wait under ``depth_ready``.
 
 A frame is closed in one of two ways:
@@ -418,6 +429,7 @@ Resets
 Each reset is asserted asynchronously at its port and acts through a two-flop synchronizer, so the block reacts two to three cycles of its own clock later.
 A reset must last at least four cycles of its clock.
 The clock of a domain must run during its reset.
+``ring_clk`` may stop between packets while no request is in flight, and the core runs on while it is stopped.
 
 .. list-table::
    :header-rows: 1

@@ -152,7 +152,7 @@ Within 27 taps the order is row offset (outermost), column offset, bin offset, a
 A pass's accumulators are cleared by its first tap and copied to the requantize stage after its last, so passes follow each other without a gap.
 
 A row of W pixels takes W+3 steps whose layer work adds up to exactly 324 W cycles, since every layer of every pixel runs once.
-Steps cost one cycle of overhead each, so the mean time between depth words at W = 240 is 324 + 243/240, about 325 cycles (limit 340).
+Steps cost one cycle of overhead each, and a row of steps that takes input two more, so the mean time between depth words at W = 240 is 324 + 245/240, about 325 cycles (limit 340).
 
 Input
 ~~~~~
