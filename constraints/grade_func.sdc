@@ -29,10 +29,9 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 # scan enable
 # Scan shift is off in functional operation, and every clock gate and SRAM
 # enable reads scan_en, so holding it low times the functional paths only.
-# Placement lifts this case around its net repair, so that scan_en is
-# buffered as a signal. In the base revisions every stage that repairs lifts
-# it around its repair, so that the scan_en net is also timed against the
-# test budget below and the shift paths get hold repair.
+# Placement, and in the base revisions the tree and routing stages too, lift
+# this case around their design repair, so that scan_en is buffered as a
+# signal. Its paths are timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

@@ -6,19 +6,14 @@ source [file join [file dirname [file normalize [info script]]] base.tcl]
 set eco_slew_lvt_limit 300.0
 
 # scan_en during repair
-# The functional constraints hold scan_en low, which leaves its net and the
-# shift paths untimed. Every stage that repairs lifts that case, so that
-# scan_en is buffered and timed against its functional budget and the shift
-# paths get hold repair.
+# The functional constraints hold scan_en low, and repair leaves a constant
+# net unbuffered. The tree and routing stages lift that case around their
+# design repair as placement does, so that the scan_en net keeps its slew
+# and load limits there. Its timing is left to shift mode, whose 4.5 ns
+# budget it meets with ns to spare: timed against the functional budget in
+# every repair, it took 24 buffers at 900 MHz and still missed by 68 ps into
+# the SRAM clock gates, which held the round's setup repair short.
 set scan_enable_repair 1
-
-# scan_en into the ring registers
-# scan_en's budget counts from core_clk, whose period does not divide the
-# ring clock's at 900 MHz, so its paths into ring registers came out 1 ns
-# short and took the repair's effort. At 900 MHz the stages leave them out
-# while they repair, and sign-off times them in shift mode, where both
-# clocks run at 10 ns. At 800 MHz eight core periods make one ring period.
-set scan_enable_ring_cut [dict get {800 0 900 1} $::env(GRADE)]
 
 # no chain ends on a spare flop
 # A spare island's clock comes through repeaters of its own, so it would

@@ -709,13 +709,19 @@ estimate_parasitics -placement
 # again after setup repair, with 35% of the limit in hand.
 if {$scan_enable_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
-  if {$scan_enable_ring_cut} {
-    set_false_path -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$scan_enable_repair} {
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 repair_timing -setup -setup_margin $setup_margin
+if {$scan_enable_repair} {
+  unset_case_analysis [get_ports $scan_enable_port]
+}
 repair_design -slew_margin 35 -cap_margin $cap_margin
+if {$scan_enable_repair} {
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 
 # The SRAM inputs get a larger hold uncertainty during repair, because their
 # Liberty is typical only and their 50 ps hold stands at every corner.
@@ -725,12 +731,6 @@ if {[llength $sram_clock_pins]} {
 }
 if {![hook repair_hold $hold_margin]} {
   repair_timing -hold -hold_margin $hold_margin
-}
-if {$scan_enable_repair} {
-  if {$scan_enable_ring_cut} {
-    unset_path_exceptions -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
-  set_case_analysis 0 [get_ports $scan_enable_port]
 }
 
 detailed_placement

@@ -201,12 +201,6 @@ foreach pin [all_registers -clock_pins] {
 if {[llength $sram_clock_pins]} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 }
-if {$scan_enable_repair} {
-  unset_case_analysis [get_ports $scan_enable_port]
-  if {$scan_enable_ring_cut} {
-    set_false_path -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
-}
 repair_timing -setup -setup_margin $eco_setup_margin
 if {![hook repair_hold $eco_hold_margin]} {
   repair_timing -hold -hold_margin $eco_hold_margin
@@ -222,12 +216,6 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10
   incr index
 }
 puts "hold buffers put in by hand: $index"
-if {$scan_enable_repair} {
-  if {$scan_enable_ring_cut} {
-    unset_path_exceptions -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
-  set_case_analysis 0 [get_ports $scan_enable_port]
-}
 
 # hold from input ports
 # Sign-off refers each input's delay to a register near the mean arrival of

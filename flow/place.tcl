@@ -76,16 +76,12 @@ if {$place_buffer_outputs} {
 # repair and legalization
 # The functional constraints hold scan_en low, and repair leaves a constant
 # net unbuffered. The case is lifted during repair so that scan_en gets its
-# buffer tree, and with scan_enable_repair during timing repair as well.
+# buffer tree.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
-if {!$scan_enable_repair} {
-  set_case_analysis 0 [get_ports $scan_enable_port]
-} elseif {$scan_enable_ring_cut} {
-  set_false_path -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-}
+set_case_analysis 0 [get_ports $scan_enable_port]
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/2_place_setup_unsized.rpt
 tee -file $report_dir/2_place_unsized_summary.rpt {report_worst_slack -max}
 tee -file $report_dir/2_place_unsized_summary.rpt -append {report_tns -max}
@@ -94,12 +90,6 @@ tee -file $report_dir/2_place_unsized_summary.rpt -append {report_tns -max}
 # rebuilt logic are kept out, which keeps the placed netlist easy to prove
 # against synthesis.
 repair_timing -setup -skip_pin_swap
-if {$scan_enable_repair} {
-  if {$scan_enable_ring_cut} {
-    unset_path_exceptions -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
-  set_case_analysis 0 [get_ports $scan_enable_port]
-}
 detailed_placement
 check_placement -verbose
 check_macros $block

@@ -38,20 +38,14 @@ if {[llength $sram_clock_pins]} {
 global_route -start_incremental
 if {$scan_enable_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
-  if {$scan_enable_ring_cut} {
-    set_false_path -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
 }
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+if {$scan_enable_repair} {
+  set_case_analysis 0 [get_ports $scan_enable_port]
+}
 repair_timing -setup -setup_margin $setup_margin
 if {![hook repair_hold $hold_margin]} {
   repair_timing -hold -hold_margin $hold_margin
-}
-if {$scan_enable_repair} {
-  if {$scan_enable_ring_cut} {
-    unset_path_exceptions -from [get_ports $scan_enable_port] -to [get_clocks $ring_clock]
-  }
-  set_case_analysis 0 [get_ports $scan_enable_port]
 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/4_congestion_repair.rpt

@@ -74,7 +74,6 @@ set scan_exempt {^(ICG|SDF)}
 set scan_inverter INVx2_ASAP7_75t_R
 set scan_enable_port scan_en
 set scan_enable_repair 0
-set scan_enable_ring_cut 0
 set scan_in_ports {scan_in*}
 set scan_out_ports {scan_out*}
 set scan_chains 16
