@@ -681,7 +681,7 @@ code-bench: build/g800/metal/design.json build/g900/metal/design.json
 # releases 1.1 and 1.4 and their copies stay as they are.
 LP := build/lp
 LP_SRC := $(LP)/src
-LP_PATCHES := eco/macro_gate_rtl.patch eco/port_fixes_rtl.patch
+LP_PATCHES := eco/macro_gate_rtl.patch eco/port_fixes_rtl.patch eco/port_fixes_bench.patch
 LP_RTL := $(addprefix $(LP_SRC)/,$(DESIGN_RTL) rtl/hdn_macro_gate.sv)
 
 $(LP)/stamps/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES) $(LP_PATCHES)
