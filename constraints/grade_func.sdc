@@ -29,9 +29,10 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 # scan enable
 # Scan shift is off in functional operation, and every clock gate and SRAM
 # enable reads scan_en, so holding it low times the functional paths only.
-# Placement, and in the base revisions the tree and routing stages too, lift
-# this case around their design repair, so that scan_en is buffered as a
-# signal. Its paths are timed in shift mode.
+# Placement lifts this case around its net repair, so that scan_en is
+# buffered as a signal, and the base revisions' tree and routing stages do
+# the same. Their ECO round lifts it to pad scan_en's hold paths. Its paths
+# are timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads

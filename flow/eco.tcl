@@ -236,6 +236,27 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "hold buffers on input paths: $port_holds"
 
+# hold from scan_en
+# The spare flops' clocks come up to 300 ps after the registers' mean, from
+# which scan_en's budget counts, so in shift mode scan_en reached their scan
+# enables up to 314 ps too early at SS. With the case lifted, each scan
+# enable pin under the input paths' margin takes a buffer a round.
+if {$scan_enable_repair} {
+  unset_case_analysis [get_ports $scan_enable_port]
+  set scan_holds 0
+  for {set round 0} {$round < 24} {incr round} {
+    set ends [find_timing_paths -path_delay min -from [get_ports $scan_enable_port] -slack_max $eco_port_hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    foreach end $ends {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [$end pin] -buffer_name eco_scan_hold_$scan_holds -net_name eco_scan_hold_$scan_holds
+      incr scan_holds
+    }
+  }
+  set_case_analysis 0 [get_ports $scan_enable_port]
+  puts "hold buffers on scan_en paths: $scan_holds"
+}
+
 # slews near the limit
 # Where a grade's settings ask for it, an RVT cell whose loads reach
 # eco_slew_lvt_limit at SS takes its LVT twin, which has the same footprint
