@@ -86,8 +86,8 @@ First review
    * - S1
      - ``hist_ready`` and ``depth_valid`` fall three core cycles after ``core_rst_n``, not two.
      - minor
-     - The interface states three cycles and that beats accepted in that window are lost.
-     - ``core_reset``
+     - The synchronized reset holds ``hist_ready`` and ``depth_valid`` low from the second ``core_clk`` edge after ``core_rst_n`` falls, the edge at which it reaches the logic, and ``ring_out_valid`` in the same way in the ring domain (release 1.6). Beats accepted up to that edge are lost, as the interface states.
+     - ``core_reset``, ``core_handshake``, ``ring_handshake``
    * - S2
      - The bin mapping of ``hist_data`` was misstated, and a beat with ``hist_sof`` was not bound to beat 0.
      - minor

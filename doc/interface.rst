@@ -3,7 +3,7 @@ Songlark-HDN interface
 
 Songlark-HDN takes the compressed histogram cube of a flash lidar frame on a 64-bit stream, denoises it with a three-layer 3x3x3 convolution network and returns one depth and one confidence per pixel on a 32-bit stream, with a flag on pixels whose confidence is below a threshold of the model.
 The network's weights, biases, scales and the frame size are loaded through a byte-wide register ring on a clock of its own.
-This document gives what can be seen at the ports in release 1.1, and is the reference for the testbench.
+This document gives what can be seen at the ports in release 1.6, and is the reference for the testbench.
 Where release 1.0 behaves differently, section *Release 1.0* says so.
 The arithmetic is given in the specification (see *Songlark-HDN specification*, section *Arithmetic*).
 
@@ -437,11 +437,11 @@ The clock of a domain must run during its reset.
    * - Event
      - Outcome
    * - ``core_rst_n`` low
-     - Within three core cycles ``hist_ready`` and ``depth_valid`` are low. Beats accepted in that window and results not yet taken are lost. The open frame, swap pending and the stream error counters are cleared. The model is marked not loaded, and every shadow word, W and H is marked not written. Requests that reach the core while it is in reset are refused. The ring keeps running and reads ``CORE_RESET`` as 1.
+     - ``hist_ready`` and ``depth_valid`` are low from the second ``core_clk`` edge after ``core_rst_n`` falls until the synchronized reset ends, so no beat is accepted and no word is taken after that edge. Beats accepted up to that edge and results not yet taken are lost. The open frame, swap pending and the stream error counters are cleared. The model is marked not loaded, and every shadow word, W and H is marked not written. Requests that reach the core while it is in reset are refused. The ring keeps running and reads ``CORE_RESET`` as 1.
    * - ``core_rst_n`` released
      - ``hist_ready`` stays low until all 182 shadow words have been written and a COMMIT has been accepted and swapped. A request that reaches the core after its reset has ended is handled normally.
    * - ``ring_rst_n`` low
-     - Within three ring cycles ``ring_out_valid`` is low. ``ERROR`` and ``RESULT`` take their reset values. The core finishes its frame with the model it holds and keeps its shadow words. A request whose handshake the ring reset cuts short may or may not take effect, and the order is free.
+     - ``ring_out_valid`` is low from the second ``ring_clk`` edge after ``ring_rst_n`` falls until the synchronized reset ends. ``ERROR`` and ``RESULT`` take their reset values. The core finishes its frame with the model it holds and keeps its shadow words. A request whose handshake the ring reset cuts short may or may not take effect, and the order is free.
    * - ``ring_rst_n`` released
      - The node parses the first packet that starts after it has seen ``ring_in_valid`` low out of reset. Bytes are forwarded from the cycle the node leaves reset.
    * - ``scan_en`` high
@@ -472,8 +472,11 @@ Requests that meet on one resource
    * - ``hist_sof`` while a swap is pending and the frame is open
      - The frame is abandoned, the swap is taken at that boundary
 
-Releases 1.0 to 1.3
--------------------
+Earlier releases
+----------------
+
+Releases 1.0 to 1.5 lower ``hist_ready``, ``depth_valid`` and ``ring_out_valid`` one cycle later, from the third edge of their clock after the reset port falls, so a beat, a depth word or a ring byte can still move at that edge.
+They also forward byte 7 of a REG_READ burst to this node that is longer than 7 bytes as zero.
 
 Releases 1.1 to 1.3 ignore bit 23 of model word 179 and give a flagged pixel the depth field 0 whatever its value.
 Release 1.4 reads it, so a model image written for those releases keeps their output only with bit 23 clear, as bits 22:21 may hold any value in both.

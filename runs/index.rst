@@ -133,3 +133,12 @@ Figures are from the run's own reports, at SS unless marked.
      - not recorded
      - 0
      - 800: 5,238, 900: 5,275 (sign-off cell area)
+   * - Release 1.6, port fixes of the base revisions (release_1_6_fixes.rst)
+     - 98f3082, e566ad3 (patches), 01264e2, 75e0285, f926c00 (flow, trials 1 to 6)
+     - both base revisions laid out again from the mended copy to GDS in six trials, full sign-off at f926c00: SIGNOFF PASS, 29 checks each
+     - 800: +53.3, 900: +56.4 (sign-off)
+     - 0
+     - 800: +19.1, 900: +16.5 (sign-off)
+     - not recorded
+     - 0
+     - 800: 5,166, 900: 5,243 (sign-off cell area)
