@@ -435,6 +435,7 @@ Clocks and resets
 
 Both clocks run at 10 ns in scan shift (mode ``shift``).
 Each domain's reset passes through a two-flop synchronizer and then acts synchronously, because the kit has no scan flop with an asynchronous reset.
+From release 1.6 the synchronized reset also qualifies the domain's handshake outputs (``hist_ready``, ``depth_valid``, ``ring_out_valid``), whose state registers take their reset values a cycle after it rises.
 Every clock gate opens while its domain is in reset, so that the reset reaches every register.
 
 .. list-table:: Crossings
@@ -581,6 +582,7 @@ The ring-domain registers form one chain, and the core's registers 15 chains bal
 The kit's scan flop has only an inverted output, so a chain inverts between stages.
 No chain ends on a synchronizer's first stage.
 ``scan_en`` disables the SRAMs and opens every clock gate.
+The functional constraints hold it low, and the shift constraints leave it free, so that its paths are timed there against the 4.5 ns budget (releases up to 1.5 held it high in shift mode and timed none of them).
 
 RTL freeze
 ----------
