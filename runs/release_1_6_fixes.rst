@@ -18,7 +18,7 @@ The shift constraints held ``scan_en`` at 1 by case analysis and the functional 
 
 The bench of the copy had no test of either handshake fault or of bursts longer than 7 bytes.
 Three tests were added from the interface as mended (``core_handshake``, ``ring_count``, ``ring_handshake``), chained after existing runs with ``+then=``, since sign-off takes at most 12 runs.
-On the copy without the RTL patch each fails, with one of these lines:
+Run alone (``+test=NAME``) through ``signoff run --only design,bench`` on a copy made without ``eco/port_fixes_rtl.patch``, each fails, with one of these lines; with ``+max_failures=1000`` every reset phase and every burst length of 8 to 16 bytes fails on its own:
 
 .. code-block:: text
 
@@ -27,7 +27,8 @@ On the copy without the RTL patch each fails, with one of these lines:
    BENCH FAIL: forwarded byte 1/00, expected 1/31
    BENCH FAIL: ring_rst_n falling at 0.05 of a period in a stream of bytes: ring_out_valid 1 at ring edge 3 after the fall
 
-With the patch every run of the bench passes at 1.25 and 1.111 ns.
+With the patch every run of the bench passes at 1.25 and 1.111 ns, and 72 more runs of the three tests with other seeds passed.
+The tests were first run against an earlier form of the RTL patch (below), with the same outcome, and the bench then passed again at both periods on the final form (``signoff run --only design,bench`` of copies of both grades).
 
 RTL
 ---
