@@ -328,9 +328,11 @@ def shift_conditions(sdc_path):
     text = re.sub(r"#.*", "", Path(sdc_path).read_text())
     # The kit's Liberty, and so the SDC, counts time in ps.
     clocks = {name: float(period) for name, period in re.findall(r"create_clock\s+-name\s+(\S+)\s+-period\s+(\S+)", text)}
+    # The shift SDC leaves scan_en free so that its paths are timed, but one
+    # that holds it low describes no shift at all.
     enable = re.search(r"set_case_analysis\s+(\d)\s+\[get_ports\s+\{?scan_en\}?\]", text)
-    if not clocks or not enable or enable.group(1) != "1":
-        fail(f"{sdc_path}: no clocks, or scan_en is not held high")
+    if not clocks or (enable and enable.group(1) != "1"):
+        fail(f"{sdc_path}: no clocks, or scan_en is held low")
     return clocks
 
 
