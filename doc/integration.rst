@@ -172,7 +172,8 @@ The block's power at the workload is 91.2 mW, of which the SRAMs draw 82.9 mW.
 Scan
 ----
 
-The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the 187 ring-domain flops, and the other 15 hold the core's flops, 393 or 394 each (392 or 393 in release 1.0).
+The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the ring-domain flops, and the other 15 hold the core's flops.
+In the base revisions of release 1.6 the ring chain holds 189 flops, the ring island's two spare flops among them, and each core chain 403 or 404, the 144 core spare flops among them; release 1.0 has 187, and 392 or 393.
 ``songlark_hdn_scan.rst`` and ``songlark_hdn_scan.json`` in the views give each chain's ports, clock, length and inversion, written by ``checks/scan_chains.py`` from the final netlist.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Every scan flop then takes its scan input, every clock gate is open because its test enable is ``scan_en``, and the SRAMs stay idle because their wrappers hold ``ce_in`` and ``we_in`` low.

@@ -163,3 +163,35 @@ The fast corner of the clock skew check was run by hand, since ``make lpGRADE-cl
 Release 1.0, rebuilt after the flow changes, gave the same DEF and netlist as before them (netlist sha256 ``aa2cf1d7``, as in the release 1.1 record).
 
 Not done: the register skew, insertion and spare flop targets were not worked on under these fixes, whose layouts changed them; the tree stage is release 1.5's.
+
+Clean rebuild
+-------------
+
+``make -j3 signoff`` at 5c295ae, in a checkout laid anew on a new machine with an empty ``build/``, ran from 09:56 to 11:09 UTC (73 minutes; ``runs/signoff_clean_1_6_excerpt.txt``).
+Release 1.0 gave SIGNOFF PASS (29 checks passed) and both base revisions SIGNOFF PASS (30 checks passed each, the record check among them), each with its 19 recorded figures equal.
+The rebuilt layouts' files by SHA-256, first eight digits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``2_place.def``
+     - ``6_eco.def``
+     - ``6_eco.v``
+   * - Release 1.0
+     - (not compared)
+     - ``75b8b093``
+     - ``aa2cf1d7``
+   * - 800 MHz base revision
+     - ``fd589196``
+     - ``fc407972``
+     - ``aca0886b``
+   * - 900 MHz base revision
+     - ``f3b2b449``
+     - ``45dc3f9c``
+     - ``737f77c6``
+
+Release 1.0's netlist equals the one in the release 1.1 record.
+The base revisions' files of trial 6 were not kept with their digests, so their equality with the signed layouts rests on the sign-off figures above, which equal the recorded ones in every digit printed, wire length and cell area included; later rebuilds compare against this table.
+The own checks of both base revisions gave the listed misses alone (clock skew of both at SS, the 800 MHz spare check and its bad case ``ring_moved``) and passed the rest, the 900 MHz spare check and its 12 bad cases, the gating checks, survivor checks and mutant answers included; ``make signoff`` therefore ended with exit 2.
+
