@@ -11,11 +11,8 @@ set eco_slew_lvt_limit 300.0
 # design repair as placement does, so that the scan_en net keeps its slew
 # and load limits, and the ECO round lifts it to pad scan_en's hold paths.
 # Setup is left to shift mode, whose 4.5 ns budget scan_en meets with
-# nanoseconds to spare. Timed against the functional budget in every repair,
-# scan_en took 24 buffers at 900 MHz and still missed by 68 ps into the SRAM
-# clock gates, which held the round's setup repair short, and with the case
-# lifted in every hold repair the scan links kept only 6.4 ps of hold at
-# 900 MHz.
+# nanoseconds to spare; against the 500 ps functional budget its paths into
+# the SRAM clock gates cannot close at 900 MHz.
 set scan_enable_repair 1
 
 # no chain ends on a spare flop

@@ -217,44 +217,42 @@ foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10
 }
 puts "hold buffers put in by hand: $index"
 
+# Each pin that a path from the sources reaches with less than the input
+# paths' hold margin takes a buffer a round, until none is left or the
+# rounds run out. Returns the number of buffers.
+proc pad_hold_from {sources rounds prefix} {
+  global eco_port_hold_margin eco_hold_cell
+  set count 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -from $sources -slack_max $eco_port_hold_margin \
+      -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    foreach end $ends {
+      set pin [$end pin]
+      if {[get_property $pin is_port]} continue
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+      incr count
+    }
+  }
+  return $count
+}
+
 # hold from input ports
 # Sign-off refers each input's delay to a register near the mean arrival of
 # the one corner that it times, up to 31 ps earlier at SS than the register
 # that this two-corner session picks. Paths from inputs therefore keep a
-# larger hold margin, and take a buffer a round until they have it.
-set port_holds 0
-for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -slack_max $eco_port_hold_margin \
-    -group_path_count 1000 -endpoint_path_count 1]
-  if {![llength $ends]} break
-  foreach end $ends {
-    set pin [$end pin]
-    if {[get_property $pin is_port]} continue
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins $pin -buffer_name eco_port_hold_$port_holds -net_name eco_port_hold_$port_holds
-    incr port_holds
-  }
-}
-puts "hold buffers on input paths: $port_holds"
+# larger hold margin.
+puts "hold buffers on input paths: [pad_hold_from [all_inputs -no_clocks] 6 eco_port_hold]"
 
 # hold from scan_en
 # The spare flops' clocks come up to 300 ps after the registers' mean, from
-# which scan_en's budget counts, so in shift mode scan_en reached their scan
-# enables up to 314 ps too early at SS. With the case lifted, each scan
-# enable pin under the input paths' margin takes a buffer a round.
+# which scan_en's budget counts, so in shift mode scan_en can reach their
+# scan enables that much too early at SS. With the case lifted, its paths
+# take the input paths' margin too.
 if {$scan_enable_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
-  set scan_holds 0
-  for {set round 0} {$round < 24} {incr round} {
-    set ends [find_timing_paths -path_delay min -from [get_ports $scan_enable_port] -slack_max $eco_port_hold_margin \
-      -group_path_count 1000 -endpoint_path_count 1]
-    if {![llength $ends]} break
-    foreach end $ends {
-      insert_buffer -buffer_cell $eco_hold_cell -load_pins [$end pin] -buffer_name eco_scan_hold_$scan_holds -net_name eco_scan_hold_$scan_holds
-      incr scan_holds
-    }
-  }
+  puts "hold buffers on scan_en paths: [pad_hold_from [get_ports $scan_enable_port] 24 eco_scan_hold]"
   set_case_analysis 0 [get_ports $scan_enable_port]
-  puts "hold buffers on scan_en paths: $scan_holds"
 }
 
 # slews near the limit
