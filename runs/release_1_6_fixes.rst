@@ -195,3 +195,4 @@ Release 1.0's netlist equals the one in the release 1.1 record.
 The base revisions' files of trial 6 were not kept with their digests, so their equality with the signed layouts rests on the sign-off figures above, which equal the recorded ones in every digit printed, wire length and cell area included; later rebuilds compare against this table.
 The own checks of both base revisions gave the listed misses alone (clock skew of both at SS, the 800 MHz spare check and its bad case ``ring_moved``) and passed the rest, the 900 MHz spare check and its 12 bad cases, the gating checks, survivor checks and mutant answers included; ``make signoff`` therefore ended with exit 2.
 
+At e93318e, which makes the ECO round's two hold loops one procedure and changes flow comments, release 1.0 and both base revisions were rebuilt from the changed stages (the base revisions from their floorplan, since their settings file changed) and gave the digests of the table above for all eight files; ``make -j3 signoff`` on that tree then gave SIGNOFF PASS for all three with every record equal and the same own check results (11:29 to 12:41 UTC).
