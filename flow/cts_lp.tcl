@@ -39,6 +39,7 @@ set spare_clock_reach 20.0
 set spare_clock_buffer BUFx2_ASAP7_75t_R
 set spare_clock_tolerance 60.0
 set spare_clock_segment 35.0
+set spare_clock_root_buffer BUFx4_ASAP7_75t_R
 
 # clock slew of a net fed again
 # A port register or gate fed again from another net adds to that net's load
@@ -48,6 +49,11 @@ set spare_clock_segment 35.0
 # A net whose loads would pass clock_load_slew (that limit scaled by the
 # ratio, 1.6) is no candidate.
 set clock_load_slew 95.0
+
+# loads moved by a net fed again
+# A hang point fed again from another net may move that net's other loads,
+# and those of the net that it leaves, by at most this much at SS.
+set clock_feed_disturbance 3.0
 
 proc driver {net} {
   foreach iterm [$net getITerms] {
@@ -417,11 +423,12 @@ dict for {pin_name targets} $sram_targets {
 puts "sram clock pins over $sram_clock_tolerance ps from their registers: $sram_misses"
 
 # spare flops onto leaves
-# Each island's flops go on the nearest leaf of their clock that no gate
-# drives. Where the island lies farther than spare_clock_reach from the
-# leaf's buffer, a BUFx2 beside that buffer and fed as it is drives them, so
-# that the long wire loads neither the leaf nor any cell of the island, and
-# the flops gain the leaf buffer's delay back. Its name keeps clear of the
+# Each island's flops hang near the nearest leaf of their clock that no gate
+# drives, on a BUFx2 beside that leaf's buffer and fed as it is, so that
+# neither the island's flops nor its wire load the leaf, whose buffer the
+# tree sized for its registers alone, and the flops gain the leaf buffer's
+# delay back. Where the island lies farther than spare_clock_reach from the
+# leaf's buffer, more BUFx2s carry the wire. Their names keep clear of the
 # islands' spare_ prefix. Fed from higher nets, the long input wires to the
 # leaf's buffer delayed the registers behind those nets.
 set register_clock_pins {}
@@ -429,6 +436,8 @@ foreach name [dict keys $core_registers] {
   lappend register_clock_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
 }
 set spare_buffers 0
+set spare_heads {}
+set leaf_inputs {}
 dict for {clock_net iterms} $spare_flops {
 
   set leaves {}
@@ -445,6 +454,12 @@ dict for {clock_net iterms} $spare_flops {
     }
   }
   if {![llength $leaves]} { error "the clock net $clock_net has no ungated leaf for its spare flops" }
+  foreach net $leaves {
+    if {[is_buffer [[driver $net] getInst]]} {
+      set input [sta::db_to_sta_pin [clock_input_of_buffer [[driver $net] getInst]]]
+      dict set leaf_inputs [$net getName] [list $input [clock_arrival $input slow]]
+    }
+  }
 
   set islands {}
   foreach iterm $iterms {
@@ -478,17 +493,21 @@ dict for {clock_net iterms} $spare_flops {
     foreach iterm $members {
       if {[drives_port [$iterm getInst]]} { error "the spare flop [[$iterm getInst] getName] drives a port" }
     }
-    if {$reach > $spare_clock_reach && [is_buffer $leaf_buffer]} {
-      # The wire to the island is cut into segments of at most
-      # spare_clock_segment, each behind a BUFx2 of its own, from one beside
-      # the island back to one beside the leaf's buffer, because one BUFx2
-      # gave up to 238 ps of clock slew at TT over 200 um. The last stands
-      # beside the island, since a BUFx2 on the straight line can land at the
-      # edge of a macro that lies in between.
+    if {[is_buffer $leaf_buffer]} {
+      # Beyond spare_clock_reach the wire to the island is cut into segments
+      # of at most spare_clock_segment, each behind a BUFx2 of its own, from
+      # one beside the island back to one beside the leaf's buffer, because
+      # one BUFx2 gave up to 238 ps of clock slew at TT over 200 um. The last
+      # stands beside the island, since a BUFx2 on the straight line can land
+      # at the edge of a macro that lies in between.
       foreach iterm $members { $iterm connect [[clock_input_of_buffer $leaf_buffer] getNet] }
       lassign [$leaf_buffer getLocation] dx dy
       set load_pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-      set segments [expr {int(ceil($reach / $spare_clock_segment)) + 1}]
+      if {$reach > $spare_clock_reach} {
+        set segments [expr {int(ceil($reach / $spare_clock_segment)) + 1}]
+      } else {
+        set segments 1
+      }
       for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
         set share [expr {$segments > 1 ? $segment / double($segments - 1) : 0.0}]
         set bx [expr {$dx + ($x - $dx) * $share}]
@@ -499,14 +518,60 @@ dict for {clock_net iterms} $spare_flops {
         set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
         incr spare_buffers
       }
+      dict lappend spare_heads [$best getName] {*}$load_pins
     } else {
       foreach iterm $members { $iterm connect $best }
     }
     puts [format "%s on %s, %.1f um from its buffer%s" $island [$best getName] [ord::dbu_to_microns $best_distance] \
-      [expr {$reach > $spare_clock_reach ? " through new BUFx2s" : ""}]]
+      [expr {[is_buffer $leaf_buffer] ? " through new BUFx2s" : ""}]]
   }
 }
 estimate_parasitics -placement
+
+# The first BUFx2s of the islands on one leaf all load the net that feeds
+# the leaf's buffer, and so delay the leaf's registers. Where they move the
+# leaf buffer's input by more than clock_feed_disturbance at SS, a buffer
+# beside the leaf's buffer takes them, so that the net carries one pin more.
+# That buffer delays the islands in turn, so it stays only where it gives the
+# leaf's registers back more than it costs the islands.
+proc head_arrival {heads} {
+  set worst 0.0
+  foreach pin $heads { set worst [expr {max($worst, [clock_arrival $pin slow])}] }
+  return $worst
+}
+set spare_roots 0
+dict for {leaf heads} $spare_heads {
+  lassign [dict get $leaf_inputs $leaf] input before
+  set moved [expr {[clock_arrival $input slow] - $before}]
+  if {abs($moved) <= $clock_feed_disturbance} continue
+  set parent [[sta::sta_to_db_pin $input] getNet]
+  set heads_before [head_arrival $heads]
+  lassign [[[driver [$block findNet $leaf]] getInst] getLocation] dx dy
+  set spare_root [insert_buffer -buffer_cell $spare_clock_root_buffer -load_pins $heads \
+    -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
+    -buffer_name clock_spare_root_$spare_roots -net_name clock_spare_root_$spare_roots]
+  estimate_parasitics -placement
+  set left [expr {[clock_arrival $input slow] - $before}]
+  set cost [expr {[head_arrival $heads] - $heads_before}]
+  if {$cost <= $moved - $left} {
+    puts [format "%s: %d first BUFx2s moved its buffer's input %+.1f ps, %+.1f ps behind clock_spare_root_%d, which costs them %+.1f ps" \
+      $leaf [llength $heads] $moved $left $spare_roots $cost]
+    incr spare_roots
+    continue
+  }
+  set spare_root [$block findInst [get_full_name $spare_root]]
+  set spare_root_net [output_net $spare_root]
+  foreach pin $heads {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $parent
+  }
+  odb::dbInst_destroy $spare_root
+  odb::dbNet_destroy $spare_root_net
+  estimate_parasitics -placement
+  puts [format "%s: %d first BUFx2s moved its buffer's input %+.1f ps, and a buffer that would take them off %+.1f ps would cost them %+.1f ps" \
+    $leaf [llength $heads] $moved [expr {$moved - $left}] $cost]
+}
 
 # spare flops against the registers' mean
 set spare_targets {}
@@ -610,7 +675,30 @@ foreach net $tree_nets {
 
 # A group is fed again from the tree net near its hang point whose arrival
 # brings the group's mean nearest its targets, among the nets whose loads
-# stay within clock_load_slew.
+# stay within clock_load_slew and whose other loads, and those of the net
+# that it leaves, move by at most clock_feed_disturbance at SS. The wire to
+# a far hang point loads the whole net, and on a trunk net it would move
+# every register behind that net.
+proc load_pins {net skip} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+  return $pins
+}
+
+proc slow_arrivals {pins} { lmap pin $pins { clock_arrival $pin slow } }
+
+proc disturbance {pins before} {
+  set worst 0.0
+  foreach pin $pins time $before {
+    set worst [expr {max($worst, abs([clock_arrival $pin slow] - $time))}]
+  }
+  return $worst
+}
+
 proc feed_again {point pins targets} {
   set gap [group_gap $pins $targets]
   set slow_gap [expr {[mean_arrival $pins slow] - [dict get $targets slow]}]
@@ -623,14 +711,29 @@ proc feed_again {point pins targets} {
     lappend ranked [list [expr {abs($dx - $x) + abs($dy - $y)}] $net]
   }
   set candidates [lmap item [lrange [lsort -integer -index 0 $ranked] 0 [expr {$::port_skew_candidates - 1}]] { lindex $item 1 }]
-  set best [$point getNet]
+  set home [$point getNet]
+  set home_pins [load_pins $home $point]
+  set home_before [slow_arrivals $home_pins]
+  set best $home
   set best_gap $gap
   foreach net $candidates {
+    if {$net eq $home} continue
+    if {[$point getNet] ne $home} {
+      $point disconnect
+      $point connect $home
+      estimate_parasitics -placement
+    }
+    set net_pins [load_pins $net $point]
+    set net_before [slow_arrivals $net_pins]
     $point disconnect
     $point connect $net
     estimate_parasitics -placement
     if {[load_slew $net] > $::clock_load_slew} {
       incr ::slew_rejects
+      continue
+    }
+    if {max([disturbance $net_pins $net_before], [disturbance $home_pins $home_before]) > $::clock_feed_disturbance} {
+      incr ::disturbance_rejects
       continue
     }
     set trial [group_gap $pins $targets]
@@ -647,13 +750,14 @@ proc feed_again {point pins targets} {
 
 set port_moves 0
 set slew_rejects 0
+set disturbance_rejects 0
 dict for {key pins} $hang_groups {
   if {[group_gap $pins $register_targets] <= $port_skew_tolerance} continue
   lassign [feed_again [dict get $hang_points $key] $pins $register_targets] gap best_gap best
   incr port_moves
   puts [format "%s with %d port registers: %.1f ps off the mean, %.1f ps on %s" $key [llength $pins] $gap $best_gap [$best getName]]
 }
-puts "port register groups fed again: $port_moves, candidate nets left out for clock slew: $slew_rejects"
+puts "port register groups fed again: $port_moves, candidate nets left out for clock slew: $slew_rejects, for moving their loads: $disturbance_rejects"
 
 # gates ahead of the mean
 # Routed inside the layer 1 channel, the nets below the two layer 1 row gates
