@@ -1102,13 +1102,15 @@ The tree stage of the base revisions is ``flow/cts_lp.tcl``, the release 1.3 sta
    Tree nets are ranked by their arrival plus an estimate of the feed and its wire (40 ps plus 0.44 ps per um) and the gate (48 ps at SS), and the best of six is kept over net and feed size.
    The buffer that stood beside each macro pin in release 1.3 is gone, because the gate takes its place and the path cannot spare its delay.
 3. Spare flops leave the tree before it is built, so that the tree builder no longer balances the whole tree to the farthest island.
-   Each island's pair then goes on the nearest leaf of its clock that no gate drives, and never through a cell of an island.
-   Where the island is more than 20 um from the leaf's buffer, a new BUFx2 beside that buffer, fed from the buffer's input, drives it, with further BUFx2s at most 35 um apart, the last beside the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
+   Each island's pair then hangs near the nearest leaf of its clock that no gate drives, on a new BUFx2 beside that leaf's buffer and fed from the buffer's input, so that neither the island nor its wire loads the leaf, whose buffer the tree sized for its registers alone; it never goes through a cell of an island.
+   Where the island is more than 20 um from the leaf's buffer, further BUFx2s at most 35 um apart carry the wire, the last beside the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
+   Where the first BUFx2s of a leaf's islands move the input of the leaf's buffer by more than 3 ps at SS, a BUFx4 beside that buffer takes them, and it stays only where it gives the leaf's registers back more than it delays the islands.
    No scan chain ends on a spare flop: the stitch gives the end to the chain's last other flop, because the last flop is a port register, whose clock must stay near the mean, and an island hung on its leaf net instead slowed that leaf to 81.5 and 109.6 ps of clock slew at TT.
    The ring-domain island stays on ``ring_clk``.
-4. The ``layer1_rows`` read and write gates are fed again so that their registers stand 19 and 18 ps ahead of the registers' mean at SS.
+4. The ``layer1_rows`` read and write gates are fed again, each from the tree net that brings its registers nearest to 19 and 18 ps ahead of the registers' mean at SS; a gate stays on its net where no net within the rule below brings it nearer.
    Routed inside the layer 1 channel, the long nets below these gates couple to the channel's signal wires, and their extracted capacitance comes out 8% over the tree stage's estimate where the rest of the tree comes out 12 to 28% under it, so they ended 19 to 20 ps behind the mean on both 1.3 bases.
 
+A port register or gate that the tree stage feeds again from another net takes no net whose other loads, or those of the net that it leaves, would move by more than 3 ps at SS, since the wire to a far hang point loads the whole net, and on a trunk net it moves every register behind that net.
 A port register or gate that the tree stage feeds again from another net, or that the ECO round moves to another leaf, takes no net whose loads would then pass 95 ps of clock slew at SS (sign-off's 60 ps at TT, scaled by the ratio of 1.6 that one net showed), since at 900 MHz 17 port registers had moved onto a BUFx2's net beside 14 spare repeaters and read 115 ps at TT.
 The design rules are repaired again after setup repair, with 35% of the slew limit in hand, because a scan enable net that setup repair had split onto a BUFx2 came out 5% over its limit once extracted.
 The enable of each macro gate is timed at the gate's clock pin, where the ICG's own setup check applies, and the SRAM inputs keep their hold check at the gated pin.

@@ -142,3 +142,12 @@ Figures are from the run's own reports, at SS unless marked.
      - not recorded
      - 0
      - 800: 5,166, 900: 5,243 (sign-off cell area)
+   * - Release 1.7, clock tree of the base revisions (release_1_7_tree.rst)
+     - df82d2c (tree stage, trial 2)
+     - the tree stage traced step by step, both base revisions laid out again from their placements in two trials, full sign-off at df82d2c: SIGNOFF PASS, 29 checks each
+     - 800: +53.6, 900: +44.5 (sign-off)
+     - 0
+     - 800: +17.9, 900: +20.0 (sign-off)
+     - not recorded
+     - 0
+     - 800: 5,156, 900: 5,237 (sign-off cell area)
