@@ -3,14 +3,16 @@
 
 Usage: signoff_excerpt.py HEADER OUT NAME=LOG ... 
 
-For each NAME=LOG pair, LOG is the printed output of 'signoff run' for the
-configuration NAME. The excerpt keeps the run's check lines and verdict as
-printed (notes left out), then the figures of slack, power and clocks and
+For each NAME=LOG pair, LOG holds the printed output of 'signoff run' for the
+configuration NAME, alone or among other output such as that of 'make
+signoff'. The excerpt keeps that run's check lines and verdict as printed
+(from its heading line to its verdict line, notes left out), then the figures of slack, power and clocks and
 the items of the worst setup, hold, port skew and clock slew from the
 run's report.json in build/signoff/NAME.
 """
 import json
 import pathlib
+import re
 import sys
 
 FIGURES = ("setup_slack_ns", "hold_slack_ns", "setup_slack_shift_SS_ns", "hold_slack_shift_SS_ns",
@@ -23,10 +25,11 @@ STATES = ("PASS ", "FAIL ", "N/A ", "SIGNOFF ")
 def excerpt(name, log):
     lines = [f"# {name}"]
     printed = [line.rstrip("\n") for line in open(log)]
-    kept = [line for line in printed if line.startswith(STATES)]
-    if not any(line.startswith("SIGNOFF ") for line in kept):
-        sys.exit(f"{log}: no verdict line")
-    lines += kept
+    heading = [i for i, line in enumerate(printed) if re.match(rf"signoff \S+: {re.escape(name)} \(", line)]
+    verdict = [i for i, line in enumerate(printed) if re.match(rf"SIGNOFF \S+ {re.escape(name)}:", line)]
+    if len(heading) != 1 or len(verdict) != 1 or verdict[0] < heading[0]:
+        sys.exit(f"{log}: no single run of {name} from its heading to its verdict line")
+    lines += [line for line in printed[heading[0]:verdict[0] + 1] if line.startswith(STATES)]
     report = json.loads(pathlib.Path("build/signoff", name, "report.json").read_text())
     figures = report["figures"]
     missing = [key for key in FIGURES if key not in figures]

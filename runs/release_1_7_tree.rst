@@ -179,3 +179,34 @@ What got worse, and why:
 - At 900 MHz the worst setup slack fell from +56.4 to +44.5 ps (``depth_ready`` into ``argmax_head.entry``), against the goal of +30 ps.
 
 Not done: the register skew at 900 MHz misses its 40 ps target by 1.0 ps, at the write gate above, which no net within rule 1 brings nearer its aim; the spare flops, far from their 60 ps target at both grades, and the 800 MHz ring island, which the tree stage does not touch, were not worked on.
+
+The project's clock skew check on the 900 MHz layout of release 1.6, built again at 50fc258 in the trial checkout with the DEF of record (``45dc3f9c``), fails as it did: register skew 78.8 ps over 40 and mean insertion 423.9 ps over 420.
+
+Clean rebuild
+-------------
+
+``make -j3 signoff`` at 24513bc, in a fresh clone with an empty ``build/``, ran from 15:05 to 16:03 UTC (58 minutes; ``runs/signoff_clean_1_7_excerpt.txt``, written by ``flow/signoff_excerpt.py`` from the run's output).
+Release 1.0 gave SIGNOFF PASS with 28 checks and both base revisions SIGNOFF PASS with 29 each, the record check among them with all 19 figures equal; ``lock`` was not applicable there, since the clone has no locked files beside it, and it passed in both ``--record`` runs above.
+All eight DEFs and netlists equal the layouts of record by SHA-256 (first eight digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``2_place.def``
+     - ``6_eco.def``
+     - ``6_eco.v``
+   * - Release 1.0
+     - (not compared)
+     - ``75b8b093``
+     - ``aa2cf1d7``
+   * - 800 MHz base revision
+     - ``fd589196``
+     - ``f0a8813c``
+     - ``bdf5e808``
+   * - 900 MHz base revision
+     - ``f3b2b449``
+     - ``b91d0882``
+     - ``a710240b``
+
+Release 1.0's own checks passed; the base revisions' own checks gave the listed misses alone (the clock skew check on the spare flops of both and the register skew at 900 MHz, the 800 MHz spare check and its bad case ``ring_moved``), and the gating checks, survivor checks and mutant answers passed, so ``make signoff`` ended with exit 2.
