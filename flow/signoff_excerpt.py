@@ -6,7 +6,9 @@ Usage: signoff_excerpt.py HEADER OUT NAME=LOG ...
 For each NAME=LOG pair, LOG holds the printed output of 'signoff run' for the
 configuration NAME, alone or among other output such as that of 'make
 signoff'. The excerpt keeps that run's check lines and verdict as printed
-(from its heading line to its verdict line, notes left out), then the figures of slack, power and clocks and
+(from its heading line to its verdict line, notes left out, and a check
+that was not applicable by its name alone, since its reason may name
+folders outside the project), then the figures of slack, power and clocks and
 the items of the worst setup, hold, port skew and clock slew from the
 run's report.json in build/signoff/NAME.
 """
@@ -29,7 +31,11 @@ def excerpt(name, log):
     verdict = [i for i, line in enumerate(printed) if re.match(rf"SIGNOFF \S+ {re.escape(name)}:", line)]
     if len(heading) != 1 or len(verdict) != 1 or verdict[0] < heading[0]:
         sys.exit(f"{log}: no single run of {name} from its heading to its verdict line")
-    lines += [line for line in printed[heading[0]:verdict[0] + 1] if line.startswith(STATES)]
+    for line in printed[heading[0]:verdict[0] + 1]:
+        if line.startswith("N/A "):
+            lines.append(" ".join(line.split()[:2]))
+        elif line.startswith(STATES):
+            lines.append(line)
     report = json.loads(pathlib.Path("build/signoff", name, "report.json").read_text())
     figures = report["figures"]
     missing = [key for key in FIGURES if key not in figures]
