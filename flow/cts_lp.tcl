@@ -714,17 +714,16 @@ proc feed_again {point pins targets} {
   set home [$point getNet]
   set home_pins [load_pins $home $point]
   set home_before [slow_arrivals $home_pins]
+  set loads_before {}
+  foreach net $candidates {
+    set net_pins [load_pins $net $point]
+    dict set loads_before $net [list $net_pins [slow_arrivals $net_pins]]
+  }
   set best $home
   set best_gap $gap
   foreach net $candidates {
     if {$net eq $home} continue
-    if {[$point getNet] ne $home} {
-      $point disconnect
-      $point connect $home
-      estimate_parasitics -placement
-    }
-    set net_pins [load_pins $net $point]
-    set net_before [slow_arrivals $net_pins]
+    lassign [dict get $loads_before $net] net_pins net_before
     $point disconnect
     $point connect $net
     estimate_parasitics -placement
