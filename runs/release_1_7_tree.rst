@@ -210,3 +210,5 @@ All eight DEFs and netlists equal the layouts of record by SHA-256 (first eight 
      - ``a710240b``
 
 Release 1.0's own checks passed; the base revisions' own checks gave the listed misses alone (the clock skew check on the spare flops of both and the register skew at 900 MHz, the 800 MHz spare check and its bad case ``ring_moved``), and the gating checks, survivor checks and mutant answers passed, so ``make signoff`` ended with exit 2.
+
+At 89d8a70, which makes the tree stage measure the candidate nets' loads once instead of reconnecting each hang point to its own net before every candidate, both base revisions were rebuilt from the tree stage in the working build and gave the same ``3_cts.def``, ``6_eco.def`` and ``6_eco.v`` by SHA-256; ``make -k -j2 lp800-own-checks lp900-own-checks`` then gave the same figures and the listed misses alone. No sign-off ran at that commit.
