@@ -34,12 +34,24 @@ set sram_clock_lead 40.0
 set sram_feeds_per_net 4
 
 # spare flops
+# An island's feed is a BUFx2 (spare_clock_buffer), whose small pin loads
+# the tree net little. Beyond spare_clock_reach, BUFx6fs (spare_clock_stage)
+# carry the wire in segments of at most spare_clock_segment: over 212 um a
+# BUFx2 every 35 um took 412 ps at SS in the placement estimate, and a BUFx6f
+# every 70 um 206 ps, with 35 ps of slew at its loads against 47. The two
+# delays below only rank the feed nets; the first spare_clock_trials of them
+# are laid and timed. The islands' BUFx2s on tree nets may move the
+# registers' mean at SS by spare_clock_mean_shift in all, as estimated below.
 set spare_flop_pattern spare_*_flop_*
 set spare_clock_reach 20.0
 set spare_clock_buffer BUFx2_ASAP7_75t_R
+set spare_clock_stage BUFx6f_ASAP7_75t_R
+set spare_clock_segment 70.0
+set spare_clock_head_delay 25.0
+set spare_clock_stage_delay 40.0
+set spare_clock_trials 4
+set spare_clock_mean_shift 0.5
 set spare_clock_tolerance 60.0
-set spare_clock_segment 35.0
-set spare_clock_root_buffer BUFx4_ASAP7_75t_R
 
 # clock slew of a net fed again
 # A port register or gate fed again from another net adds to that net's load
@@ -422,168 +434,368 @@ dict for {pin_name targets} $sram_targets {
 }
 puts "sram clock pins over $sram_clock_tolerance ps from their registers: $sram_misses"
 
-# spare flops onto leaves
-# Each island's flops hang near the nearest leaf of their clock that no gate
-# drives, on a BUFx2 beside that leaf's buffer and fed as it is, so that
-# neither the island's flops nor its wire load the leaf, whose buffer the
-# tree sized for its registers alone, and the flops gain the leaf buffer's
-# delay back. Where the island lies farther than spare_clock_reach from the
-# leaf's buffer, more BUFx2s carry the wire. Their names keep clear of the
-# islands' spare_ prefix. Fed from higher nets, the long input wires to the
-# leaf's buffer delayed the registers behind those nets.
-set register_clock_pins {}
-foreach name [dict keys $core_registers] {
-  lappend register_clock_pins {*}[get_pins -of_objects [get_cells $name] -filter is_register_clock]
+# clock pins of a net's loads, their arrivals at SS, and how far they moved
+proc load_pins {net skip} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || $iterm eq $skip} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    lappend pins [sta::db_to_sta_pin $iterm]
+  }
+  return $pins
+}
+
+proc slow_arrivals {pins} { lmap pin $pins { clock_arrival $pin slow } }
+
+proc disturbance {pins before} {
+  set worst 0.0
+  foreach pin $pins time $before {
+    set worst [expr {max($worst, abs([clock_arrival $pin slow] - $time))}]
+  }
+  return $worst
+}
+
+# the worst move of a net's loads at SS against the arrival at its driver's
+# input, so that a move of the net above does not count
+proc relative_arrivals {pins reference} {
+  set base [clock_arrival $reference slow]
+  lmap pin $pins { expr {[clock_arrival $pin slow] - $base} }
+}
+
+proc relative_disturbance {pins reference before} {
+  set worst 0.0
+  foreach time [relative_arrivals $pins $reference] was $before {
+    set worst [expr {max($worst, abs($time - $was))}]
+  }
+  return $worst
+}
+
+# the registers behind each load of a net, in the order of load_pins
+proc load_weights {net} {
+  set weights {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set inst [$iterm getInst]
+    if {[is_buffer $inst] || [is_gate $inst]} {
+      lappend weights [registers_behind [output_net $inst]]
+    } else {
+      lappend weights 1
+    }
+  }
+  return $weights
+}
+
+# the registers' mean moved by a net's loads, as the sum of each load's
+# move against the arrival at the driver's input, weighted by the registers
+# behind it, over all registers
+proc mean_shift {pins reference before weights total} {
+  set sum 0.0
+  foreach time [relative_arrivals $pins $reference] was $before weight $weights {
+    set sum [expr {$sum + ($time - $was) * $weight}]
+  }
+  expr {$sum / $total}
+}
+
+# a group's mean arrival against its targets, the worse corner
+proc group_gap {pins targets} {
+  set gap 0.0
+  dict for {corner target} $targets {
+    set gap [expr {max($gap, abs([mean_arrival $pins $corner] - $target))}]
+  }
+  return $gap
+}
+
+proc clock_of_net {net_name} {
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $net_name} { return $clock }
+    }
+  }
+  error "no clock is defined on $net_name"
+}
+
+# a clock's register pins, without macros and spare flops
+proc clock_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock] || [string match $::spare_flop_pattern [$inst getName]]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc location_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# lays one island's repeaters from beside the driver of net, with names from
+# prefix and a counter, and returns the buffers laid, the one beside the
+# island first. On a tree net the last of them is a new BUFx2, while a net
+# of the islands' own repeaters takes the island's first BUFx6f, or within
+# spare_clock_reach its flops, as they are.
+proc lay_island_feed {members place net prefix counter_name} {
+  upvar #0 $counter_name counter
+  set own [dict exists $::spare_nets [$net getName]]
+  foreach iterm $members { $iterm connect $net }
+  lassign $place x y
+  lassign [[[driver $net] getInst] getLocation] dx dy
+  set reach [ord::dbu_to_microns [location_distance $place [list $dx $dy]]]
+  set load_pins [lmap iterm $members { sta::db_to_sta_pin $iterm }]
+  set cells {}
+  if {$reach > $::spare_clock_reach} {
+    set stages [expr {int(ceil($reach / $::spare_clock_segment)) + 1}]
+    for {set stage [expr {$stages - 1}]} {$stage >= 0} {incr stage -1} {
+      lappend cells [list $::spare_clock_stage [expr {$stage / double($stages - 1)}]]
+    }
+  }
+  if {!$own} {
+    lappend cells [list $::spare_clock_buffer 0.0]
+  }
+  set laid {}
+  foreach item $cells {
+    lassign $item cell share
+    set bx [expr {round($dx + ($x - $dx) * $share)}]
+    set by [expr {round($dy + ($y - $dy) * $share)}]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load_pins \
+      -location [list [ord::dbu_to_microns $bx] [ord::dbu_to_microns $by]] \
+      -buffer_name ${prefix}_buffer_$counter -net_name ${prefix}_$counter]
+    incr counter
+    set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend laid [[ord::get_db_block] findInst [get_full_name $buffer]]
+  }
+  return $laid
+}
+
+proc remove_island_feed {members laid} {
+  foreach iterm $members { $iterm disconnect }
+  set nets [lmap inst $laid { output_net $inst }]
+  foreach inst $laid { odb::dbInst_destroy $inst }
+  foreach net $nets { odb::dbNet_destroy $net }
+}
+
+# the worst of the island's gap and those of the islands behind net
+proc islands_gap {pins net targets} {
+  set gap [group_gap $pins $targets]
+  if {[dict exists $::spare_nets [$net getName]]} {
+    foreach island [dict get $::spare_nets [$net getName]] {
+      set gap [expr {max($gap, [group_gap [dict get $::island_pins $island] $targets])}]
+    }
+  }
+  return $gap
+}
+
+# spare flops aimed at their registers' mean
+# An island's clock is its feed net's arrival plus the delay of its own
+# repeaters, which grows with the island's distance from the feed, and
+# islands stand where no register does. Each island is therefore fed from
+# the net that brings it nearest the mean of its clock's registers at SS and
+# FF, among the ungated tree nets of that clock, other than the macros'
+# clock feeds, which were aimed above, and the nets of the islands' own
+# repeaters laid before it:
+#  - a tree net takes one BUFx2 beside its driver, and the repeaters' nets
+#    carry the islands on from there, so that the tree carries few small
+#    pins and short wires, and the registers' leaves keep the load that the
+#    tree sized their buffers for; a BUFx2 for each island on its tree net
+#    put 6 or 7 pins on some nets and moved the registers' mean 5.6 ps later
+#    at SS at 900 MHz;
+#  - beyond spare_clock_reach, BUFx6fs from beside the net's driver to
+#    beside the island carry the wire, the last beside the island, since a
+#    repeater on the straight line can land at the edge of a macro that lies
+#    in between;
+#  - the nets are ranked by their driver's arrival and an estimate of the
+#    repeaters' delay, and the first spare_clock_trials of them are laid and
+#    timed, counting the islands already behind the net as well;
+#  - a new BUFx2 may move its tree net's other loads by at most
+#    clock_feed_disturbance, against the arrival at the driver's input, and
+#    all of them together the registers' mean by at most
+#    spare_clock_mean_shift, weighting each load's move by the registers
+#    behind it, both at SS and counted from before the first island;
+#  - the farthest islands from their nearest tree net go first, since they
+#    have the fewest nets to choose from.
+# The names keep clear of the islands' spare_ prefix.
+set sram_feed_nets {}
+dict for {pin_name entry} $sram_buffers {
+  dict set sram_feed_nets [[output_net [lindex $entry 3]] getName] 1
 }
 set spare_buffers 0
-set spare_heads {}
-set leaf_inputs {}
+set spare_trials 0
+set spare_nets {}
+set spare_parents {}
+set spare_tree_feeds 0
+set spare_register_counts {}
+set spare_mean_shift {}
+set spare_targets {}
+set spare_candidates {}
+set spare_baselines {}
+set island_members {}
+set island_pins {}
+set island_clock_nets {}
+set island_places {}
 dict for {clock_net iterms} $spare_flops {
-
-  set leaves {}
+  set clock [clock_of_net $clock_net]
+  set targets {}
+  foreach corner {slow fast} {
+    dict set targets $corner [mean_arrival [clock_register_pins $clock] $corner]
+  }
+  dict set spare_targets $clock_net $targets
+  dict set spare_register_counts $clock_net [llength [clock_register_pins $clock]]
+  dict set spare_mean_shift $clock_net 0.0
+  set candidates {}
   foreach item [ungated_tree [$block findNet $clock_net]] {
     set net [lindex $item 0]
     set source [driver $net]
-    if {$source eq ""} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && ![is_buffer $inst] && ![is_gate $inst]} {
-        lappend leaves $net
-        break
-      }
-    }
+    if {$source eq "" || ![is_buffer [$source getInst]] || [dict exists $sram_feed_nets [$net getName]]} continue
+    lappend candidates $net
+    set pins [load_pins $net ""]
+    set reference [sta::db_to_sta_pin [clock_input_of_buffer [$source getInst]]]
+    dict set spare_baselines [$net getName] [list $pins $reference [relative_arrivals $pins $reference] [load_weights $net]]
   }
-  if {![llength $leaves]} { error "the clock net $clock_net has no ungated leaf for its spare flops" }
-  foreach net $leaves {
-    if {[is_buffer [[driver $net] getInst]]} {
-      set input [sta::db_to_sta_pin [clock_input_of_buffer [[driver $net] getInst]]]
-      dict set leaf_inputs [$net getName] [list $input [clock_arrival $input slow]]
-    }
-  }
+  if {![llength $candidates]} { error "the clock net $clock_net has no ungated tree net for its spare flops" }
+  dict set spare_candidates $clock_net $candidates
 
-  set islands {}
   foreach iterm $iterms {
     regexp {^(.*)_flop_[0-9]+$} [[$iterm getInst] getName] -> island
-    dict lappend islands $island $iterm
+    dict lappend island_members $island $iterm
+    dict lappend island_pins $island [sta::db_to_sta_pin $iterm]
+    dict set island_clock_nets $island $clock_net
   }
-  dict for {island members} $islands {
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found px py
-      incr x $px
-      incr y $py
-    }
-    set x [expr {$x / [llength $members]}]
-    set y [expr {$y / [llength $members]}]
-    set best ""
-    foreach net $leaves {
-      lassign [[[driver $net] getInst] getLocation] dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    set reach [ord::dbu_to_microns $best_distance]
-    set leaf_buffer [[driver $best] getInst]
-    # The stitch ends no chain on a spare flop (scan_last_avoid), since a
-    # port register on its own repeaters stands far from the mean, and one
-    # hung on its leaf net slowed that leaf past the clock slew limit.
-    foreach iterm $members {
-      if {[drives_port [$iterm getInst]]} { error "the spare flop [[$iterm getInst] getName] drives a port" }
-    }
-    if {[is_buffer $leaf_buffer]} {
-      # Beyond spare_clock_reach the wire to the island is cut into segments
-      # of at most spare_clock_segment, each behind a BUFx2 of its own, from
-      # one beside the island back to one beside the leaf's buffer, because
-      # one BUFx2 gave up to 238 ps of clock slew at TT over 200 um. The last
-      # stands beside the island, since a BUFx2 on the straight line can land
-      # at the edge of a macro that lies in between.
-      foreach iterm $members { $iterm connect [[clock_input_of_buffer $leaf_buffer] getNet] }
-      lassign [$leaf_buffer getLocation] dx dy
-      set load_pins [lmap iterm $members { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-      if {$reach > $spare_clock_reach} {
-        set segments [expr {int(ceil($reach / $spare_clock_segment)) + 1}]
-      } else {
-        set segments 1
-      }
-      for {set segment [expr {$segments - 1}]} {$segment >= 0} {incr segment -1} {
-        set share [expr {$segments > 1 ? $segment / double($segments - 1) : 0.0}]
-        set bx [expr {$dx + ($x - $dx) * $share}]
-        set by [expr {$dy + ($y - $dy) * $share}]
-        set buffer [insert_buffer -buffer_cell $spare_clock_buffer -load_pins $load_pins \
-          -location [list [ord::dbu_to_microns [expr {round($bx)}]] [ord::dbu_to_microns [expr {round($by)}]]] \
-          -buffer_name clock_spare_buffer_$spare_buffers -net_name clock_spare_$spare_buffers]
-        set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
-        incr spare_buffers
-      }
-      dict lappend spare_heads [$best getName] {*}$load_pins
-    } else {
-      foreach iterm $members { $iterm connect $best }
-    }
-    puts [format "%s on %s, %.1f um from its buffer%s" $island [$best getName] [ord::dbu_to_microns $best_distance] \
-      [expr {[is_buffer $leaf_buffer] ? " through new BUFx2s" : ""}]]
-  }
-}
-estimate_parasitics -placement
-
-# The first BUFx2s of the islands on one leaf all load the net that feeds
-# the leaf's buffer, and so delay the leaf's registers. Where they move the
-# leaf buffer's input by more than clock_feed_disturbance at SS, a buffer
-# beside the leaf's buffer takes them, so that the net carries one pin more.
-# That buffer delays the islands in turn, so it stays only where it gives the
-# leaf's registers back more than it costs the islands.
-proc head_arrival {heads} {
-  set worst 0.0
-  foreach pin $heads { set worst [expr {max($worst, [clock_arrival $pin slow])}] }
-  return $worst
-}
-set spare_roots 0
-dict for {leaf heads} $spare_heads {
-  lassign [dict get $leaf_inputs $leaf] input before
-  set moved [expr {[clock_arrival $input slow] - $before}]
-  if {abs($moved) <= $clock_feed_disturbance} continue
-  set parent [[sta::sta_to_db_pin $input] getNet]
-  set heads_before [head_arrival $heads]
-  lassign [[[driver [$block findNet $leaf]] getInst] getLocation] dx dy
-  set spare_root [insert_buffer -buffer_cell $spare_clock_root_buffer -load_pins $heads \
-    -location [list [ord::dbu_to_microns $dx] [ord::dbu_to_microns $dy]] \
-    -buffer_name clock_spare_root_$spare_roots -net_name clock_spare_root_$spare_roots]
-  estimate_parasitics -placement
-  set left [expr {[clock_arrival $input slow] - $before}]
-  set cost [expr {[head_arrival $heads] - $heads_before}]
-  if {$cost <= $moved - $left} {
-    puts [format "%s: %d first BUFx2s moved its buffer's input %+.1f ps, %+.1f ps behind clock_spare_root_%d, which costs them %+.1f ps" \
-      $leaf [llength $heads] $moved $left $spare_roots $cost]
-    incr spare_roots
-    continue
-  }
-  set spare_root [$block findInst [get_full_name $spare_root]]
-  set spare_root_net [output_net $spare_root]
-  foreach pin $heads {
-    set iterm [sta::sta_to_db_pin $pin]
-    $iterm disconnect
-    $iterm connect $parent
-  }
-  odb::dbInst_destroy $spare_root
-  odb::dbNet_destroy $spare_root_net
-  estimate_parasitics -placement
-  puts [format "%s: %d first BUFx2s moved its buffer's input %+.1f ps, and a buffer that would take them off %+.1f ps would cost them %+.1f ps" \
-    $leaf [llength $heads] $moved [expr {$moved - $left}] $cost]
 }
 
-# spare flops against the registers' mean
-set spare_targets {}
-foreach corner {slow fast} { dict set spare_targets $corner [mean_arrival $register_clock_pins $corner] }
+# The stitch ends no chain on a spare flop (scan_last_avoid), since a port
+# register on its own repeaters stood far from the mean, and one hung on its
+# leaf net slowed that leaf past the clock slew limit.
+set island_order {}
+dict for {island members} $island_members {
+  foreach iterm $members {
+    if {[drives_port [$iterm getInst]]} { error "the spare flop [[$iterm getInst] getName] drives a port" }
+  }
+  set x 0
+  set y 0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set place [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  dict set island_places $island $place
+  set nearest ""
+  foreach net [dict get $spare_candidates [dict get $island_clock_nets $island]] {
+    set distance [location_distance $place [[[driver $net] getInst] getLocation]]
+    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+  }
+  lappend island_order [list $nearest $island]
+}
+set island_order [lmap item [lsort -integer -decreasing -index 0 $island_order] { lindex $item 1 }]
+
+foreach island $island_order {
+  set members [dict get $island_members $island]
+  set pins [dict get $island_pins $island]
+  set place [dict get $island_places $island]
+  set clock_net [dict get $island_clock_nets $island]
+  set targets [dict get $spare_targets $clock_net]
+  set total [dict get $spare_register_counts $clock_net]
+  set used [dict get $spare_mean_shift $clock_net]
+
+  set ranked {}
+  foreach net [dict get $spare_candidates $clock_net] {
+    set source [driver $net]
+    set reach [ord::dbu_to_microns [location_distance $place [[$source getInst] getLocation]]]
+    set stages [expr {$reach > $spare_clock_reach ? int(ceil($reach / $spare_clock_segment)) + 1 : 0}]
+    set estimate [expr {[clock_arrival [sta::db_to_sta_pin $source] slow] + $stages * $spare_clock_stage_delay}]
+    if {![dict exists $spare_nets [$net getName]]} {
+      set estimate [expr {$estimate + $spare_clock_head_delay}]
+    }
+    lappend ranked [list [expr {abs($estimate - [dict get $targets slow])}] $net]
+  }
+  set best ""
+  set tried 0
+  set rejected 0
+  foreach item [lsort -real -index 0 $ranked] {
+    if {$tried >= $spare_clock_trials} break
+    set net [lindex $item 1]
+    set own [dict exists $spare_nets [$net getName]]
+    set laid [lay_island_feed $members $place $net clock_spare_trial spare_trials]
+    estimate_parasitics -placement
+    set moved 0.0
+    set shift 0.0
+    if {!$own} {
+      lassign [dict get $spare_baselines [$net getName]] net_pins reference net_before weights
+      set moved [relative_disturbance $net_pins $reference $net_before]
+      set shift [mean_shift $net_pins $reference $net_before $weights $total]
+    }
+    set gap [islands_gap $pins $net $targets]
+    remove_island_feed $members $laid
+    if {$moved > $clock_feed_disturbance || $used + $shift > $spare_clock_mean_shift} {
+      incr rejected
+      continue
+    }
+    incr tried
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} { error "no net of $clock_net can feed $island within the bounds on the tree's loads and the registers' mean" }
+
+  set own [dict exists $spare_nets [$best getName]]
+  set laid [lay_island_feed $members $place $best clock_spare spare_buffers]
+  estimate_parasitics -placement
+  if {!$own} {
+    incr spare_tree_feeds
+    lassign [dict get $spare_baselines [$best getName]] net_pins reference net_before weights
+    dict set spare_mean_shift $clock_net [expr {$used + [mean_shift $net_pins $reference $net_before $weights $total]}]
+  }
+  # the island stands behind the net that feeds it, the nets above that
+  # one, and its own new nets, which later islands may feed from
+  set above [expr {$own ? [$best getName] : ""}]
+  while {$above ne ""} {
+    dict lappend spare_nets $above $island
+    set above [dict get $spare_parents $above]
+  }
+  set parent [expr {$own ? [$best getName] : ""}]
+  foreach inst [lreverse $laid] {
+    set net [output_net $inst]
+    dict set spare_nets [$net getName] [list $island]
+    dict set spare_parents [$net getName] $parent
+    dict lappend spare_candidates $clock_net $net
+    set parent [$net getName]
+  }
+  puts [format "%s on %s through %d buffers, %.1f um from its driver: %s ps from the registers' mean, %d nets tried, %d left out for their loads" \
+    $island [$best getName] [llength $laid] \
+    [ord::dbu_to_microns [location_distance $place [[[driver $best] getInst] getLocation]]] \
+    [join [lmap {corner target} $targets { format "%s %+.1f" $corner [expr {[mean_arrival $pins $corner] - $target}] }] {, }] \
+    $tried $rejected]
+}
+
+# every island's tree net against its loads before the first island
+set spare_worst_move 0.0
+dict for {name baseline} $spare_baselines {
+  lassign $baseline net_pins reference net_before weights
+  set spare_worst_move [expr {max($spare_worst_move, [relative_disturbance $net_pins $reference $net_before])}]
+}
+puts [format "spare islands: %d on %d tree nets, %d buffers, tree net loads moved at most %.1f ps at SS" \
+  [dict size $island_members] $spare_tree_feeds $spare_buffers $spare_worst_move]
+dict for {clock_net shift} $spare_mean_shift {
+  puts [format "%s: the islands' feeds moved the registers' mean by an estimated %+.2f ps at SS" $clock_net $shift]
+}
+
+# spare flops against their registers' mean
 set spare_misses 0
 set spare_worst 0.0
 dict for {clock_net iterms} $spare_flops {
-  if {$clock_net ne [$root_net getName]} continue
+  set clock [clock_of_net $clock_net]
+  set targets {}
+  foreach corner {slow fast} {
+    dict set targets $corner [mean_arrival [clock_register_pins $clock] $corner]
+  }
+  set before [dict get $spare_targets $clock_net]
+  puts [format "%s registers' mean before and after the islands: %.1f and %.1f ps slow, %.1f and %.1f ps fast" [get_name $clock] \
+    [dict get $before slow] [dict get $targets slow] [dict get $before fast] [dict get $targets fast]]
   foreach iterm $iterms {
     set pin [sta::db_to_sta_pin $iterm]
     foreach corner {slow fast} {
-      set gap [expr {[clock_arrival $pin $corner] - [dict get $spare_targets $corner]}]
+      set gap [expr {[clock_arrival $pin $corner] - [dict get $targets $corner]}]
       set spare_worst [expr {max($spare_worst, abs($gap))}]
       if {abs($gap) > $spare_clock_tolerance} {
         incr spare_misses
@@ -592,7 +804,7 @@ dict for {clock_net iterms} $spare_flops {
     }
   }
 }
-puts [format "spare flops: %d buffers added, worst %.1f ps from the registers' mean, %d over %.0f ps" \
+puts [format "spare flops: %d buffers added, worst %.1f ps from their registers' mean, %d over %.0f ps" \
   $spare_buffers $spare_worst $spare_misses $spare_clock_tolerance]
 
 # port registers near the mean
@@ -627,13 +839,6 @@ proc hang_point {iterm} {
   }
 }
 
-proc group_gap {pins targets} {
-  set gap 0.0
-  dict for {corner target} $targets {
-    set gap [expr {max($gap, abs([mean_arrival $pins $corner] - $target))}]
-  }
-  return $gap
-}
 
 set register_pins {}
 foreach name [dict keys $core_registers] {
@@ -679,26 +884,6 @@ foreach net $tree_nets {
 # that it leaves, move by at most clock_feed_disturbance at SS. The wire to
 # a far hang point loads the whole net, and on a trunk net it would move
 # every register behind that net.
-proc load_pins {net skip} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || $iterm eq $skip} continue
-    if {[[[$iterm getInst] getMaster] isBlock]} continue
-    lappend pins [sta::db_to_sta_pin $iterm]
-  }
-  return $pins
-}
-
-proc slow_arrivals {pins} { lmap pin $pins { clock_arrival $pin slow } }
-
-proc disturbance {pins before} {
-  set worst 0.0
-  foreach pin $pins time $before {
-    set worst [expr {max($worst, abs([clock_arrival $pin slow] - $time))}]
-  }
-  return $worst
-}
-
 proc feed_again {point pins targets} {
   set gap [group_gap $pins $targets]
   set slow_gap [expr {[mean_arrival $pins slow] - [dict get $targets slow]}]

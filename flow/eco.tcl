@@ -245,9 +245,9 @@ proc pad_hold_from {sources rounds prefix} {
 puts "hold buffers on input paths: [pad_hold_from [all_inputs -no_clocks] 6 eco_port_hold]"
 
 # hold from scan_en
-# The spare flops' clocks come up to 300 ps after the registers' mean, from
-# which scan_en's budget counts, so in shift mode scan_en can reach their
-# scan enables that much too early at SS. With the case lifted, its paths
+# scan_en's budget counts from the registers' mean, so in shift mode it can
+# reach the scan enable of a flop whose clock comes after that mean, such as
+# a spare flop's, that much too early at SS. With the case lifted, its paths
 # take the input paths' margin too.
 if {$scan_enable_repair} {
   unset_case_analysis [get_ports $scan_enable_port]
