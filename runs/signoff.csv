@@ -37,19 +37,19 @@ songlark_hdn_800_lp,bench_latency_excess_cycles,1673
 songlark_hdn_800_lp,bench_pause_latency_excess_cycles,1622
 songlark_hdn_800_lp,bench_pause_wait_cycles,1352
 songlark_hdn_800_lp,bench_pixel_cycles,326
-songlark_hdn_800_lp,cell_area_um2,5155.72
+songlark_hdn_800_lp,cell_area_um2,5162.06
 songlark_hdn_800_lp,core_area_um2,95670.9
 songlark_hdn_800_lp,die_area_um2,95670.9
 songlark_hdn_800_lp,excepted_endpoints,336
 songlark_hdn_800_lp,exceptions,25
-songlark_hdn_800_lp,hold_slack_ns,0.017892
+songlark_hdn_800_lp,hold_slack_ns,0.019614
 songlark_hdn_800_lp,max_delays_ns,1.25
 songlark_hdn_800_lp,period_ns,1.25
-songlark_hdn_800_lp,power_mw,58.861
-songlark_hdn_800_lp,setup_slack_ns,0.053613
+songlark_hdn_800_lp,power_mw,59.199
+songlark_hdn_800_lp,setup_slack_ns,0.051481
 songlark_hdn_800_lp,synth_cells,26169
 songlark_hdn_800_lp,timed_endpoints,38512
-songlark_hdn_800_lp,wire_length_um,653009
+songlark_hdn_800_lp,wire_length_um,654812
 songlark_hdn_800_metal,bench_latency_excess_cycles,1673
 songlark_hdn_800_metal,bench_pause_latency_excess_cycles,1622
 songlark_hdn_800_metal,bench_pause_wait_cycles,1352
@@ -88,19 +88,19 @@ songlark_hdn_900_lp,bench_latency_excess_cycles,1673
 songlark_hdn_900_lp,bench_pause_latency_excess_cycles,1622
 songlark_hdn_900_lp,bench_pause_wait_cycles,1352
 songlark_hdn_900_lp,bench_pixel_cycles,326
-songlark_hdn_900_lp,cell_area_um2,5237.27
+songlark_hdn_900_lp,cell_area_um2,5245.52
 songlark_hdn_900_lp,core_area_um2,95670.9
 songlark_hdn_900_lp,die_area_um2,95670.9
 songlark_hdn_900_lp,excepted_endpoints,336
 songlark_hdn_900_lp,exceptions,25
-songlark_hdn_900_lp,hold_slack_ns,0.020048
+songlark_hdn_900_lp,hold_slack_ns,0.019925
 songlark_hdn_900_lp,max_delays_ns,1.111
 songlark_hdn_900_lp,period_ns,1.111
-songlark_hdn_900_lp,power_mw,60.5554
-songlark_hdn_900_lp,setup_slack_ns,0.044488
+songlark_hdn_900_lp,power_mw,61.0103
+songlark_hdn_900_lp,setup_slack_ns,0.048455
 songlark_hdn_900_lp,synth_cells,26487
 songlark_hdn_900_lp,timed_endpoints,38512
-songlark_hdn_900_lp,wire_length_um,677501
+songlark_hdn_900_lp,wire_length_um,677646
 songlark_hdn_900_metal,bench_latency_excess_cycles,1673
 songlark_hdn_900_metal,bench_pause_latency_excess_cycles,1622
 songlark_hdn_900_metal,bench_pause_wait_cycles,1352
