@@ -616,7 +616,7 @@ R1 to R8 are cases that the trials showed (run record "Release 1.5, base revisio
    * - P4
      - Far spare flops hung through an island's buffer would stop it being a spare and put the long wire on the leaf.
      - serious
-     - A new BUFx2 beside the leaf's buffer, fed as that buffer is, with further BUFx2s at most 35 um apart toward a far island, the last beside it, and every island keeps its 26 cells.
+     - Each island hangs on repeaters of its own, never through a cell of an island, and every island keeps its 26 cells: from release 1.8 on, one BUFx2 beside a tree net's driver and BUFx6fs at most 70 um apart toward the island (release 1.5 to 1.7: BUFx2s from beside the nearest leaf's buffer, at most 35 um apart).
      - The spare check of both bases (complete, tied, open, on their clocks)
    * - P5
      - The plan's split counted the macros' leakage as clock pin energy and gave the cells more than the total.
@@ -641,7 +641,7 @@ R1 to R8 are cases that the trials showed (run record "Release 1.5, base revisio
    * - R3
      - Spare islands stand up to 209 um from the nearest leaf's buffer, and a BUFx2 there cannot drive that wire within 60 ps of the registers' mean at SS; fed from nets higher up, the long input wires made the registers behind them 50 to 100 ps late.
      - serious
-     - The BUFx2 is fed from the leaf buffer's input, and further BUFx2s at most 35 um apart, the last beside the island, drive the rest of the way, since one BUFx2 over 200 um gave 238 ps of clock slew at TT. The spare flop target is missed and stays listed.
+     - Releases 1.5 to 1.7 fed the BUFx2 from the leaf buffer's input, with further BUFx2s at most 35 um apart, and missed the target. From release 1.8 on, each island is fed from the tree net or islands' repeater net that brings it nearest the registers' mean, through BUFx6fs at most 70 um apart, and its tree BUFx2s are bounded in how far they move the tree's loads and the registers' mean; the spare flops stand within 33 ps of the mean.
      - The own clock skew check, spare flops apart; sign-off ``clocks``
    * - R4
      - The requant snapshot gate's subtree landed 35 to 40 ps after the MAC sum gates that feed it at FF, and 768 snapshot bits took hold cells.

@@ -113,7 +113,7 @@ Port budgets
      - BUFx2_ASAP7_75t_R, 10 fF
 
 Delays count from the mean clock arrival at the block's registers.
-A register on a port path may stand 30 ps from that mean at each corner. In the delivered base revisions of release 1.7 the farthest stands 13.6 ps from it at SS and 7.5 ps at FF (800 MHz) and 14.5 and 13.1 ps (900 MHz), by ``checks/clock_skew.tcl`` on the open extractor's parasitics.
+A register on a port path may stand 30 ps from that mean at each corner. In the delivered base revisions of release 1.8 the farthest stands 14.9 ps from it at SS and 8.7 ps at FF (800 MHz) and 13.9 and 7.3 ps (900 MHz), by ``checks/clock_skew.tcl`` on the open extractor's parasitics.
 Paths from inputs keep at least 35 ps of hold slack in the flow's own timing, because sign-off, which refers each input delay to a register of its own choosing at each corner, saw up to 32 ps less on such paths.
 
 Crossings the top must constrain
@@ -173,13 +173,13 @@ Scan
 ----
 
 The block has 16 scan chains: ``scan_in[0]`` to ``scan_out[0]`` holds the ring-domain flops, and the other 15 hold the core's flops.
-In the base revisions of releases 1.6 and 1.7 the ring chain holds 189 flops, the ring island's two spare flops among them, and each core chain 403 or 404, the 144 core spare flops among them; release 1.0 has 187, and 392 or 393.
+In the base revisions of releases 1.6 to 1.8 the ring chain holds 189 flops, the ring island's two spare flops among them, and each core chain 403 or 404, the 144 core spare flops among them; release 1.0 has 187, and 392 or 393.
 ``songlark_hdn_scan.rst`` and ``songlark_hdn_scan.json`` in the views give each chain's ports, clock, length and inversion, written by ``checks/scan_chains.py`` from the final netlist.
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz.
 Every scan flop then takes its scan input, every clock gate is open because its test enable is ``scan_en``, and the SRAMs stay idle because their wrappers hold ``ce_in`` and ``we_in`` low.
 The shift SDC leaves ``scan_en`` free, so its paths into every scan enable, clock gate test enable and SRAM enable mask are timed against the 4.5 ns budget, and the functional paths are timed at 10 ns in that mode too.
 
-.. list-table:: ``scan_en`` against each clock edge at the ports, release 1.7 (``make lpGRADE-scan-enable-timing``, df82d2c)
+.. list-table:: ``scan_en`` against each clock edge at the ports, release 1.8 (``make lpGRADE-scan-enable-timing``, ab683eb)
    :header-rows: 1
 
    * - Base revision, corner
@@ -188,27 +188,27 @@ The shift SDC leaves ``scan_en`` free, so its paths into every scan enable, cloc
      - Setup before the ``ring_clk`` edge
      - Hold after the ``ring_clk`` edge
    * - 800 MHz, SS
-     - 2,314.6 ps
-     - 305.7 ps
-     - 1,218.1 ps
-     - 31.3 ps
+     - 2,324.6 ps
+     - 296.7 ps
+     - 1,178.3 ps
+     - 15.7 ps
    * - 800 MHz, FF
-     - 1,109.6 ps
-     - 175.1 ps
-     - 601.6 ps
-     - 27.4 ps
+     - 1,112.1 ps
+     - 173.2 ps
+     - 581.7 ps
+     - 19.7 ps
    * - 900 MHz, SS
-     - 1,506.0 ps
-     - 318.6 ps
-     - 930.7 ps
-     - -100.1 ps
+     - 1,494.9 ps
+     - 321.8 ps
+     - 941.7 ps
+     - -26.5 ps
    * - 900 MHz, FF
-     - 748.0 ps
-     - 172.6 ps
-     - 485.8 ps
-     - -38.7 ps
+     - 743.4 ps
+     - 184.0 ps
+     - 488.7 ps
+     - -2.6 ps
 
-A tester that changes ``scan_en`` within the 4.5 ns budget after the mean clock arrival at the registers meets every one of these at both corners, with at least 2,736 ps of setup and 69 ps of hold slack at SS.
+A tester that changes ``scan_en`` within the 4.5 ns budget after the mean clock arrival at the registers meets every one of these at both corners, with at least 2,743 ps of setup and 62 ps of hold slack at SS.
 The setup time is largest into the SRAM clock gates' test enables, and the hold time into the scan enables of the spare flops and of registers whose clocks arrive late.
 The kit's scan flop has only an inverted output, so a chain marked as inverted returns the complement of the bits shifted in.
 ``scan_en`` must be low in functional operation.
@@ -386,7 +386,7 @@ Release 1.4 chose, where the netlist held several nets of the same value, the on
 
 A spare flop keeps its place in the scan chain.
 Its SI and SE connections and the chain load on QN stay, only D moves from the tie net to the new logic, and the new functional loads are added to QN.
-Its clock pin stays on its leaf.
+Its clock pin stays on its island's own clock repeaters. In the base revisions of release 1.8 every spare flop's clock stands within 33 ps of the ``core_clk`` registers' mean at SS and 23 ps at FF (the ring island's within 7 ps of the ``ring_clk`` registers' mean), by ``checks/clock_skew.tcl`` on the open extractor's parasitics, so a spare flop taken into the logic times as a register of the tree.
 The chains thus keep their members and order, and the scan description of the views stays valid.
 The flop has only the inverted output and no reset.
 The flops of every island are on ``core_clk`` and the core chains, except those of the ring island, whose flops are on a ``ring_clk`` leaf and in the ring chain (``clock_root`` in the list).
@@ -427,13 +427,13 @@ Its views have the file names above, with the spare list.
 
 Inside the block every SRAM macro's clock now runs only in a cycle that reads or writes that macro, through a clock gate beside the macro's clock pin.
 Nothing changes at the ports: the same clocks, resets, budgets and crossings, and the same throughput and latency as release 1.4.
-Release 1.6 lays out both base revisions again with the port fixes of section *Resets*, and release 1.7 again from the clock tree stage on with a better balanced tree, both under the same names, views and abstract.
+Release 1.6 lays out both base revisions again with the port fixes of section *Resets*, release 1.7 again from the clock tree stage on with a better balanced tree, and release 1.8 again from that stage with the spare flops' clocks brought to the registers' mean, all under the same names, views and abstract.
 In shift mode every macro gate is open, as every register gate is, and the macros stay idle because their enables are held low, so scan shift and its timing are unchanged.
 The chip's tree needs nothing new, since the gates hang on the block's own tree and the timing models carry the insertion as before.
 
 The macros' clock pins were most of the block's power, because the kit's macro models charge their clock pin energy on every edge whether the macro is enabled or not.
 
-.. list-table:: Power at the locked workload, TT (sign-off ``power``; release 1.5 at cb8e7ba, release 1.6 at f926c00, release 1.7 at df82d2c)
+.. list-table:: Power at the locked workload, TT (sign-off ``power``; release 1.5 at cb8e7ba, release 1.6 at f926c00, release 1.7 at df82d2c, release 1.8 at ab683eb)
    :header-rows: 1
 
    * - Base
@@ -441,16 +441,19 @@ The macros' clock pins were most of the block's power, because the kit's macro m
      - Release 1.5
      - Release 1.6
      - Release 1.7
+     - Release 1.8
    * - 800 MHz
      - 91.5 mW, of which macro clock pins 36.6 mW
      - 59.1 mW, of which macro clock pins 4.0 mW
      - 58.9 mW
      - 58.9 mW
+     - 59.2 mW
    * - 900 MHz
      - 97.3 mW, of which macro clock pins 41.1 mW
      - 60.5 mW, of which macro clock pins 4.4 mW
      - 60.5 mW
      - 60.6 mW
+     - 61.0 mW
 
 The 44 mW of stated macro power that the limits add to every instance stays in the figures of every release.
 

@@ -1102,9 +1102,11 @@ The tree stage of the base revisions is ``flow/cts_lp.tcl``, the release 1.3 sta
    Tree nets are ranked by their arrival plus an estimate of the feed and its wire (40 ps plus 0.44 ps per um) and the gate (48 ps at SS), and the best of six is kept over net and feed size.
    The buffer that stood beside each macro pin in release 1.3 is gone, because the gate takes its place and the path cannot spare its delay.
 3. Spare flops leave the tree before it is built, so that the tree builder no longer balances the whole tree to the farthest island.
-   Each island's pair then hangs near the nearest leaf of its clock that no gate drives, on a new BUFx2 beside that leaf's buffer and fed from the buffer's input, so that neither the island nor its wire loads the leaf, whose buffer the tree sized for its registers alone; it never goes through a cell of an island.
-   Where the island is more than 20 um from the leaf's buffer, further BUFx2s at most 35 um apart carry the wire, the last beside the island, since one BUFx2 gave up to 238 ps of clock slew at TT over 200 um.
-   Where the first BUFx2s of a leaf's islands move the input of the leaf's buffer by more than 3 ps at SS, a BUFx4 beside that buffer takes them, and it stays only where it gives the leaf's registers back more than it delays the islands.
+   Each island's pair is then fed from the net that brings it nearest the mean of its clock's registers at SS and FF, among that clock's tree nets that no gate drives (other than the macros' clock feeds) and the nets of the islands' own repeaters laid before it, farthest islands first, since they have the fewest nets to choose from; it never goes through a cell of an island.
+   A tree net takes one BUFx2 beside its driver, and later islands hang on from the repeaters' own nets, so that the tree carries few small pins and the registers' leaves keep the load that the tree sized their buffers for.
+   Where the island is more than 20 um from the net's driver, BUFx6fs at most 70 um apart carry the wire, the last beside the island: over 212 um they take about half the delay of BUFx2s every 35 um (206 against 412 ps at SS in the placement estimate), with 35 ps of slew at their loads.
+   The nets are ranked by their arrival and an estimate of the repeaters' delay (25 ps for the BUFx2 and 40 ps a BUFx6f at SS), and the best four are laid and timed, counting the islands already behind a net as well.
+   A new BUFx2 may move its tree net's other loads by at most 3 ps at SS against the arrival at the driver's input, and all of them together the registers' mean by at most 0.5 ps at SS, estimated from each load's move and the registers behind it.
    No scan chain ends on a spare flop: the stitch gives the end to the chain's last other flop, because the last flop is a port register, whose clock must stay near the mean, and an island hung on its leaf net instead slowed that leaf to 81.5 and 109.6 ps of clock slew at TT.
    The ring-domain island stays on ``ring_clk``.
 4. The ``layer1_rows`` read and write gates are fed again, each from the tree net that brings its registers nearest to 19 and 18 ps ahead of the registers' mean at SS; a gate stays on its net where no net within the rule below brings it nearer.

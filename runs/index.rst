@@ -151,3 +151,12 @@ Figures are from the run's own reports, at SS unless marked.
      - not recorded
      - 0
      - 800: 5,156, 900: 5,237 (sign-off cell area)
+   * - Release 1.8, spare flop clocks of the base revisions (release_1_8_spares.rst)
+     - ab683eb (tree stage, trial 2)
+     - the spare islands traced to their feeds, six trials of the tree stage to the extracted clock skew check, full sign-off at ab683eb: SIGNOFF PASS, 29 checks each
+     - 800: +51.5, 900: +48.5 (sign-off)
+     - 0
+     - 800: +19.6, 900: +19.9 (sign-off)
+     - not recorded
+     - 0
+     - 800: 5,162, 900: 5,246 (sign-off cell area)
