@@ -125,7 +125,7 @@ The trial scripts other than trial 2 were scratch copies of the tree stage and a
      - 900 MHz
    * - 1
      - a BUFx2 on its tree net for each island; no island fed from another's repeaters; no bound on the mean
-     - not routed
+     - not checked
      - registers' mean 431.6 to 437.2 ps in the tree stage; register skew 37.9 ps, insertion 418.6 ps, spare flops -36.9 (-23.5) ps
    * - 2 (ab683eb)
      - 
