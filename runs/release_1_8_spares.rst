@@ -247,3 +247,33 @@ What got worse, and why:
 - Within their targets or goals: the setup slack at 800 MHz (+51.5 against +53.6 ps), the hold slack at 900 MHz (+19.9 against +20.0 ps), the power (+0.3 and +0.4 mW), the 800 MHz port registers (14.9 / 8.7 against 13.6 / 7.5 ps), and at 900 MHz ``scan_en``'s hold in shift mode (+62.7 against +69.2 ps) and sign-off's shift hold slack (35.6 against 43.3 ps, into ``spare_r5c5_flop_1``'s scan input): the spare flops' clocks come up to 275 ps earlier than in release 1.7, and a late capture clock had lent those paths hold.
 
 The hold cells fell to 1,367 and 1,702 (1,511 and 1,915 in release 1.7), and the 900 MHz setup slack rose to +48.5 ps.
+
+Clean rebuild
+-------------
+
+``make -j3 signoff`` at d561497, in a fresh clone with an empty ``build/``, ran from 19:44 to 20:41 UTC (57 minutes; ``runs/signoff_clean_1_8_excerpt.txt``, written by ``flow/signoff_excerpt.py`` from the run's output).
+Release 1.0 gave SIGNOFF PASS with 28 checks and both base revisions SIGNOFF PASS with 29 each, the record check among them with all 19 figures equal; ``lock`` was not applicable there, since the clone has no locked files beside it, and it passed in both ``--record`` runs above.
+All eight DEFs and netlists equal the layouts of record by SHA-256 (first eight digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ``2_place.def``
+     - ``6_eco.def``
+     - ``6_eco.v``
+   * - Release 1.0
+     - (not compared)
+     - ``75b8b093``
+     - ``aa2cf1d7``
+   * - 800 MHz base revision
+     - ``fd589196``
+     - ``a0f8c782``
+     - ``30ac4017``
+   * - 900 MHz base revision
+     - ``f3b2b449``
+     - ``fe650b3a``
+     - ``77e2f475``
+
+Release 1.0's own checks passed; the base revisions' own checks gave the listed misses alone (the 800 MHz spare check on the ring island and its bad case ``ring_moved``), and the gating checks, survivor checks and mutant answers passed, so ``make signoff`` ended with exit 2.
+CI (``.ci/run`` in a fresh clone of f6c97f5 with an empty ``HOME`` and no environment but ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``) passed in 619 s, while the clean rebuild ran.
