@@ -1,5 +1,5 @@
 Release 1.8, spare flop clocks of the base revisions
-===================================================
+====================================================
 
 :Commits: ab683eb (tree stage), the records of the commits that bring in this record
 :Command: ``make lp800-gds lp900-gds``, ``make -k -j2 lp800-own-checks lp900-own-checks``, ``signoff run signoff/songlark_hdn_800_lp.toml --record``, then ``_900_lp.toml``; trial layouts in separate checkouts and build folders (``make lpGRADE-clock-skew``); layout sessions at 4 threads of the Makefile's ``PNR``, sign-off at its default
