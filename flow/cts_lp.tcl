@@ -455,45 +455,34 @@ proc disturbance {pins before} {
   return $worst
 }
 
-# the worst move of a net's loads at SS against the arrival at its driver's
-# input, so that a move of the net above does not count
+# a net's loads at SS against the arrival at its driver's input, so that a
+# move of the net above does not count
 proc relative_arrivals {pins reference} {
   set base [clock_arrival $reference slow]
   lmap pin $pins { expr {[clock_arrival $pin slow] - $base} }
 }
 
-proc relative_disturbance {pins reference before} {
+# the registers behind each of a net's load pins
+proc load_weights {pins} {
+  lmap pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    expr {[is_buffer $inst] || [is_gate $inst] ? [registers_behind [output_net $inst]] : 1}
+  }
+}
+
+# a tree net's loads against their baseline: the worst move, and the
+# registers' mean moved by them, as the sum of each load's move weighted by
+# the registers behind it, over all registers; both against the arrival at
+# the driver's input
+proc load_moves {baseline total} {
+  lassign $baseline pins reference before weights
   set worst 0.0
-  foreach time [relative_arrivals $pins $reference] was $before {
-    set worst [expr {max($worst, abs($time - $was))}]
-  }
-  return $worst
-}
-
-# the registers behind each load of a net, in the order of load_pins
-proc load_weights {net} {
-  set weights {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    set inst [$iterm getInst]
-    if {[is_buffer $inst] || [is_gate $inst]} {
-      lappend weights [registers_behind [output_net $inst]]
-    } else {
-      lappend weights 1
-    }
-  }
-  return $weights
-}
-
-# the registers' mean moved by a net's loads, as the sum of each load's
-# move against the arrival at the driver's input, weighted by the registers
-# behind it, over all registers
-proc mean_shift {pins reference before weights total} {
   set sum 0.0
   foreach time [relative_arrivals $pins $reference] was $before weight $weights {
+    set worst [expr {max($worst, abs($time - $was))}]
     set sum [expr {$sum + ($time - $was) * $weight}]
   }
-  expr {$sum / $total}
+  list $worst [expr {$sum / $total}]
 }
 
 # a group's mean arrival against its targets, the worse corner
@@ -634,12 +623,13 @@ set island_clock_nets {}
 set island_places {}
 dict for {clock_net iterms} $spare_flops {
   set clock [clock_of_net $clock_net]
+  set registers [clock_register_pins $clock]
   set targets {}
   foreach corner {slow fast} {
-    dict set targets $corner [mean_arrival [clock_register_pins $clock] $corner]
+    dict set targets $corner [mean_arrival $registers $corner]
   }
   dict set spare_targets $clock_net $targets
-  dict set spare_register_counts $clock_net [llength [clock_register_pins $clock]]
+  dict set spare_register_counts $clock_net [llength $registers]
   dict set spare_mean_shift $clock_net 0.0
   set candidates {}
   foreach item [ungated_tree [$block findNet $clock_net]] {
@@ -649,7 +639,7 @@ dict for {clock_net iterms} $spare_flops {
     lappend candidates $net
     set pins [load_pins $net ""]
     set reference [sta::db_to_sta_pin [clock_input_of_buffer [$source getInst]]]
-    dict set spare_baselines [$net getName] [list $pins $reference [relative_arrivals $pins $reference] [load_weights $net]]
+    dict set spare_baselines [$net getName] [list $pins $reference [relative_arrivals $pins $reference] [load_weights $pins]]
   }
   if {![llength $candidates]} { error "the clock net $clock_net has no ungated tree net for its spare flops" }
   dict set spare_candidates $clock_net $candidates
@@ -720,9 +710,7 @@ foreach island $island_order {
     set moved 0.0
     set shift 0.0
     if {!$own} {
-      lassign [dict get $spare_baselines [$net getName]] net_pins reference net_before weights
-      set moved [relative_disturbance $net_pins $reference $net_before]
-      set shift [mean_shift $net_pins $reference $net_before $weights $total]
+      lassign [load_moves [dict get $spare_baselines [$net getName]] $total] moved shift
     }
     set gap [islands_gap $pins $net $targets]
     remove_island_feed $members $laid
@@ -743,8 +731,8 @@ foreach island $island_order {
   estimate_parasitics -placement
   if {!$own} {
     incr spare_tree_feeds
-    lassign [dict get $spare_baselines [$best getName]] net_pins reference net_before weights
-    dict set spare_mean_shift $clock_net [expr {$used + [mean_shift $net_pins $reference $net_before $weights $total]}]
+    lassign [load_moves [dict get $spare_baselines [$best getName]] $total] moved shift
+    dict set spare_mean_shift $clock_net [expr {$used + $shift}]
   }
   # the island stands behind the net that feeds it, the nets above that
   # one, and its own new nets, which later islands may feed from
@@ -771,8 +759,7 @@ foreach island $island_order {
 # every island's tree net against its loads before the first island
 set spare_worst_move 0.0
 dict for {name baseline} $spare_baselines {
-  lassign $baseline net_pins reference net_before weights
-  set spare_worst_move [expr {max($spare_worst_move, [relative_disturbance $net_pins $reference $net_before])}]
+  set spare_worst_move [expr {max($spare_worst_move, [lindex [load_moves $baseline 1] 0])}]
 }
 puts [format "spare islands: %d on %d tree nets, %d buffers, tree net loads moved at most %.1f ps at SS" \
   [dict size $island_members] $spare_tree_feeds $spare_buffers $spare_worst_move]
@@ -785,9 +772,10 @@ set spare_misses 0
 set spare_worst 0.0
 dict for {clock_net iterms} $spare_flops {
   set clock [clock_of_net $clock_net]
+  set registers [clock_register_pins $clock]
   set targets {}
   foreach corner {slow fast} {
-    dict set targets $corner [mean_arrival [clock_register_pins $clock] $corner]
+    dict set targets $corner [mean_arrival $registers $corner]
   }
   set before [dict get $spare_targets $clock_net]
   puts [format "%s registers' mean before and after the islands: %.1f and %.1f ps slow, %.1f and %.1f ps fast" [get_name $clock] \
