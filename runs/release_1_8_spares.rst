@@ -277,3 +277,5 @@ All eight DEFs and netlists equal the layouts of record by SHA-256 (first eight 
 
 Release 1.0's own checks passed; the base revisions' own checks gave the listed misses alone (the 800 MHz spare check on the ring island and its bad case ``ring_moved``), and the gating checks, survivor checks and mutant answers passed, so ``make signoff`` ended with exit 2.
 CI (``.ci/run`` in a fresh clone of f6c97f5 with an empty ``HOME`` and no environment but ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``) passed in 619 s, while the clean rebuild ran.
+
+At d1b3d3a, which makes the tree stage read each trial's load arrivals once for both bounds and take the load weights from the baseline's own pins, both base revisions were rebuilt from the tree stage in the working build and gave the same ``3_cts.def`` (``3a152a3d``, ``66d9a820``), ``6_eco.def`` and ``6_eco.v`` by SHA-256; ``make -k -j2 lp800-own-checks lp900-own-checks`` then gave the same figures and the listed misses alone. No sign-off ran at that commit.
