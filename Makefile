@@ -97,12 +97,13 @@ check-floorplan: $(LAYOUT)/2_place.odb
 # survivors, and the 900 MHz one is placed with its spare islands and
 # proved, since the 800 MHz one's placement carries the listed ring island
 # miss. Release 1.0 keeps its bench, since make signoff signs it off as the
-# reference of the outline and pins.
+# reference of the outline and pins. Each configuration's planted faults run
+# too, and each must fail its bench run.
 ci: lp900-place lp900-check-floorplan lp900-spare-check-placed lp900-eq-placed build/lp800/design.json \
 	lp-gating lp-survivors lp-mutant-answers
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench --out build/signoff_ci
-	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci_800_lp
-	signoff run signoff/$(DESIGN_TOP)_900_lp.toml --only lock,design,bench --out build/signoff_ci_900_lp
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,faults --out build/signoff_ci
+	signoff run signoff/$(DESIGN_TOP)_800_lp.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff_ci_800_lp
+	signoff run signoff/$(DESIGN_TOP)_900_lp.toml --only lock,design,bench,faults --out build/signoff_ci_900_lp
 	signoff run signoff/$(DESIGN_TOP)_900_lp.toml --early build/lp900/layout/2_place.def --out build/signoff_early_900_lp
 
 # clock trees, repair, routing and the final layout

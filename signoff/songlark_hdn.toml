@@ -77,3 +77,7 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 
 [power]
 workload = "test=workload"
+
+[[fault]]
+patch = "tests/faults/abandoned_frames_limit.patch"
+fails = "bench:run/test=stream"

@@ -103,3 +103,9 @@ min = 0.015
 [[goal]]
 figure = "power_mw"
 max = 68.0
+
+# the copy's RTL is made from rtl/ by make, which carries the planted fault into it
+[[fault]]
+patch = "tests/faults/abandoned_frames_limit.patch"
+build = "make lp-src"
+fails = "bench:run/test=stream"
