@@ -98,7 +98,7 @@ check-floorplan: $(LAYOUT)/2_place.odb
 # proved, since the 800 MHz one's placement carries the listed ring island
 # miss. Release 1.0 keeps its bench, since make signoff signs it off as the
 # reference of the outline and pins. Each configuration's planted faults run
-# too, and each must fail its bench run.
+# too, and each must fail a run of the bench.
 ci: lp900-place lp900-check-floorplan lp900-spare-check-placed lp900-eq-placed build/lp800/design.json \
 	lp-gating lp-survivors lp-mutant-answers
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,faults --out build/signoff_ci
@@ -683,7 +683,7 @@ code-bench: build/g800/metal/design.json build/g900/metal/design.json
 # releases 1.1 and 1.4 and their copies stay as they are.
 LP := build/lp
 LP_SRC := $(LP)/src
-LP_PATCHES := eco/macro_gate_rtl.patch eco/port_fixes_rtl.patch eco/port_fixes_bench.patch
+LP_PATCHES := eco/macro_gate_rtl.patch eco/port_fixes_rtl.patch eco/port_fixes_bench.patch eco/stream_counters_bench.patch
 LP_RTL := $(addprefix $(LP_SRC)/,$(DESIGN_RTL) rtl/hdn_macro_gate.sv)
 
 $(LP)/stamps/src.sum: STAGE_INPUTS = $(ECO_BASE) $(ECO_PATCHES) $(CODE_PATCHES) $(LP_PATCHES)
@@ -716,6 +716,23 @@ lp-survivors: lp-src code-src
 	checks/survivor_checks.sh $(LP_SRC)
 
 .PHONY: lp-src lp-gating lp-survivors lp-mutant-answers macro-gate-cells
+
+# Release 1.0's bench is a locked file, so its stream run with the error
+# counter saturation test runs on a copy of rtl/ and tb/ with the bench patch
+# that the base revisions carry. The copy is made anew each time, because the
+# planted faults of sign-off change rtl/ in place.
+STREAM_1_0 := build/stream_1_0
+
+stream-counters-1.0:
+	$(call patched_copy,$(STREAM_1_0)/src,eco/stream_counters_bench.patch)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		print("\n".join(design["files"] + design["bench"]["files"] + [sys.argv[2] + "/sim/" + name + ".sv" for name in design["macros"]]))' \
+		$(STREAM_1_0)/src/design.json $(STREAM_1_0)/src >$(STREAM_1_0)/files.f
+	set -o pipefail; $(GATING_SIM) -f $(STREAM_1_0)/files.f --top songlark_hdn_tb +test=stream 2>&1 \
+		| tee $(STREAM_1_0)/stream.log | grep -E "^(cycle [0-9]+:|BENCH )"
+	grep -q "^BENCH PASS" $(STREAM_1_0)/stream.log
+
+.PHONY: stream-counters-1.0
 
 # Bases of release 1.5 in folders of their own, with the release 1.0 rules
 # above: make lpGRADE-STAGE runs STAGE there, such as lp800-place. Their

@@ -78,6 +78,9 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 [power]
 workload = "test=workload"
 
+# the locked bench has no saturation test of the abandoned-frame counter, so
+# the fault is caught by the same stream run on a patched copy of the bench
 [[fault]]
 patch = "tests/faults/abandoned_frames_limit.patch"
-fails = "bench:run/test=stream"
+command = "make stream-counters-1.0"
+says = "(after 65535 abandoned frames) read fffffffe, expected ffffffff"
