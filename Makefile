@@ -719,8 +719,8 @@ lp-survivors: lp-src code-src
 
 # Release 1.0's bench is a locked file, so its stream run with the error
 # counter saturation test runs on a copy of rtl/ and tb/ with the bench patch
-# that the base revisions carry. The copy is made anew each time, because the
-# planted faults of sign-off change rtl/ in place.
+# that the base revisions carry. The copy is made anew at each run, so that
+# it always holds rtl/ as it stands.
 STREAM_1_0 := build/stream_1_0
 
 stream-counters-1.0:
