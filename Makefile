@@ -725,9 +725,7 @@ STREAM_1_0 := build/stream_1_0
 
 stream-counters-1.0:
 	$(call patched_copy,$(STREAM_1_0)/src,eco/stream_counters_bench.patch)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-		print("\n".join(design["files"] + design["bench"]["files"] + [sys.argv[2] + "/sim/" + name + ".sv" for name in design["macros"]]))' \
-		$(STREAM_1_0)/src/design.json $(STREAM_1_0)/src >$(STREAM_1_0)/files.f
+	python3 checks/bench_files.py $(STREAM_1_0)/src $(STREAM_1_0)/src >$(STREAM_1_0)/files.f
 	set -o pipefail; $(GATING_SIM) -f $(STREAM_1_0)/files.f --top songlark_hdn_tb +test=stream 2>&1 \
 		| tee $(STREAM_1_0)/stream.log | grep -E "^(cycle [0-9]+:|BENCH )"
 	grep -q "^BENCH PASS" $(STREAM_1_0)/stream.log

@@ -26,26 +26,9 @@ mkdir -p "$out"
 failed=0
 
 # file list and plusargs of a copy, from its design.json
-# A copy's design.json names its files under the folder it was made in, so a
-# scratch copy of it takes the same names under its own folder.
 file_list() {
   local copy=$1 list=$2
-  python3 - "$src" "$copy" checks/macro_gating.sv >"$list" <<'PY'
-import json, os, sys
-origin, copy, checker = sys.argv[1:]
-design = json.load(open(os.path.join(copy, "design.json")))
-files = []
-for path in design["files"] + design["bench"]["files"]:
-    if not path.startswith(origin + "/"):
-        sys.exit(f"{path} lies outside {origin}")
-    files.append(os.path.join(copy, path[len(origin) + 1:]))
-files += [os.path.join(copy, "sim", name + ".sv") for name in design["macros"]]
-files.append(checker)
-for path in files:
-    if not os.path.isfile(path):
-        sys.exit(f"missing: {path}")
-    print(path)
-PY
+  python3 checks/bench_files.py "$src" "$copy" checks/macro_gating.sv >"$list"
 }
 
 plusargs() {

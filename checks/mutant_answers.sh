@@ -57,22 +57,7 @@ patched_copy() {
 # file list of a copy, its design.json naming files under the original folder
 file_list() {
   local copy=$1 list=$2
-  python3 - "$src" "$copy" checks/mutant_answers.sv >"$list" <<'PY'
-import json, os, sys
-origin, copy, checker = sys.argv[1:]
-design = json.load(open(os.path.join(copy, "design.json")))
-files = []
-for path in design["files"] + design["bench"]["files"]:
-    if not path.startswith(origin + "/"):
-        sys.exit(f"{path} lies outside {origin}")
-    files.append(os.path.join(copy, path[len(origin) + 1:]))
-files += [os.path.join(copy, "sim", name + ".sv") for name in design["macros"]]
-files.append(checker)
-for path in files:
-    if not os.path.isfile(path):
-        sys.exit(f"missing: {path}")
-    print(path)
-PY
+  python3 checks/bench_files.py "$src" "$copy" checks/mutant_answers.sv >"$list"
 }
 
 plusargs() {
