@@ -160,3 +160,12 @@ Figures are from the run's own reports, at SS unless marked.
      - not recorded
      - 0
      - 800: 5,162, 900: 5,246 (sign-off cell area)
+   * - Stream error counter test (tests_stream_counters.rst)
+     - 6aea13f (rebuild), 7482c27 (sign-off of release 1.0 and 800 MHz)
+     - every stage to GDS from an empty build, full sign-off: SIGNOFF PASS, 30 checks (release 1.0) and 31 each; the rebuild's runs at 6aea13f failed lock on the edited testbench
+     - 800: +51.5, 900: +48.5 (sign-off)
+     - 0
+     - 800: +19.6, 900: +19.9 (sign-off)
+     - not recorded
+     - 0
+     - 800: 5,162, 900: 5,246 (sign-off cell area)
