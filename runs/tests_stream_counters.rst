@@ -62,7 +62,7 @@ The planted fault, as sign-off's ``faults`` check reported it:
 The rebuild (75 minutes) gave all eight DEFs and netlists equal to the layouts of ab683eb by SHA-256, and the own checks gave the listed misses alone.
 Release 1.0's and the 800 MHz base revision's runs at 7482c27 replace the rebuild's, which failed ``lock``; the 900 MHz run of the rebuild started after the testbench was restored.
 Release 1.0's figures before this change were not taken from a run of the same build, so only its new times are given.
-CI passed in fresh clones of 7482c27 (814 s) and a5a7ce4 (655 s).
+CI passed in fresh clones of 7482c27 (814 s), a5a7ce4 (655 s) and 242d7e0 (677 s).
 
 Not checked
 -----------
